@@ -1,0 +1,44 @@
+// fakeram_256x128 simulation model
+
+module fakeram_256x128 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] memory [0:255];
+  reg [127:0] read_mask;
+
+  // pick up an injected fault
+  initial begin : fault_injection
+    string target;
+    string path;
+    read_mask = '1;
+    path = $sformatf("%m");
+    if ($value$plusargs("mbist_stuck=%s", target) && target.len() > 0) begin
+      for (int i = 0; i + target.len() <= path.len(); i++) begin
+        if (path.substr(i, i + target.len() - 1) == target) begin
+          read_mask[0] = 1'b0;
+        end
+      end
+      if (read_mask[0] == 1'b0) begin
+        $display("%s: read bit 0 stuck at 0", path);
+      end
+    end
+  end
+
+  // write replaces the word, read registers it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in] & read_mask;
+      end
+    end
+  end
+
+endmodule
