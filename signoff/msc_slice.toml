@@ -1,0 +1,41 @@
+include = "signoff/msc_slice.limits.toml"
+design = "designs/msc_slice.json"
+patience = 3
+
+[files]
+synth = "build/msc_slice/synth/msc_slice.v"
+def = "build/msc_slice/final/msc_slice.def"
+gds = "build/msc_slice/final/msc_slice.gds"
+
+# SRAM macros with the project's own simulation models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["sdc/msc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/msc_slice_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/msc_slice_mbist.sdc"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four chains are stitched by location after global placement; the RTL ties scan_out low"
