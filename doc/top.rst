@@ -1,0 +1,396 @@
+Rockface-MSC top level
+======================
+
+``msc_top`` holds the eight slices ``u_slice_0`` to ``u_slice_7`` and the logic
+that joins them to the host, far memory, APB and test pins. The near-memory
+ports pass straight through between the top-level pins and the slices, with no
+logic and no register, because each slice has its own port registers. Every
+other link between the top and a slice is registered in the top and in the
+slice, as the specification requires. Ports, registers and the slice link are
+specified in the Rockface-MSC interface specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - File
+     - Contents
+   * - Host port
+     - ``rtl/top/msc_host_port.sv``
+     - Input register with skid buffer, range and ``cache_enable`` checks,
+       interleave, request and write-data credits per slice, the shared
+       request broadcast and one pending error response
+   * - Response network
+     - ``rtl/top/msc_response_network.sv``
+     - Registered enables per source, AND-OR merge of the eight slice response
+       registers and the error response, output register with skid buffer,
+       ``host_rsp_ack`` per slice
+   * - Far-memory arbiter
+     - ``rtl/top/msc_far_arbiter.sv``
+     - Round-robin packet grants, receive register, five-beat FIFO behind the
+       ``far_req`` output register, response demultiplexer
+   * - APB registers
+     - ``rtl/top/msc_apb_registers.sv``
+     - Registers in ``pclk``, the crossings of ``cache_enable``, status and
+       snapshot acknowledge, and the core's copy of ``cache_enable``
+   * - Statistics
+     - ``rtl/top/msc_statistics.sv``
+     - Hit and miss counters per slice in ``clk`` and their snapshot registers
+   * - MBIST control
+     - ``rtl/top/msc_mbist_control.sv``
+     - Start edge detection, drain, the March C- sequencer
+       (``msc_mbist_sequencer``), one register stage to the slices, result
+       collection and the ``mbist_done`` and ``mbist_fail`` pins
+   * - Reset control
+     - ``rtl/top/msc_reset_control.sv``
+     - Reset synchronizers of both domains and the reset pipeline to the slices
+
+The library wrappers are ``msc_sync`` (two-stage synchronizer),
+``msc_reset_sync`` (asynchronous assertion, synchronous release, bypassed
+under ``test_mode``) and ``msc_clock_gate`` (the ASAP7 ``ICGx1_ASAP7_75t_R``
+cell, test enable on ``scan_en``). ``msc_reset_sync`` holds the only
+asynchronous resets of the design, and the clock gate cell the only latches.
+The simulator takes a behavioural model of the clock gate cell from
+``sim/cells``.
+
+Host requests
+-------------
+
+A request is checked and interleaved on its way into the input register, so
+that the register already holds its target slice as a one-hot vector and its
+error flag. The slice is ``frame[2:0] ^ frame[10:8] ^ frame[18:16]`` with
+``frame = addr[35:12]``. A request with any of ``addr[45:40]`` set, or one
+accepted while the core's copy of ``cache_enable`` is 0, has no target and
+goes to the error response register instead, where it waits for the response
+network. Only one error response is held at a time.
+
+The input register also drives the broadcast along the strip. Its data, byte
+enables, tag, write bit and 31-bit slice address are shared by all slices, and
+only the per-slice valid is decoded. The valid of slice ``s`` is the AND of the
+input register's valid, its target bit ``s`` and two registered credit flags,
+so no more than three gate levels sit between the top's registers and the
+strip.
+
+.. list-table:: Request path
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - ``host_req`` accepted into the input register (or the skid register
+       while the input register waits)
+   * - 1
+     - Per-slice valid and shared fields cross the strip into the slice's port
+       register
+   * - 2
+     - The slice's port register holds the request
+
+Each slice has 8 request credits and 1 write-data credit after reset. A read
+needs a request credit, and a write needs both. The credits come back on
+``host_req_credit`` and ``host_req_wdata_credit`` through a receive register.
+``host_req_ready`` is registered and is high while the skid register is empty
+and the core accepts traffic (every slice reports ``cfg_ready`` and no MBIST
+run is pending or active).
+
+Host responses
+--------------
+
+Each source (the eight slices and the error response register, which comes
+last) has a registered enable. The top reads the selected slice's response
+port register across the strip straight into the output register. A source is
+selected when its valid and its enable are both high. The select gates that
+source's 521 bits next to the slice, and an OR tree along the strip merges the
+gated words toward the output register. The select is the only logic that
+depends on a slice's valid in the data path.
+
+The enables of the next cycle are decided from registered state alone.
+
+* A grant enables one source whose received valid (the slice's valid one cycle
+  earlier) is known to be waiting. The grant is round-robin from the source
+  after the last one taken, so a granted response is taken unless the skid
+  register is full.
+* When no source is known to be waiting, every source is enabled, except one
+  taken in the last two cycles. A response that appears in such a cycle is
+  taken in its first cycle, if it appears alone. Two or more that appear
+  together are all left, and grants take them from the cycle after next.
+
+A response is taken into the output register, or into the skid register while
+the host holds the output register. Nothing is selected while the skid
+register is full. There is no idle cycle between responses of different slices
+while at least five slices hold responses, because each slice can be granted
+at most once every five cycles.
+
+.. list-table:: Response path with the network idle
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 7
+     - The slice's response port register is valid. The top selects it and
+       loads the output register at the end of the cycle
+   * - 8
+     - ``host_rsp_valid`` is high, ``host_rsp_ack`` to the slice is high
+   * - 9
+     - The slice's port register holds the acknowledge. The slice reloads or
+       clears its response register at the end of this cycle
+   * - 10
+     - The slice's valid is fresh again
+
+The top ignores the slice's valid for the two cycles after a take (cycles 8
+and 9 above) and its received copy for three. Your slice must therefore reload
+or clear its response register in the first cycle in which its port register
+holds the acknowledge, as in the table. A slice that reloads later would be
+taken twice.
+
+Far memory
+----------
+
+A slice raises ``far_req_pending`` when it holds a whole packet. The arbiter
+grants one slice with a one-cycle ``far_req_grant`` pulse, round-robin from
+the slice after the last grant. The granted slice sends its beats without a
+gap, each beat gated by the slice's own valid next to the slice and merged by
+an OR tree into the receive register. The arbiter follows the packet at the
+receive register from the header's opcode (opcode 2 carries four data beats,
+every other opcode none) and gives the next grant in the cycle in which the
+packet's last beat arrives. Because the delay from grant to header is not
+fixed by the slice link, only one packet is in flight across the strip.
+
+Beats go from the receive register into the ``far_req`` output register, or
+into a five-entry FIFO behind it while ``far_req_ready`` holds the output
+register. A grant is given only when the FIFO and the output register have room
+for five beats besides those they hold and the one in the receive register.
+Together they hold a whole packet and one more beat, so a grant can follow a
+one-beat packet in the cycle in which it arrives, while a write packet must
+drain first. In the smoke test, grants came every 5 cycles for read packets
+and every 10 or more cycles for write packets.
+
+Responses are accepted into the forwarding register, which drives the strip
+directly. The header's slice field (bits [6:4]) selects the per-slice valid,
+and the following data beats go to the same slice (four beats for opcode 1,
+none for any other opcode). The 128-bit data register is shared by all slices.
+A header accepted in cycle 0 is in the slice's port register in cycle 2, and
+each data beat one cycle after it is accepted. ``far_rsp_ready`` is registered
+and is low during core reset, until every slice reports ``cfg_ready``, and from
+the start of an MBIST run until the sweep after it.
+
+APB registers
+-------------
+
+The registers run in ``pclk`` and complete every transfer with no wait state.
+Read data is captured in the setup phase (``apb_psel`` high, ``apb_penable``
+low) and held through the access phase. ``apb_pready`` is the synchronized
+``presetn``, so it is low while the APB domain is in reset and high otherwise.
+``apb_pslverr`` is always 0.
+
+The snapshot request that goes to the core rises only once the last
+acknowledge has fallen in ``pclk``, and falls as soon as software clears
+``SNAPSHOT[0]``. ``STATUS[5]`` is the request AND the synchronized acknowledge.
+The counter registers read 0 while it is low, and ``MBIST_RESULT0`` and
+``MBIST_RESULT1`` read 0 while the synchronized MBIST done is low.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``CONTROL[0]`` (``cache_enable``)
+     - ``pclk``
+     - ``clk``
+     - Synchronizer, a level. The core's copy is cleared by ``rst_n`` and rises
+       only after the synchronized level has been seen at 0 and then 1
+   * - ``CONTROL[1]`` (``mbist_run``)
+     - ``pclk``
+     - ``clk``
+     - Synchronizer and rising-edge detection
+   * - ``mbist_start`` pin
+     - asynchronous
+     - ``clk``
+     - Synchronizer and rising-edge detection. The edge detectors reset to 1,
+       so a level that is already high during reset starts no run
+   * - Snapshot request
+     - ``pclk``
+     - ``clk``
+     - Synchronizer, a level. The core copies the counters when it first sees
+       the request high and then raises its acknowledge
+   * - Snapshot acknowledge
+     - ``clk``
+     - ``pclk``
+     - Synchronizer, a level
+   * - Hit and miss snapshot (512 bits)
+     - ``clk``
+     - ``pclk``
+     - Qualified data, read only while the request and the synchronized
+       acknowledge are high. The snapshot changes only on a rising request
+   * - ``STATUS[4:0]``
+     - ``clk``
+     - ``pclk``
+     - One synchronizer per bit, each bit from a register
+   * - MBIST results (48 bits)
+     - ``clk``
+     - ``pclk``
+     - Qualified data, read only while the synchronized MBIST done is high.
+       The results are loaded once, before done rises
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - ``clk``, ``pclk``
+     - Reset synchronizers, bypassed under ``test_mode``
+
+Resets
+------
+
+``rst_n`` is synchronized in ``clk`` and then passes two register stages. The
+second stage has one copy for the top's own logic and one for each slice's
+``rst_n``, so the top and the slices enter and leave reset on the same edges.
+The synthesis script must keep these copies apart, because it would otherwise
+join equal registers. ``host_req_ready``, ``host_rsp_valid``,
+``far_req_valid`` and ``far_rsp_ready`` are ANDed with the synchronizer's
+output, so they fall as soon as ``rst_n`` is asserted and stay low until the
+slices have swept. Whatever the top's registers do in the two cycles before
+the reset reaches them is cleared with the rest of the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Effect on the other domain
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - Every core register of the top and the slices, every credit, the core's
+       copy of ``cache_enable``, the counters, MBIST state and results
+     - The APB registers keep their values. ``STATUS`` shows the core not
+       ready and not enabled. Software must write ``CONTROL[0]`` to 0 and then
+       to 1 after the near memory has been scrubbed
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles
+     - ``CONTROL``, ``SNAPSHOT``, the snapshot request and the read data
+       register
+     - The core sees ``cache_enable`` fall within four ``clk`` cycles after
+       ``CONTROL`` clears and answers later requests with an error. A falling
+       ``mbist_run`` has no effect. The acknowledge falls with the request
+   * - Both
+     - The longer of the two
+     - Both of the above
+     - None beyond the above
+
+``rst_n`` takes two cycles to pass the synchronizer and two more to reach the
+registers. After it is released, the slices sweep their metadata (256 cycles),
+and ``host_req_ready`` and ``far_rsp_ready`` rise three cycles after the last
+slice raises ``cfg_ready``. ``presetn`` takes two ``pclk`` cycles to pass its
+synchronizer, and the first APB transfer can start in the cycle in which
+``apb_pready`` is high.
+
+MBIST
+-----
+
+A run starts on a rising edge of ``mbist_run`` or of ``mbist_start`` seen by
+the core while no run is active. The sequence is as follows.
+
+#. ``host_req_ready`` falls two cycles after the edge.
+#. The control waits for 16 consecutive cycles in which the host port, the
+   response network and the far arbiter are empty and every slice reports
+   ``cfg_idle`` and ``cfg_ready``. The wait covers the two registers by which
+   ``cfg_idle`` trails the traffic.
+#. It pulses the sequencer's start. The sequencer's controls reach the slices
+   through one register stage, and ``far_rsp_ready`` is low from here.
+#. When the sequencer's done rises, the control waits 9 more cycles, so that
+   the last compare has reached the slices' sticky bits and the top's receive
+   register, and then loads the 48 result bits (bit ``6s+k`` for macro ``k``
+   of slice ``s``) and sets ``mbist_done`` and ``mbist_fail``.
+#. It waits 8 cycles for the slices to drop ``cfg_ready`` and then for every
+   slice to report ``cfg_ready`` after its sweep, before traffic resumes.
+
+``mbist_done`` and ``mbist_fail`` are registers. They clear when the next run
+starts its test. In the smoke test a run took about 5,200 ``clk`` cycles from
+the APB write to ``STATUS[3]``. Your slice must drop ``cfg_ready`` within 15
+cycles after its port register sees ``mbist_enable`` fall, or keep it low
+during the run.
+
+Size
+----
+
+The figures below come from a synthesis of the top alone at the slow corner,
+with the slices as black boxes. They are estimates without the strip's wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops in the RTL
+     - Largest part
+   * - Host port
+     - 1,326
+     - Input and skid registers, 625 bits each
+   * - Response network
+     - 1,089
+     - Output and skid registers, 521 bits each
+   * - Statistics
+     - 1,043
+     - 16 counters and 16 snapshot registers of 32 bits
+   * - Far-memory arbiter
+     - 1,079
+     - FIFO (640), output, receive and forwarding registers (128 each)
+   * - MBIST control
+     - 180
+     - Results and fail receive registers (48 each), sequencer (34)
+   * - APB registers
+     - 52
+     - Read data register (32)
+   * - Reset control
+     - 14
+     - Slice reset copies (8)
+   * - Total
+     - 4,783
+     -
+
+Synthesis joins the nine equal copies of the core reset into one, which gives
+4,775 flip-flops, 12 clock gates and about 15,900 cells. Of these flip-flops,
+24 are in synchronizers. The cell count is about 13% over the estimate of 14,000 for the
+top. About 3,700 of the cells are inverters, most of them behind flip-flops,
+because the ASAP7 flip-flops have only an inverted output and synthesis keeps
+the polarity of every register.
+
+Timing
+------
+
+The slice link gives the top 458 ps of the cycle. The two paths that start at
+a slice's ``host_rsp_valid`` are the tightest, because the valid is used in
+the cycle in which it arrives. In the data path it passes one gate with the
+registered enable, the buffer tree to the 521 gated bits, the OR tree and the
+skid multiplexer of the output register. In the control path it passes the
+check that exactly one source is selected, which loads the output or skid
+register and the acknowledge and history registers. With the slice's 375 ps
+at the pin, the synthesis estimate puts these paths within about 65 ps of the
+833 ps clock, met in some runs and missed in others, and it does not count the
+strip's wires. They are the paths to watch in the first layout. Every other
+link starts or ends in a top register with at most three gate levels beside
+it.
+
+Smoke test
+----------
+
+``tests/unit/msc_top_smoke_tb.sv`` runs the top with a stand-in slice
+(``tests/unit/msc_top_smoke_slice.sv``) that answers every request after a few
+cycles, sends far packets for writes and odd sectors, counts hits and misses
+and plants one MBIST fault (slice 5, macro 2). It checks the credits, error
+responses, the latencies above, response round robin with no idle cycle,
+far packets against a far-memory model, the APB registers, two counter
+snapshots, MBIST from APB and from the pin, and both resets alone. Run it from
+the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module msc_top_smoke_tb \
+     -Mdir build/top_rtl/sim -f tests/unit/msc_top_smoke.f
+   build/top_rtl/sim/Vmsc_top_smoke_tb +verilator+seed+1
+
+It prints its progress and ends with ``PASS`` or ``FAIL``.

@@ -1,0 +1,243 @@
+// MBIST control
+
+module msc_mbist_control
+  import msc_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+
+  // start requests
+  input  logic                                        mbist_run,
+  input  logic                                        mbist_start,
+
+  // block state
+  input  logic [SLICE_COUNT-1:0]                      slice_ready,
+  input  logic [SLICE_COUNT-1:0]                      slice_idle,
+  input  logic                                        host_port_empty,
+  input  logic                                        network_empty,
+  input  logic                                        arbiter_empty,
+  output logic                                        core_ready,
+  output logic                                        accept_enable,
+  output logic                                        response_enable,
+
+  // slice MBIST controls
+  output logic                                        slice_mbist_enable,
+  output logic                                        slice_mbist_clear,
+  output logic                                        slice_mbist_write,
+  output logic                                        slice_mbist_read,
+  output logic [7:0]                                  slice_mbist_addr,
+  output logic                                        slice_mbist_value,
+  output logic                                        slice_mbist_background,
+  input  logic [SLICE_COUNT-1:0][MACROS_PER_SLICE-1:0] slice_mbist_fail,
+
+  // results
+  output logic [SLICE_COUNT*MACROS_PER_SLICE-1:0]     results,
+  output logic                                        busy,
+  output logic                                        mbist_done,
+  output logic                                        mbist_fail
+);
+
+  localparam int WAIT_BITS = 4;
+  localparam logic [WAIT_BITS-1:0] DRAIN_CYCLES = 4'd15;
+  localparam logic [WAIT_BITS-1:0] SETTLE_CYCLES = 4'd8;
+  localparam logic [WAIT_BITS-1:0] SWEEP_START_CYCLES = 4'd8;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_DRAIN,
+    STATE_START,
+    STATE_RUN,
+    STATE_SETTLE,
+    STATE_SWEEP
+  } state_t;
+
+  state_t                                       state;
+  logic [WAIT_BITS-1:0]                         wait_count;
+  logic                                         run_synced;
+  logic                                         pin_synced;
+  logic                                         run_last;
+  logic                                         pin_last;
+  logic                                         start_edge;
+  logic [SLICE_COUNT-1:0]                       ready_received;
+  logic [SLICE_COUNT-1:0]                       idle_received;
+  logic [SLICE_COUNT*MACROS_PER_SLICE-1:0]      fail_received;
+  logic                                         all_ready;
+  logic                                         quiet;
+  logic                                         sequencer_start;
+  logic                                         sequencer_busy;
+  logic                                         sequencer_done;
+  logic                                         sequencer_done_last;
+  logic                                         sequencer_enable;
+  logic                                         sequencer_clear;
+  logic                                         sequencer_write;
+  logic                                         sequencer_read;
+  logic [7:0]                                   sequencer_addr;
+  logic                                         sequencer_value;
+  logic                                         sequencer_background;
+
+  // synchronize both start requests and find their rising edges
+  msc_sync u_run_sync (
+    .clk(clk),
+    .d(mbist_run),
+    .q(run_synced)
+  );
+
+  msc_sync u_pin_sync (
+    .clk(clk),
+    .d(mbist_start),
+    .q(pin_synced)
+  );
+
+  // The last-value flops reset to 1, so a level already high during reset is not taken as an edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_last <= 1'b1;
+      pin_last <= 1'b1;
+    end else begin
+      run_last <= run_synced;
+      pin_last <= pin_synced;
+    end
+  end
+
+  assign start_edge = (run_synced && !run_last) || (pin_synced && !pin_last);
+
+  // receive slice state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_received <= '0;
+      idle_received <= '0;
+      fail_received <= '0;
+    end else begin
+      ready_received <= slice_ready;
+      idle_received <= slice_idle;
+      fail_received <= slice_mbist_fail;
+    end
+  end
+
+  assign all_ready = &ready_received;
+  assign quiet = all_ready && (&idle_received) && host_port_empty && network_empty && arbiter_empty;
+
+  // run the block through drain, test and sweep
+  // The drain and the sweep wait a few cycles before trusting cfg_idle and cfg_ready,
+  // because those arrive two registers behind the traffic and the MBIST controls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      wait_count <= '0;
+      sequencer_done_last <= 1'b0;
+      results <= '0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      sequencer_done_last <= sequencer_done;
+      unique case (state)
+        STATE_IDLE: begin
+          wait_count <= '0;
+          if (start_edge) begin
+            state <= STATE_DRAIN;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (!quiet) begin
+            wait_count <= '0;
+          end else if (wait_count == DRAIN_CYCLES) begin
+            state <= STATE_START;
+            mbist_done <= 1'b0;
+            mbist_fail <= 1'b0;
+          end else begin
+            wait_count <= wait_count + 1'b1;
+          end
+        end
+
+        STATE_START: begin
+          state <= STATE_RUN;
+        end
+
+        STATE_RUN: begin
+          wait_count <= '0;
+          if (sequencer_done && !sequencer_done_last) begin
+            state <= STATE_SETTLE;
+          end
+        end
+
+        STATE_SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == SETTLE_CYCLES) begin
+            state <= STATE_SWEEP;
+            wait_count <= '0;
+            results <= fail_received;
+            mbist_done <= 1'b1;
+            mbist_fail <= |fail_received;
+          end
+        end
+
+        STATE_SWEEP: begin
+          if (wait_count != SWEEP_START_CYCLES) begin
+            wait_count <= wait_count + 1'b1;
+          end else if (all_ready) begin
+            state <= STATE_IDLE;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign sequencer_start = state == STATE_START;
+
+  msc_mbist_sequencer u_sequencer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(sequencer_start),
+    .busy(sequencer_busy),
+    .done(sequencer_done),
+    .mbist_enable(sequencer_enable),
+    .mbist_clear(sequencer_clear),
+    .mbist_write(sequencer_write),
+    .mbist_read(sequencer_read),
+    .mbist_addr(sequencer_addr),
+    .mbist_value(sequencer_value),
+    .mbist_background(sequencer_background)
+  );
+
+  // register the controls once before the strip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_mbist_enable <= 1'b0;
+      slice_mbist_clear <= 1'b0;
+      slice_mbist_write <= 1'b0;
+      slice_mbist_read <= 1'b0;
+      slice_mbist_addr <= '0;
+      slice_mbist_value <= 1'b0;
+      slice_mbist_background <= 1'b0;
+    end else begin
+      slice_mbist_enable <= sequencer_enable;
+      slice_mbist_clear <= sequencer_clear;
+      slice_mbist_write <= sequencer_write;
+      slice_mbist_read <= sequencer_read;
+      slice_mbist_addr <= sequencer_addr;
+      slice_mbist_value <= sequencer_value;
+      slice_mbist_background <= sequencer_background;
+    end
+  end
+
+  // gate traffic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+      accept_enable <= 1'b0;
+      response_enable <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      core_ready <= all_ready && state == STATE_IDLE;
+      accept_enable <= all_ready && state == STATE_IDLE && !start_edge;
+      response_enable <= all_ready && (state == STATE_IDLE || state == STATE_DRAIN);
+      busy <= (state != STATE_IDLE && state != STATE_SWEEP) || sequencer_busy;
+    end
+  end
+
+endmodule

@@ -1,0 +1,225 @@
+// Host response network
+
+module msc_response_network
+  import msc_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     scan_en,
+
+  // slice response port registers, read across the strip
+  input  logic [SLICE_COUNT-1:0]                   slice_rsp_valid,
+  input  logic [SLICE_COUNT-1:0][HOST_TAG_BITS-1:0] slice_rsp_tag,
+  input  logic [SLICE_COUNT-1:0]                   slice_rsp_error,
+  input  logic [SLICE_COUNT-1:0][LINE_BITS-1:0]    slice_rsp_data,
+  output logic [SLICE_COUNT-1:0]                   slice_rsp_ack,
+
+  // error responses of the host port
+  input  logic                                     error_valid,
+  input  logic [HOST_TAG_BITS-1:0]                 error_tag,
+  output logic                                     error_taken,
+
+  // host response
+  output logic                                     host_rsp_valid,
+  input  logic                                     host_rsp_ready,
+  output logic [HOST_TAG_BITS-1:0]                 host_rsp_tag,
+  output logic [LINE_BITS-1:0]                     host_rsp_data,
+  output logic                                     host_rsp_error,
+
+  output logic                                     network_empty
+);
+
+  // eight slices and the error source, which comes last in index order
+  localparam int SOURCES = SLICE_COUNT + 1;
+  localparam int ERROR_SOURCE = SLICE_COUNT;
+
+  typedef struct packed {
+    logic                     error;
+    logic [HOST_TAG_BITS-1:0] tag;
+    logic [LINE_BITS-1:0]     data;
+  } response_t;
+
+  response_t                  source_response [SOURCES];
+  response_t                  west_merged;
+  response_t                  east_merged;
+  response_t                  picked;
+  response_t                  output_response;
+  response_t                  skid_response;
+  logic                       output_valid;
+  logic                       skid_valid;
+  logic [SOURCES-1:0]         request;
+  logic [SOURCES-1:0]         enable;
+  logic [SOURCES-1:0]         select_allowed;
+  logic [SOURCES-1:0]         select;
+  logic                       select_one;
+  logic [SOURCES-1:0]         take;
+  logic                       take_any;
+  logic [SLICE_COUNT-1:0]     valid_received;
+  logic [SLICE_COUNT-1:0]     taken_last;
+  logic [SLICE_COUNT-1:0]     taken_before;
+  logic [SLICE_COUNT-1:0]     taken_third;
+  logic [SOURCES-1:0]         known;
+  logic [SOURCES-1:0]         grant;
+  logic [SOURCES-1:0]         catch_set;
+  logic [SOURCES-1:0]         enable_next;
+  logic [SOURCES-1:0][SOURCES-1:0] earlier;
+  logic [3:0]                 pointer;
+  logic                       output_free;
+  logic                       load_output;
+  logic                       load_skid;
+  logic                       skid_valid_next;
+  logic                       output_clk;
+  logic                       skid_clk;
+
+  // grant the first candidate at or after the pointer
+  function automatic logic [SOURCES-1:0] first_from(input logic [SOURCES-1:0] candidates,
+                                                    input logic [SOURCES-1:0][SOURCES-1:0] ahead_of);
+    for (int i = 0; i < SOURCES; i++) begin
+      first_from[i] = candidates[i] && !(|(candidates & ahead_of[i]));
+    end
+  endfunction
+
+  // find two or more set bits, in groups of three
+  function automatic logic more_than_one(input logic [SOURCES-1:0] bits);
+    logic [2:0] any;
+    logic [2:0] several;
+    for (int g = 0; g < 3; g++) begin
+      any[g] = |bits[3*g +: 3];
+      several[g] = (bits[3*g] && bits[3*g+1]) || (bits[3*g] && bits[3*g+2]) || (bits[3*g+1] && bits[3*g+2]);
+    end
+    more_than_one = (|several) || (any[0] && any[1]) || (any[0] && any[2]) || (any[1] && any[2]);
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      source_response[s].error = slice_rsp_error[s];
+      source_response[s].tag = slice_rsp_tag[s];
+      source_response[s].data = slice_rsp_data[s];
+    end
+    source_response[ERROR_SOURCE].error = 1'b1;
+    source_response[ERROR_SOURCE].tag = error_tag;
+    source_response[ERROR_SOURCE].data = '0;
+  end
+
+  // select the enabled sources that hold a response
+  // The enables are registered, so each slice's valid passes one gate next to the slice before it
+  // gates the data. A single enable grants a source known to be waiting. Several enables catch a
+  // response that appears in an idle cycle, which is taken only when exactly one appears.
+  // Nothing is selected while the skid buffer is full.
+  assign request = {error_valid, slice_rsp_valid};
+  assign select_allowed = enable & {SOURCES{!skid_valid}};
+  assign select = request & select_allowed;
+  assign select_one = |select && !more_than_one(select);
+  assign take = select_one ? select : '0;
+  assign take_any = select_one;
+  assign error_taken = take[ERROR_SOURCE];
+
+  // merge along the strip, each half towards the centre
+  always_comb begin
+    west_merged = '0;
+    east_merged = '0;
+    for (int s = 0; s < SLICE_COUNT / 2; s++) begin
+      west_merged = west_merged | (source_response[s] & {$bits(response_t){select[s]}});
+    end
+    for (int s = SLICE_COUNT / 2; s < SLICE_COUNT; s++) begin
+      east_merged = east_merged | (source_response[s] & {$bits(response_t){select[s]}});
+    end
+    picked = west_merged | east_merged
+             | (source_response[ERROR_SOURCE] & {$bits(response_t){select[ERROR_SOURCE]}});
+  end
+
+  // output register with skid buffer
+  assign output_free = !output_valid || host_rsp_ready;
+  assign load_output = output_free && (skid_valid || take_any);
+  assign load_skid = !output_free && take_any;
+  assign skid_valid_next = skid_valid ? !output_free : load_skid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_free) begin
+        output_valid <= skid_valid || take_any;
+      end
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  msc_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load_output),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  msc_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(load_skid),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_response <= skid_valid ? skid_response : picked;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_response <= picked;
+  end
+
+  assign host_rsp_valid = output_valid;
+  assign host_rsp_tag = output_response.tag;
+  assign host_rsp_data = output_response.data;
+  // The output register has no reset, so the error flag is qualified to be known after reset.
+  assign host_rsp_error = output_valid && output_response.error;
+
+  // decide the enables of the next cycle from registered state
+  // A slice's valid is stale for two cycles after its response is taken, until the acknowledge has
+  // reached the slice, and its received copy one cycle longer. A grant goes to a slice whose received
+  // valid is fresh and that cannot be taken now. Otherwise every source that was not selected now or
+  // taken in the last cycle is enabled, to catch a new response in its first cycle.
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (4'(i) >= pointer) begin
+          earlier[i][j] = 4'(j) >= pointer && j < i;
+        end else begin
+          earlier[i][j] = 4'(j) >= pointer || j < i;
+        end
+      end
+    end
+    known = {error_valid, valid_received & ~taken_last & ~taken_before & ~taken_third} & ~select_allowed;
+    grant = first_from(known, earlier);
+    catch_set = ~select & ~{1'b0, taken_last};
+    enable_next = (|known) ? grant : catch_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= '1;
+      pointer <= '0;
+      valid_received <= '0;
+      taken_last <= '0;
+      taken_before <= '0;
+      taken_third <= '0;
+    end else begin
+      enable <= enable_next;
+      for (int i = 0; i < SOURCES; i++) begin
+        if (take[i]) begin
+          pointer <= (i == SOURCES - 1) ? 4'd0 : 4'(i + 1);
+        end
+      end
+      valid_received <= slice_rsp_valid;
+      taken_last <= take[SLICE_COUNT-1:0];
+      taken_before <= taken_last;
+      taken_third <= taken_before;
+    end
+  end
+
+  // acknowledge the take to the slice
+  assign slice_rsp_ack = taken_last;
+
+  assign network_empty = !output_valid && !skid_valid;
+
+endmodule

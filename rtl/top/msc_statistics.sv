@@ -1,0 +1,72 @@
+// Hit and miss counters
+
+module msc_statistics
+  import msc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic [SLICE_COUNT-1:0]              slice_hit,
+  input  logic [SLICE_COUNT-1:0]              slice_miss,
+  input  logic                                snapshot_request,
+  output logic                                snapshot_ack,
+  output logic [SLICE_COUNT-1:0][31:0]        snapshot_hits,
+  output logic [SLICE_COUNT-1:0][31:0]        snapshot_misses
+);
+
+  logic [SLICE_COUNT-1:0]       hit_received;
+  logic [SLICE_COUNT-1:0]       miss_received;
+  logic [SLICE_COUNT-1:0][31:0] hits;
+  logic [SLICE_COUNT-1:0][31:0] misses;
+  logic                         request_synced;
+  logic                         copy;
+  logic                         snapshot_clk;
+
+  // count events of every slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_received <= '0;
+      miss_received <= '0;
+      hits <= '0;
+      misses <= '0;
+    end else begin
+      hit_received <= slice_hit;
+      miss_received <= slice_miss;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        hits[s] <= hits[s] + 32'(hit_received[s]);
+        misses[s] <= misses[s] + 32'(miss_received[s]);
+      end
+    end
+  end
+
+  // copy the counters when the request rises, then acknowledge
+  // The snapshot stays still while the acknowledge is high, which is what lets pclk read it.
+  msc_sync u_request_sync (
+    .clk(clk),
+    .d(snapshot_request),
+    .q(request_synced)
+  );
+
+  assign copy = request_synced && !snapshot_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_ack <= 1'b0;
+    end else begin
+      snapshot_ack <= request_synced;
+    end
+  end
+
+  msc_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(copy),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_hits <= hits;
+    snapshot_misses <= misses;
+  end
+
+endmodule
