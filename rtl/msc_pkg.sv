@@ -94,4 +94,58 @@ package msc_pkg;
   localparam int MACRO_LINE_BUFFER0 = 4;
   localparam int MACRO_LINE_BUFFER1 = 5;
 
+  // slice internals: request slots, line buffer split, staging FIFO
+  localparam int REQUEST_SLOTS = 8;
+  localparam int SLOT_BITS = 3;
+  localparam int ENTRY_BITS = 5;
+  localparam int LINE_INDEX_BITS = 5;
+  localparam int FILL_LINE_FIRST = 8;
+  localparam int FILL_LINES = 20;
+  localparam int WRITEBACK_LINE_FIRST = 28;
+  localparam int WRITEBACK_LINES = 4;
+  localparam int STAGING_FIFO_DEPTH = 8;
+  localparam int EVICTORS = 2;
+
+  // metadata tag word: {check, complete, occupied, valid, page tag, metadata tag}
+  localparam int TAG_WORD_VALID_BIT = 17;
+  localparam int TAG_WORD_OCCUPIED_BIT = 18;
+  localparam int TAG_WORD_COMPLETE_BIT = 19;
+
+  function automatic logic [2:0] tag_word_check(input logic [19:0] info);
+    tag_word_check = {^info[19:14], ^info[13:7], ^info[6:0]};
+  endfunction
+
+  function automatic logic [31:0] tag_word_encode(input logic [12:0] meta_tag, input logic [3:0] page_tag,
+                                                  input logic valid, input logic occupied,
+                                                  input logic complete);
+    logic [19:0] info;
+    info = {complete, occupied, valid, page_tag, meta_tag};
+    tag_word_encode = {9'b0, tag_word_check(info), info};
+  endfunction
+
+  // near read destinations
+  localparam logic [1:0] NEAR_TO_HOST = 2'd0;
+  localparam logic [1:0] NEAR_TO_MERGE = 2'd1;
+  localparam logic [1:0] NEAR_TO_PROBE = 2'd2;
+  localparam logic [1:0] NEAR_TO_WRITEBACK = 2'd3;
+
+  // lookup outcomes applied to a request slot
+  localparam logic [2:0] OUTCOME_HOLD_REQUEST = 3'd0;
+  localparam logic [2:0] OUTCOME_HOLD_ENTRY = 3'd1;
+  localparam logic [2:0] OUTCOME_HOLD_SECTOR = 3'd2;
+  localparam logic [2:0] OUTCOME_RETRY = 3'd3;
+  localparam logic [2:0] OUTCOME_REPLAY = 3'd4;
+  localparam logic [2:0] OUTCOME_READ = 3'd5;
+  localparam logic [2:0] OUTCOME_WRITE = 3'd6;
+  localparam logic [2:0] OUTCOME_ERROR = 3'd7;
+
+  // in-flight entry kinds and late update kinds
+  localparam logic [1:0] FILL_PROBE = 2'd0;
+  localparam logic [1:0] FILL_SINGLE = 2'd1;
+  localparam logic [1:0] FILL_PAGE = 2'd2;
+  localparam logic [1:0] UPDATE_HIT = 2'd0;
+  localparam logic [1:0] UPDATE_SINGLE = 2'd1;
+  localparam logic [1:0] UPDATE_PAGE = 2'd2;
+  localparam logic [1:0] UPDATE_DROP = 2'd3;
+
 endpackage
