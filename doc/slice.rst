@@ -247,7 +247,7 @@ Tables and counters
    * - Request slots
      - 8
    * - In-flight entries
-     - ``INFLIGHT_ENTRIES`` (16); each holds frame, way, new and old page
+     - ``INFLIGHT_ENTRIES`` (8); each holds frame, way, new and old page
        tag, critical sector, 64 landed bits, far reads issued, writebacks
        outstanding
    * - Evictors
@@ -332,8 +332,9 @@ each ASAP7 flip-flop, because the flip-flops have only an inverted output.
      - 8,279
      - 40,650
 
-Each entry costs about 121 flip-flops and 650 cells. The scan budget of
-7,400 flip-flops allows at most 16 entries, and 24 exceeds it.
+Each entry costs about 121 flip-flops and 650 cells. Four scan chains of at
+most 1,600 flip-flops allow 6,400, so only 8 entries fit, and 8 is also the
+setting nearest the planned 28,000 cells. ``INFLIGHT_ENTRIES`` is therefore 8.
 
 Policy
 ------

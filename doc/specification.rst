@@ -712,19 +712,34 @@ SLVT cells are kept out of synthesis and used only by timing repair, within
 Sizing
 ------
 
-``INFLIGHT_ENTRIES`` is set after the first synthesis, within 8 to 24, to the
-largest value whose slice meets both the planned size of about 28,000 cells
-and the flip-flop ceiling. It is 16 until then.
+``INFLIGHT_ENTRIES`` is 8. The rule was to take the value within 8 to 24
+whose slice comes nearest the planned 28,000 cells, within the flip-flop
+ceiling of four chains of 1,600 (6,400 per slice). The first synthesis of the
+slice at the slow corner gave these counts:
 
-The flip-flop ceiling is 4 x 1,600 = 6,400 per slice. An entry costs about 160
-flip-flops (frame 21, two page tags 8, way and state about 6, requested and
-landed vectors 128) plus its held-request list. At 16 entries the port
-registers (about 1,735), the entries (about 2,560) and the LRU bits (256)
-come to about 4,550, which leaves about 1,850 for the request queue, the
-write-data staging register (576), the pending-line table and the pipeline
-registers. The ceiling is likely to bind before the area does, and 24 entries
-do not fit. The count is set at RTL freeze from the measured flip-flops and
-area.
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Flip-flops
+     - Cells
+   * - 8
+     - 6,343
+     - 30,224
+   * - 12
+     - 6,827
+     - 32,968
+   * - 16
+     - 7,311
+     - 36,211
+   * - 24
+     - 8,279
+     - 40,650
+
+Only 8 entries fits the chain ceiling, and it is also the value nearest the
+planned size. Each entry costs about 121 flip-flops and 650 cells. Miss
+bandwidth scales with the entries, so a slice has at most eight pages being
+filled or written back at once.
 
 .. list-table:: Main sizes and margins
    :header-rows: 1
@@ -751,8 +766,8 @@ area.
    * - MBIST cycles to done
      - about 5,160
      - 16,000
-   * - Slice flip-flops at 16 entries
-     - about 4,550 before queue, staging and pipeline (estimate)
+   * - Slice flip-flops at 8 entries
+     - 6,343 (first synthesis)
      - 6,400
    * - Top-level chain length
      - about 1,750

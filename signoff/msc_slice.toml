@@ -39,3 +39,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# port budgets of the slice, derived in doc/budgets.rst
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "near_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]

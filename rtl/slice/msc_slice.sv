@@ -3,7 +3,7 @@
 module msc_slice
   import msc_pkg::*;
 #(
-  parameter int INFLIGHT_ENTRIES = 16
+  parameter int INFLIGHT_ENTRIES = 8
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
