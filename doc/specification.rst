@@ -38,8 +38,8 @@ is the reference for every bit position and protocol rule.
      - ``func``, ``shift`` (scan shift, ``clk`` and ``pclk`` at 100 MHz),
        ``mbist`` (MBIST at 1.2 GHz).
    * - Sizing parameter
-     - ``INFLIGHT_ENTRIES``, in-flight page table entries per slice. 16
-       planned, 8 to 24 allowed.
+     - ``INFLIGHT_ENTRIES``, in-flight page table entries per slice, 8 to 24
+       allowed. It is 8 (see Sizing).
 
 Address map
 -----------
