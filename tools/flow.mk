@@ -1,0 +1,83 @@
+# Slice flow commands for gatesyn, laypnr and eqcheck
+
+SLICE_THREADS := 8
+LAYOUT := laypnr -exit -no_splash -threads $(SLICE_THREADS)
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow-corner views that synthesis maps to, as eqcheck reads them
+SLICE_SYNTH_LIBS := \
+	$(foreach flavour,RVT LVT, \
+		asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+		asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+		asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+		asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+		asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+	fakeram7_256x32.lib fakeram_256x128.lib fakeregfile_128x64.lib
+
+# Write a stage's input hashes, touching the file only when they change
+define stamp
+	@mkdir -p $(@D)
+	@{ $(1) ; sha256sum $(2) ; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(SLICE_BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,gatesyn --version; echo threads $(SLICE_THREADS),$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl)
+
+# The sources are copied first, so that the equivalence check reads exactly what was synthesized.
+$(SLICE_BUILD)/synth/msc_slice.v: $(SLICE_BUILD)/synth/inputs.sha256
+	@echo "synth-slice: $(words $(SLICE_RTL)) sources"
+	rm -rf $(@D)/stages $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp --parents $(SLICE_RTL) $(@D)/rtl/
+	set -o pipefail; gatesyn tools/synth.tcl $(@D) sdc/msc_slice_func.sdc $(SLICE_THREADS) $(addprefix $(@D)/rtl/,$(SLICE_RTL)) 2>&1 | tee $(@D)/synth.log
+	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.rpt
+
+# Floorplan, scan flops, taps, power grid and abstract
+$(SLICE_BUILD)/floorplan/inputs.sha256: $(SLICE_BUILD)/synth/msc_slice.v FORCE
+	$(call stamp,laypnr --version,$< $(SLICE_SDC) $(SLICE_FLOORPLAN_SCRIPTS))
+
+$(SLICE_BUILD)/floorplan/msc_slice.odb: $(SLICE_BUILD)/floorplan/inputs.sha256
+	set -o pipefail; $(LAYOUT) flow/slice/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	set -o pipefail; $(LAYOUT) flow/slice/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+# Global placement and scan stitching, with the checks that CI relies on
+$(SLICE_BUILD)/gpl/inputs.sha256: $(SLICE_BUILD)/floorplan/msc_slice.odb FORCE
+	$(call stamp,laypnr --version,$< $(SLICE_SDC) $(SLICE_GPL_SCRIPTS))
+
+$(SLICE_BUILD)/gpl/msc_slice.def: $(SLICE_BUILD)/gpl/inputs.sha256
+	set -o pipefail; $(LAYOUT) flow/slice/global_place.tcl 2>&1 | tee $(@D)/global_place.log
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(@D)/global_place.log; then \
+		echo "gpl-slice: a constraint matches nothing"; rm -f $@; exit 1; fi
+
+# Repair and detailed placement, reports and a picture
+$(SLICE_BUILD)/place/inputs.sha256: $(SLICE_BUILD)/gpl/msc_slice.def FORCE
+	$(call stamp,laypnr --version,$(SLICE_BUILD)/gpl/msc_slice.odb $(SLICE_SDC) $(SLICE_PLACE_SCRIPTS))
+
+$(SLICE_BUILD)/place/msc_slice.def: $(SLICE_BUILD)/place/inputs.sha256
+	set -o pipefail; $(LAYOUT) flow/slice/place.tcl 2>&1 | tee $(@D)/place.log
+	PICTURE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+		asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeram_256x128.lef \
+		fakeregfile_128x64.lef)" PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_slice.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/common/picture.tcl > $(@D)/picture.log 2>&1
+	cat $(@D)/reports/summary.rpt
+
+# Equivalence of the synthesized netlist and the RTL
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with inputs in in/.
+$(SLICE_BUILD)/eqcheck/inputs.sha256: $(SLICE_BUILD)/synth/msc_slice.v FORCE
+	$(call stamp,eqcheck --version; gatesyn --version,$(addprefix $(SLICE_BUILD)/synth/rtl/,$(SLICE_RTL)) $< tools/eqcheck_slice.yaml)
+
+$(SLICE_BUILD)/eqcheck/passed: $(SLICE_BUILD)/eqcheck/inputs.sha256
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in/lib
+	for lib in $(SLICE_SYNTH_LIBS); do zcat -f $(KIT_LIBS)/$$lib > $(@D)/in/lib/$${lib%.gz}; done
+	gatesyn ref --top msc_slice $(addprefix --lib $(KIT_LIBS)/,$(SLICE_SYNTH_LIBS)) \
+		-o $(@D)/in/ref.v --findings $(@D)/in/findings.txt $(addprefix $(SLICE_BUILD)/synth/rtl/,$(SLICE_RTL))
+	cp $(SLICE_BUILD)/synth/msc_slice.v $(@D)/in/
+	cp -r $(SLICE_BUILD)/synth/stages $(@D)/in/stages
+	set -o pipefail; cd "$$(realpath $(@D))" && eqcheck --config $(CURDIR)/tools/eqcheck_slice.yaml 2>&1 | tee run.log
+	touch $@
