@@ -1,0 +1,38 @@
+# Rockface-MSC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place-slice
+
+BUILD ?= build
+SLICE_BUILD ?= $(BUILD)/msc_slice
+export SLICE_BUILD
+
+# Slice sources, the package first
+SLICE_RTL ?= rtl/msc_pkg.sv \
+	$(sort $(wildcard rtl/lib/*.sv)) \
+	$(sort $(wildcard rtl/mem/*.sv)) \
+	$(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDC := $(sort $(wildcard sdc/msc_slice_*.sdc))
+
+# Slice layout scripts by stage
+SLICE_SETTINGS := flow/slice/settings.tcl
+SLICE_FLOORPLAN_SCRIPTS := $(SLICE_SETTINGS) flow/slice/floorplan.tcl flow/slice/scan.tcl flow/slice/pdn.tcl
+SLICE_GPL_SCRIPTS := $(SLICE_SETTINGS) flow/slice/global_place.tcl flow/slice/scan.tcl flow/slice/checks.tcl
+SLICE_PLACE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/place.tcl flow/slice/place_summary.tcl flow/common/picture.tcl
+
+# Slice stages
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice clean-slice
+synth-slice: $(SLICE_BUILD)/synth/msc_slice.v
+floorplan-slice: $(SLICE_BUILD)/floorplan/msc_slice.odb
+gpl-slice: $(SLICE_BUILD)/gpl/msc_slice.def
+place-slice: $(SLICE_BUILD)/place/msc_slice.def
+eqcheck-slice: $(SLICE_BUILD)/eqcheck/passed
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)
+
+# Tool commands
+include tools/flow.mk
+
+# Bench, model and top targets
+include $(sort $(wildcard mk/*.mk))

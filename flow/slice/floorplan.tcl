@@ -1,0 +1,164 @@
+# Slice floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/scan.tcl
+set stage_dir $build_dir/floorplan
+file mkdir $stage_dir
+set_thread_count $thread_count
+
+# Read the kit, the macros and the netlist
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_timing_views
+read_verilog $synth_netlist
+link_design $design
+read_constraints
+set block [ord::get_db_block]
+
+# Measure the netlist, counting each flop at the size of its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set database_units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $database_units / $database_units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $database_units / $database_units}]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core at the target utilization with a fixed height
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "Cells %.1f um2 (%d flops as scan flops), macros %.1f um2, core %.1f um2: %d rows of %d sites" \
+    $cell_area $flop_count $macro_area $core_area $rows $sites]
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($database_units)}]
+set core_bottom [expr {[$core yMin] / double($database_units)}]
+set core_right [expr {[$core xMax] / double($database_units)}]
+
+# Find the macros by master, each pair in name order (way 0 first, line buffer 0 first)
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+    }
+    if {[llength $found] != 2} { error "expected two $master_name macros, found [llength $found]" }
+    return [lsort -dictionary $found]
+}
+lassign [macros_of fakeram7_256x32] tag_way0 tag_way1
+lassign [macros_of fakeram_256x128] sector_way0 sector_way1
+lassign [macros_of fakeregfile_128x64] line_buffer0 line_buffer1
+
+proc master_size {inst_name} {
+    set master [[[ord::get_db_block] findInst $inst_name] getMaster]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]
+}
+lassign [master_size $tag_way0] tag_width
+lassign [master_size $sector_way0] sector_width sector_height
+lassign [master_size $line_buffer0] line_width
+
+# Place way 0 on the west edge, sector macro below its tag macro, mirrored so the pins face east
+place_macro -macro_name $sector_way0 -location [list $core_left $core_bottom] -orientation MY
+place_macro -macro_name $tag_way0 -location [list $core_left [expr {$core_bottom + $sector_height}]] -orientation MY
+
+# Place way 1 on the east edge, unmirrored so the pins face west
+place_macro -macro_name $sector_way1 -location [list [expr {$core_right - $sector_width}] $core_bottom] -orientation R0
+place_macro -macro_name $tag_way1 -location [list [expr {$core_right - $tag_width}] [expr {$core_bottom + $sector_height}]] -orientation R0
+
+# Place the line buffers back to back at the middle of the south edge, above the near-port band
+set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
+set line_bottom [expr {$core_bottom + $south_band}]
+place_macro -macro_name $line_buffer0 -location [list [expr {$middle - $line_width}] $line_bottom] -orientation R0
+place_macro -macro_name $line_buffer1 -location [list $middle $line_bottom] -orientation MY
+
+foreach inst [list $tag_way0 $sector_way0 $tag_way1 $sector_way1 $line_buffer0 $line_buffer1] {
+    set macro [$block findInst $inst]
+    set box [$macro getBBox]
+    puts [format "Macro %-40s %-5s (%.3f %.3f) (%.3f %.3f)" $inst [$macro getOrient] \
+        [expr {[$box xMin] / double($database_units)}] [expr {[$box yMin] / double($database_units)}] \
+        [expr {[$box xMax] / double($database_units)}] [expr {[$box yMax] / double($database_units)}]]
+    $macro setPlacementStatus FIRM
+}
+
+# Pin groups of the north edge, west to east
+set north_groups {
+    test     {rst_n test_mode scan_en scan_in* scan_out* mbist_*}
+    config   {cfg_*}
+    request  {host_req_*}
+    response {host_rsp_*}
+    far      {far_*}
+}
+set near_pins {near_*}
+
+proc ports_matching {patterns} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set name [$term getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend names $name; break }
+        }
+    }
+    return $names
+}
+
+# Share the north edge among the groups by pin count
+# Each group is weighted with some spare slots, so that a small group still fits its stretch.
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($database_units)}]
+set die_width [expr {([$die xMax] - [$die xMin]) / double($database_units)}]
+set north_total 0
+set spare_slots 16
+set group_ports {}
+dict for {group patterns} $north_groups {
+    set names [ports_matching $patterns]
+    dict set group_ports $group $names
+    incr north_total [expr {[llength $names] + $spare_slots}]
+}
+set edge_start [expr {$die_left + 1.0}]
+set edge_span [expr {$die_width - 2.0}]
+set position $edge_start
+dict for {group names} $group_ports {
+    set span [expr {$edge_span * ([llength $names] + $spare_slots) / double($north_total)}]
+    set begin [format %.3f $position]
+    set end [format %.3f [expr {$position + $span}]]
+    puts "Pins $group: [llength $names] on top:$begin-$end"
+    set_io_pin_constraint -pin_names $names -region top:$begin-$end
+    set position [expr {$position + $span}]
+}
+
+# Put the near-memory port under the line buffers, at the same offset in every slice
+set near_names [ports_matching $near_pins]
+set near_begin [format %.3f [expr {$middle - $line_width - 12.0}]]
+set near_end [format %.3f [expr {$middle + $line_width + 12.0}]]
+puts "Pins near: [llength $near_names] on bottom:$near_begin-$near_end"
+set_io_pin_constraint -pin_names $near_names -region bottom:$near_begin-$near_end
+
+# Fix the clock at the middle of the north edge, on the nearest M5 track
+set clock_x [format %.3f [expr {$die_left + $die_width / 2}]]
+set die_top [expr {[$die yMax] / double($database_units)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_top] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers $pin_layers_vertical -exclude left:* -exclude right:* -corner_avoidance 1.0
+
+# Swap every flop for its scan twin
+swap_scan_flops
+
+# Write the floorplan
+write_db $stage_dir/1_floorplan.odb
+write_def $stage_dir/1_floorplan.def
+puts "Floorplan written to $stage_dir"

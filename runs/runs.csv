@@ -1,0 +1,12 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+slice-01,2026-12-23,msc_slice,place,46.0,0.0,2.9,11,,1217.7,8030,flow brought up on a stand-in netlist with the slice's ports and six macros; not the design
+slice-02,2026-12-23,msc_slice,place,-48.2,-10429.8,2.4,56,,5717.0,39282,first placement of the RTL (33217 cells from synthesis); setup repair with -skip_pin_swap; 7065 flops
+slice-03,2026-12-23,msc_slice,place,-17.9,-40.8,2.4,71,,5784.3,39992,same netlist; setup repair free to swap pins; SLVT 24.5%
+slice-04,2026-12-23,msc_slice,place,41.8,0.0,3.2,50,,5771.1,39796,RTL with shorter in-flight and fill paths (36035 cells); SLVT 7.6%; netlist equivalent; early sign-off partial pass
+slice-05,2026-12-23,msc_slice,place,39.0,0.0,3.1,29,,5921.2,41765,RTL of 37544 cells; cell straps stop 1 um from macros; no rail without vias; SLVT 7.1%
+slice-06,2026-12-23,msc_slice,place,38.4,0.0,3.1,18,,5940.0,41915,trial on the netlist of slice-05 with the line buffers flush with the south edge; near-port slack unchanged; band kept for hold buffers at the macro pins
+slice-07,2026-12-23,msc_slice,equivalence,,,,,,,,not equivalent at cfg_hit: the RTL was edited between synthesis and the reference netlist; synthesis now copies the sources and the check reads that copy
+slice-08,2026-12-23,msc_slice,place,36.4,0.0,3.7,20,,5968.2,42118,RTL of 38040 cells; netlist equivalent; SLVT 9.2%; die 121.34 x 150.93 um; 7250 flops over the scan limit of 6400
+slice-09,2026-12-23,msc_slice,place,42.5,0.0,3.1,14,,5892.3,40690,from a clean build folder; RTL of 36709 cells and 7293 flops; netlist equivalent; SLVT 7.2%; die 120.58 x 150.93 um
+slice-10,2026-12-23,msc_slice,place,39.4,0.0,3.6,54,,5851.4,40453,RTL of 36211 cells and 7311 flops; netlist equivalent; SLVT 5.4%; die 119.77 x 150.93 um
+slice-11,2026-12-23,msc_slice,place,41.2,0.0,3.2,3,,4885.8,33528,RTL with 8 in-flight entries (30224 cells and 6343 flops); four chains of 1586 flops within the limit; netlist equivalent; SLVT 4.1%; die 108.70 x 150.93 um

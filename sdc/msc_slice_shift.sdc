@@ -1,0 +1,7 @@
+# Slice constraints, scan shift mode
+
+set clock_period 10000
+set scan_enable_value 1
+set test_mode_value 1
+
+source [file join [file dirname [info script]] msc_slice_common.sdc]
