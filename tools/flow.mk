@@ -2,6 +2,9 @@
 
 SLICE_THREADS := 8
 LAYOUT := laypnr -exit -no_splash -threads $(SLICE_THREADS)
+# simulator for the project's own four-state checks
+SIM := poppy sim --seed 1 --threads 2 --build-threads 2
+
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Slow-corner views that synthesis maps to, as eqcheck reads them
@@ -81,3 +84,19 @@ $(SLICE_BUILD)/eqcheck/passed: $(SLICE_BUILD)/eqcheck/inputs.sha256
 	cp -r $(SLICE_BUILD)/synth/stages $(@D)/in/stages
 	set -o pipefail; cd "$$(realpath $(@D))" && eqcheck --config $(CURDIR)/tools/eqcheck_slice.yaml 2>&1 | tee run.log
 	touch $@
+
+# Clock tree, hold and setup repair
+$(SLICE_BUILD)/cts/inputs.sha256: $(SLICE_BUILD)/place/msc_slice.def FORCE
+	$(call stamp,laypnr --version,$(SLICE_BUILD)/place/msc_slice.odb $(SLICE_SDC) $(SLICE_CTS_SCRIPTS))
+
+$(SLICE_BUILD)/cts/msc_slice.def: $(SLICE_BUILD)/cts/inputs.sha256
+	set -o pipefail; $(LAYOUT) flow/slice/cts.tcl 2>&1 | tee $(@D)/cts.log
+	cat $(@D)/reports/summary.rpt $(@D)/reports/clock_sinks.rpt
+
+# Global route with repair, detailed route and fill
+$(SLICE_BUILD)/route/inputs.sha256: $(SLICE_BUILD)/cts/msc_slice.def FORCE
+	$(call stamp,laypnr --version,$(SLICE_BUILD)/cts/msc_slice.odb $(SLICE_SDC) $(SLICE_ROUTE_SCRIPTS))
+
+$(SLICE_BUILD)/route/msc_slice.def: $(SLICE_BUILD)/route/inputs.sha256
+	set -o pipefail; $(LAYOUT) flow/slice/route.tcl 2>&1 | tee $(@D)/route.log
+	cat $(@D)/reports/summary.rpt
