@@ -1,0 +1,81 @@
+# Project checks: unknowns after reset, scan shift and flat timing
+
+CHECKS_BUILD := $(BUILD)/checks
+CASES := tests/cases
+
+# Simulator command from the tool include
+XCHECK_SIMULATOR = $(SIM)
+
+.PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing
+
+# Four-state run of the top, RTL or the netlists in XCHECK_NETLISTS
+xcheck:
+	@test -n "$(XCHECK_SIMULATOR)" || { echo "xcheck: FAIL the tool include defines no SIM"; exit 2; }
+	SIMULATOR="$(XCHECK_SIMULATOR)" scripts/xcheck.sh --out $(CHECKS_BUILD)/xcheck/$(if $(XCHECK_NETLISTS),netlist,rtl) \
+		$(XCHECK_NETLISTS)
+
+# Scan shift through every chain of a stitched netlist
+scan-sim-slice: NETLIST ?= $(SLICE_BUILD)/place/msc_slice.v
+scan-sim-slice:
+	scripts/scan_shift.sh --top msc_slice --limit 1600 --chain scan_in:scan_out \
+		--out $(CHECKS_BUILD)/scan/msc_slice $(NETLIST)
+
+# The top's chains run through the slices, so the slice netlist comes too
+scan-sim-top: NETLIST ?= $(TOP_BUILD)/place/3_place.v
+scan-sim-top: SLICE_NETLIST ?= $(SLICE_BUILD)/place/msc_slice.v
+scan-sim-top:
+	scripts/scan_shift.sh --top msc_top --limit 2000 --chain scan_in:scan_out --block msc_slice \
+		--out $(CHECKS_BUILD)/scan/msc_top $(NETLIST) $(SLICE_NETLIST)
+
+# Flat timing of the top and the slices from the sign-off outputs, one session per corner and mode
+FLAT_TIMING_SHELL ?= sta -no_splash -threads 2 -exit
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift mbist
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+		for mode in $(FLAT_MODES); do \
+			echo "flat-timing: $$mode at $$corner"; \
+			FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(CHECKS_BUILD)/flat_timing \
+				$(FLAT_TIMING_SHELL) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_BUILD)/flat_timing/$$mode.$$corner.log \
+				|| status=1; \
+			grep -q '^flat-timing: PASS' $(CHECKS_BUILD)/flat_timing/$$mode.$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Each bad input must fail its check, and the good one pass
+define expect_check
+	name=$$1; wanted=$$2; pattern=$$3; shift 3; \
+	echo "selftest $$name: $$*"; \
+	output=$$("$$@" 2>&1) && status=0 || status=$$?; echo "$$output" | sed 's/^/    /'; \
+	if [ $$status -eq $$wanted ] && echo "$$output" | grep -q -- "$$pattern"; then \
+		echo "selftest $$name: ok (exit $$status)"; passed=$$((passed + 1)); \
+	else \
+		echo "selftest $$name: WRONG (exit $$status, wanted $$wanted and '$$pattern')"; failed=$$((failed + 1)); \
+	fi
+endef
+
+xcheck-selftest:
+	@test -n "$(XCHECK_SIMULATOR)" || { echo "xcheck-selftest: FAIL the tool include defines no SIM"; exit 2; }
+	@passed=0; failed=0; \
+	expect() { $(expect_check); }; \
+	expect unreset-output 1 "mbist_done is unknown" env SIMULATOR="$(XCHECK_SIMULATOR)" \
+		scripts/xcheck.sh --wrapper $(CASES)/xcheck_unreset_top.sv --out $(CHECKS_BUILD)/xcheck/selftest; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+scan-sim-selftest:
+	@passed=0; failed=0; \
+	expect() { $(expect_check); }; \
+	expect good-chains 0 "scan: PASS scan_small" scripts/scan_shift.sh --top scan_small --limit 1600 \
+		--out $(CHECKS_BUILD)/scan/selftest_good $(CASES)/scan_small/scan_small.v; \
+	expect open-scan-input 1 "ends after 1 flops" scripts/scan_shift.sh --top scan_small --limit 1600 \
+		--out $(CHECKS_BUILD)/scan/selftest_broken $(CASES)/scan_broken/scan_small.v; \
+	expect scan-enable-low 1 "bits wrong after 3 cycles" scripts/scan_shift.sh --top scan_small --limit 1600 \
+		--out $(CHECKS_BUILD)/scan/selftest_enable $(CASES)/scan_no_enable/scan_small.v; \
+	expect long-chain 1 "over the limit of 2" scripts/scan_shift.sh --top scan_small --limit 2 \
+		--out $(CHECKS_BUILD)/scan/selftest_limit $(CASES)/scan_small/scan_small.v; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
