@@ -2,6 +2,9 @@
 
 SLICE_THREADS := 8
 LAYOUT := laypnr -exit -no_splash -threads $(SLICE_THREADS)
+# top synthesis, the slice as a black box
+TOP_SYNTHESIS := gatesyn tools/synth_top.tcl
+
 # simulator for the project's own four-state checks
 SIM := poppy sim --seed 1 --threads 2 --build-threads 2
 
@@ -99,4 +102,12 @@ $(SLICE_BUILD)/route/inputs.sha256: $(SLICE_BUILD)/cts/msc_slice.def FORCE
 
 $(SLICE_BUILD)/route/msc_slice.def: $(SLICE_BUILD)/route/inputs.sha256
 	set -o pipefail; $(LAYOUT) flow/slice/route.tcl 2>&1 | tee $(@D)/route.log
+	cat $(@D)/reports/summary.rpt
+
+# Timing ECO on the routed design, a copy where nothing needs repair
+$(SLICE_BUILD)/eco/inputs.sha256: $(SLICE_BUILD)/route/msc_slice.def FORCE
+	$(call stamp,laypnr --version,$(SLICE_BUILD)/route/msc_slice.odb $(SLICE_BUILD)/route/msc_slice.spef $(SLICE_SDC) $(SLICE_ECO_SCRIPTS))
+
+$(SLICE_BUILD)/eco/msc_slice.def: $(SLICE_BUILD)/eco/inputs.sha256
+	set -o pipefail; $(LAYOUT) flow/slice/eco.tcl 2>&1 | tee $(@D)/eco.log
 	cat $(@D)/reports/summary.rpt
