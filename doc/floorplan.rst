@@ -176,3 +176,203 @@ east into four strips of equal count, and each chain runs down the west half
 of its strip and up the east half, so it starts and ends near the north edge.
 No chain ends on a synchronizer stage. A chain may hold at most 1,600 flops,
 so a slice holds at most 6,400.
+
+Top level
+---------
+
+The top places the eight slices in one row along the south edge, ``u_slice_0``
+on the west to ``u_slice_7`` on the east, all R0, and puts its own logic in a
+strip that runs the full width of the die north of them. The host and
+far-memory ports sit at the middle of the north edge, over the host port and
+the response network. Each slice's near-memory port leaves the die straight
+below the slice. The APB, reset, scan, test and MBIST pins are on the west
+edge, beside the strip. ``flow/top/floorplan.tcl`` computes every size below
+from the slice abstract, so a new abstract moves the outline without any edit.
+
+Outline
+~~~~~~~
+
+The die width follows from the slice width *w*, the channel *c* between
+slices and a margin *m* at each end of the row:
+
+    W = 2m + 8w + 7c
+
+The channel is 8 um, within the specification's 12 um, and the margin equals
+a channel, so the outer slices see the same keep-out and grid as the inner
+ones. Slice origins are placed on a grid of 0.144 um in x and 0.192 um in y,
+the least common multiples of the M3 and M5 pitches and of the M4 and M6
+pitches, so that every slice pin lies on a routing track of the top. With the
+abstract of run top-05 (108.702 x 150.930 um) the slice pitch is 116.784 um,
+each channel is 8.082 um and the die is 942.41 um wide, against about 975 um
+in the plan.
+
+The die height stacks the gap under the slices, the slice, a keep-out of at least 2 um (rounded up to the row grid), the
+strip and a margin for the north pins:
+
+    H = 2.112 + h + 2.208 + 79.92 + 2.16 = 237.33 um   (h = 150.93)
+
+Rows exist only in the strip (296 rows of 0.27 um), so no cell of the top can
+be placed beside or between the slices.
+
+Strip height
+~~~~~~~~~~~~
+
+The strip is sized by its horizontal wiring, not by its cells, which fill
+about 4% of it. The buses that run along it are listed below, with the width
+that crosses the middle of the die when every merge of slice data happens
+above the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - Request broadcast (data, byte enables, address, tag, control)
+     - about 616
+   * - Response bus (data, tag, error)
+     - 521
+   * - Far-memory request bus
+     - 128
+   * - Far-memory response broadcast
+     - 128
+   * - Total
+     - about 1,400
+
+M4 (pitch 0.048 um) and M6 (pitch 0.064 um) give 36.5 horizontal tracks per um
+of strip. Half of them are left for local wiring, cell pins and the supply via
+stacks, so the strip needs 1,400 / 18.2 = 77 um, rounded up to 296 rows
+(79.92 um). That gives about 2,900 tracks on M4 and M6, of which the buses
+take about half.
+
+Note that the figure of 1,400 holds only if the response and far-request
+merges are spread along the strip. In the current netlist every slice's
+response and far-request data runs to the middle, so about 3,500 wires cross
+it (run top-02 in ``runs/``). A strip of twice the height did not lower the
+router's overflow, while spreading the placement did, so the strip stays at
+80 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Place
+   * - North
+     - ``host_*``, ``far_*`` (1,416)
+     - M3, M5
+     - the middle 300 um
+   * - South
+     - ``near_*`` (303 per slice)
+     - the slice pin's layer
+     - directly under the slice pin, at the same x
+   * - South
+     - ``clk``
+     - M5
+     - middle of the channel between slices 3 and 4
+   * - West
+     - ``pclk``, ``presetn``, ``rst_n``, ``apb_*``, ``scan_*``, ``test_mode``, ``mbist_*`` (153)
+     - M4
+     - beside the strip
+
+The near-memory nets run 2 um from the die edge to the slice pin, and the flow
+keeps repair off them, because the top keeps only 60 ps for this feedthrough.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails of the strip's rows
+   * - M7
+     - 0.544
+     - 10.8
+     - straps over the whole die, joined to the rails by via stacks and to each slice's M6 supply straps
+   * - M8
+     - 1.6
+     - 21.6
+     - mesh
+   * - M9
+     - 1.6
+     - 24.0
+     - mesh and the top's supply pins
+
+The rails rise to M7 in one stack, so the strip's M4 and M6 carry no straps
+and stay free for the buses. The V6 arrays are drawn with a cut pitch of
+0.078 um and the V8 arrays with 0.114 um, wider than the grid generator's
+defaults, which break the via spacing rules. The platform gives M8 and M9 no
+resistance, so the flow sets them to the extraction rules' 8.4e-3 and 8.9e-3
+before any drop analysis.
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The top's cells are placed at a target density of 0.30 with routability
+driving the placer. At 0.60 they packed at the middle of the strip, next to
+the slices' north pins, and the router could not close there.
+
+After global placement ``flow/top/scan.tcl`` puts the top's scan flip-flops
+(4,780 in run top-05) at the heads of the 32 chains, 150 on each, west to east, so
+that chain *c* feeds ``scan_in[c mod 4]`` of slice *c* / 4. The pclk
+flip-flops come first, and a lock-up latch (``DLLx1``) on pclk follows the last
+of them. A synchronizer's first stage is always followed by its own second
+stage. Each top chain then holds at most 150 + 1,600 = 1,750 flip-flops, within
+the 2,000 of the specification, as long as each slice chain stays within 1,600.
+
+Checks
+~~~~~~
+
+Run ``make check-floorplan`` to hold both placed levels to the rules below,
+and ``make check-slvt`` and ``make check-channels`` for the SLVT share and the
+channel widths. Each script prints what it checked and every failure, and
+exits non-zero on a failure or on an input it cannot read.
+``make check-floorplan-selftest`` shows each check failing on the bad inputs
+in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Slice
+     - Top
+   * - Utilization (cells, taps and macros over the core)
+     - 54%, within 3 points
+     - reported only
+   * - Keep-out around every macro or slice
+     - 2 um
+     - 2 um
+   * - Macros
+     - way 0 MY on the west half, way 1 R0 on the east half, each a tag and a
+       sector macro; line buffers between them, within a quarter of the die
+       height of the south edge
+     - eight slices in one row, R0, in order, at most 10 um above the south
+       edge, and every cell of the top above them
+   * - Pin sides
+     - ``near_*`` south, every other pin north
+     - ``host_*`` and ``far_*`` north, in the middle half; ``near_*`` south,
+       each within 0.05 um of its slice pin's x; ``clk`` south, between slices
+       3 and 4; APB, reset, scan, test and MBIST pins west
+   * - Channels
+     - none
+     - at most 12 um
+   * - Scan chains
+     - at most 4, of at most 1,600 flip-flops, every scan flip-flop on one
+     - at most 32, of at most 2,000 flip-flops, each slice counted at 1,600,
+       every scan flip-flop of the top on one
+   * - Layers
+     - signal pins and wires up to M6, routing setting M6
+     - signal pins and wires up to M7, supply on M8 and M9, routing setting M7
+   * - SLVT cells
+     - at most 28%
+     - at most 28%

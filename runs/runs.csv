@@ -10,3 +10,9 @@ slice-08,2026-12-23,msc_slice,place,36.4,0.0,3.7,20,,5968.2,42118,RTL of 38040 c
 slice-09,2026-12-23,msc_slice,place,42.5,0.0,3.1,14,,5892.3,40690,from a clean build folder; RTL of 36709 cells and 7293 flops; netlist equivalent; SLVT 7.2%; die 120.58 x 150.93 um
 slice-10,2026-12-23,msc_slice,place,39.4,0.0,3.6,54,,5851.4,40453,RTL of 36211 cells and 7311 flops; netlist equivalent; SLVT 5.4%; die 119.77 x 150.93 um
 slice-11,2026-12-23,msc_slice,place,41.2,0.0,3.2,3,,4885.8,33528,RTL with 8 in-flight entries (30224 cells and 6343 flops); four chains of 1586 flops within the limit; netlist equivalent; SLVT 4.1%; die 108.70 x 150.93 um
+top-01,2026-12-23,msc_top,place,-18.8,-18.8,4.5,404720,,3237.1,18790,first top placement; strip 80 um; density 0.60; cells packed at the middle; global route far from closing; slices untimed (no view); ideal clocks
+top-02,2026-12-23,msc_top,place,-20.8,-20.8,9.3,402272,,3350.7,20419,same netlist with a strip of 160 um; overflow unchanged; strip height ruled out as the limit
+top-03,2026-12-23,msc_top,place,53.9,0.0,-5.9,33481,,3506.6,22613,strip 80 um; density 0.30 and routability-driven placement; top flops stitched on the 32 chains; constraints changed during the run
+top-04,2026-12-23,msc_top,place,29.0,0.0,-5.2,29001,,3537.4,22951,as top-03 with the reset-to-handshake bounds in the constraints; early sign-off fails sdc on the limits' missing driver and load and shift scan budgets
+top-05,2026-12-23,msc_top,place,70.7,0.0,-7.0,28502,,3191.0,20562,make place-top on newer RTL (15145 cells from synthesis) and a 108.7 um slice; die 942.4 x 237.3 um; floorplan channel and SLVT checks pass
+top-06,2026-12-23,msc_top,place,52.2,0.0,-5.9,29478,,3207.6,20791,make place-top with the final constraints (lock-up latches bounded from their cells); floorplan channel and SLVT checks pass on both levels; slices untimed (no view)

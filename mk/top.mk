@@ -1,0 +1,112 @@
+# Top level build
+
+TOP_BUILD ?= $(BUILD)/msc_top
+export TOP_BUILD
+TOP_CPUS ?= 0-3
+TOP_THREADS := 4
+PINNED := taskset -c $(TOP_CPUS)
+
+# Top sources, the package first; the slice's own module is read for its ports alone
+TOP_RTL ?= rtl/msc_pkg.sv \
+	$(sort $(wildcard rtl/lib/*.sv)) \
+	$(filter-out rtl/top/msc_top.sv,$(sort $(wildcard rtl/top/*.sv))) \
+	rtl/top/msc_top.sv \
+	rtl/slice/msc_slice.sv
+TOP_SDC := $(sort $(wildcard sdc/msc_top_*.sdc))
+
+# Top layout scripts by stage
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_FLOORPLAN_SCRIPTS := $(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/pdn.tcl flow/slice/scan.tcl
+TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/top/picture.tcl
+
+# Views for the checks and pictures
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+SLICE_MACRO_LEFS := $(addprefix $(KIT_LEF)/,fakeram7_256x32.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+TOP_SLICE_LEF := $(TOP_BUILD)/floorplan/msc_slice.lef
+
+.PHONY: synth-top floorplan-top place-top clean-top
+synth-top: $(TOP_BUILD)/synth/msc_top.v
+floorplan-top: $(TOP_BUILD)/floorplan/2_pdn.odb
+place-top: $(TOP_BUILD)/place/3_place.def
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+# Synthesis with the slice as a black box
+$(TOP_BUILD)/synth/msc_top.v: $(TOP_RTL) $(TOP_SDC) $(wildcard tools/synth_top.tcl)
+	@test -n "$(TOP_SYNTHESIS)" || { echo "synth-top: the tool include defines no TOP_SYNTHESIS"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "synth-top: $(words $(TOP_RTL)) sources"
+	rm -rf $(@D)/stages
+	$(PINNED) $(TOP_SYNTHESIS) $(@D) sdc/msc_top_func.sdc $(TOP_THREADS) $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
+	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.rpt
+
+# Floorplan, pins, scan flops, taps and power grid, on the slice's current abstract
+$(TOP_BUILD)/floorplan/2_pdn.odb: $(TOP_BUILD)/synth/msc_top.v $(SLICE_BUILD)/floorplan/msc_slice.odb \
+		$(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS)
+	@mkdir -p $(@D)
+	$(PINNED) $(LAYOUT) flow/top/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	$(PINNED) $(LAYOUT) flow/top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+# Placement, repair and the slow-corner report, failing on a constraint that matches nothing
+$(TOP_BUILD)/place/3_place.def: $(TOP_BUILD)/floorplan/2_pdn.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS)
+	@mkdir -p $(@D)
+	$(PINNED) $(LAYOUT) flow/top/place.tcl 2>&1 | tee $(@D)/place.log
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing|is dropped)' $(@D)/place.log; then \
+		echo "place-top: a constraint matches nothing"; rm -f $@; exit 1; fi
+	PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_top.png \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl > $(@D)/picture.log 2>&1
+	PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_top_middle.png \
+		PICTURE_AREA="$$(awk '/^DIEAREA/ {print $$7 * 0.3 / 1000, $$8 * 0.6 / 1000, $$7 * 0.7 / 1000, $$8 / 1000}' $@)" \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl >> $(@D)/picture.log 2>&1
+	cat $(@D)/reports/summary.rpt
+
+# Floorplan, scan, SLVT and channel checks on the placed levels
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-floorplan-selftest
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+# The slice is checked after legalization, since global placement leaves cells in the keep-outs.
+check-floorplan-slice: $(SLICE_BUILD)/place/msc_slice.def
+	python3 scripts/check_floorplan.py slice $< $(addprefix --lef ,$(CELL_LEFS) $(SLICE_MACRO_LEFS)) \
+		--config flow/slice/settings.tcl
+
+check-floorplan-top: $(TOP_BUILD)/place/3_place.def
+	python3 scripts/check_floorplan.py top $< $(addprefix --lef ,$(CELL_LEFS) $(TOP_SLICE_LEF)) \
+		--config flow/top/settings.tcl
+
+check-channels: $(TOP_BUILD)/place/3_place.def
+	python3 scripts/check_channels.py $< $(addprefix --lef ,$(TOP_SLICE_LEF))
+
+check-slvt: $(SLICE_BUILD)/place/msc_slice.def $(TOP_BUILD)/place/3_place.def
+	status=0; for design in $^; do python3 scripts/check_slvt.py $$design || status=1; done; exit $$status
+
+# Each bad input must fail its check, and the good one pass
+FLOORPLAN_CASES := tests/cases
+CASE_TOP_ARGS := --lef $(FLOORPLAN_CASES)/floorplan_cells.lef --config $(FLOORPLAN_CASES)/floorplan_top.mk
+check-floorplan-selftest:
+	@passed=0; failed=0; \
+	expect() { \
+		name=$$1; wanted=$$2; pattern=$$3; shift 3; \
+		echo "selftest $$name: $$*"; \
+		output=$$("$$@" 2>&1) && status=0 || status=$$?; echo "$$output" | sed 's/^/    /'; \
+		if [ $$status -eq $$wanted ] && echo "$$output" | grep -q -- "$$pattern"; then \
+			echo "selftest $$name: ok (exit $$status)"; passed=$$((passed + 1)); \
+		else \
+			echo "selftest $$name: WRONG (exit $$status, wanted $$wanted and '$$pattern')"; failed=$$((failed + 1)); \
+		fi; \
+	}; \
+	expect good-top 0 "0 failed" python3 scripts/check_floorplan.py top $(FLOORPLAN_CASES)/floorplan_top_good.def $(CASE_TOP_ARGS); \
+	expect wrong-pin-side 1 "FAIL  pin sides: .*host_req_valid on the west edge" \
+		python3 scripts/check_floorplan.py top $(FLOORPLAN_CASES)/floorplan_top_pin_side.def $(CASE_TOP_ARGS); \
+	expect wide-channel 1 "FAIL  channels: u_slice_0 to u_slice_1 is 14.00 um" \
+		python3 scripts/check_floorplan.py top $(FLOORPLAN_CASES)/floorplan_top_channel.def $(CASE_TOP_ARGS); \
+	expect truncated-def 2 "could not be read" \
+		python3 scripts/check_floorplan.py top $(FLOORPLAN_CASES)/floorplan_truncated.def $(CASE_TOP_ARGS); \
+	expect channel-script 1 "FAIL  u_slice_3 to u_slice_4: 14.000 um" \
+		python3 scripts/check_channels.py $(FLOORPLAN_CASES)/floorplan_top_channel.def --lef $(FLOORPLAN_CASES)/floorplan_cells.lef; \
+	expect slvt-share 1 "FAIL  SLVT share 37.5%" \
+		python3 scripts/check_slvt.py $(FLOORPLAN_CASES)/floorplan_slvt.v; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
