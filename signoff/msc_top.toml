@@ -46,3 +46,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops are stitched on the heads of the 32 chains after global placement"
+
+# Ports that the locked limits leave without a driver, load or shift budget. The
+# statement of work names no board load, so every input is driven by a mid-size
+# buffer and every output carries 5 fF, and scan pins get 40% of the shift period
+# outside the block.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
