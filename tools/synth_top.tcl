@@ -25,6 +25,9 @@ set_register_policy keep
 set_keep_registers
 set_thread_count $threads
 
+# Keep each slice's merge stage as its own block, so the layout can fence it above its slice
+set_keep_hierarchy -in_place msc_response_merge msc_far_merge
+
 # Read the design with the slice as a black box, and its functional constraints
 read_rtl -top msc_top -blackbox msc_slice $sources
 read_sdc -read_dir /opt/signoff $sdc_file
