@@ -25,13 +25,19 @@ Units
        request broadcast and one pending error response
    * - Response network
      - ``rtl/top/msc_response_network.sv``
-     - Registered enables per source, AND-OR merge of the eight slice response
-       registers and the error response, output register with skid buffer,
-       ``host_rsp_ack`` per slice
+     - Registered enables per source, the join of both merge chains and the
+       error response, output register with skid buffer, ``host_rsp_ack`` per
+       slice
+   * - Response merge (eight stages)
+     - ``rtl/top/msc_response_merge.sv``
+     - Select of one slice's response and its AND-OR into the chain
    * - Far-memory arbiter
      - ``rtl/top/msc_far_arbiter.sv``
      - Round-robin packet grants, receive register, five-beat FIFO behind the
        ``far_req`` output register, response demultiplexer
+   * - Far-request merge (eight stages)
+     - ``rtl/top/msc_far_merge.sv``
+     - AND-OR of one slice's beat into the chain
    * - APB registers
      - ``rtl/top/msc_apb_registers.sv``
      - Registers in ``pclk``, the crossings of ``cache_enable``, status and
@@ -101,10 +107,21 @@ Host responses
 Each source (the eight slices and the error response register, which comes
 last) has a registered enable. The top reads the selected slice's response
 port register across the strip straight into the output register. A source is
-selected when its valid and its enable are both high. The select gates that
-source's 521 bits next to the slice, and an OR tree along the strip merges the
-gated words toward the output register. The select is the only logic that
-depends on a slice's valid in the data path.
+selected when its valid and its enable are both high.
+
+The merge is a chain of eight stages, ``u_response_merge_0`` to
+``u_response_merge_7``, one above each slice. Stage ``s`` forms the select of
+slice ``s``, gates that slice's 521 bits (error, tag and data) with it and ORs
+them into the partial result that comes from its outer neighbour. Stages 0 to
+3 chain eastward and stages 7 to 4 westward, so that only one 521-bit bus
+runs along the strip in each half. At the centre the two chain ends and the
+gated error response are ORed into the output register. A slice's data
+therefore passes at most four AND-OR stages and one OR in the cycle in which
+it is taken, and the select is the only logic that depends on a slice's valid
+in the data path. Every stage is a module of its own, so that the layout can
+place it above its slice. Synthesis must keep the 16 merge modules as
+hierarchy, because a flat netlist lets it build gates that combine two or
+three slices, which pulls every slice's bus to the middle of the strip.
 
 The enables of the next cycle are decided from registered state alone.
 
@@ -119,9 +136,11 @@ The enables of the next cycle are decided from registered state alone.
 
 A response is taken into the output register, or into the skid register while
 the host holds the output register. Nothing is selected while the skid
-register is full. There is no idle cycle between responses of different slices
-while at least five slices hold responses, because each slice can be granted
-at most once every five cycles.
+register is full, so the chains are 0 then, and the output register takes the
+OR of the chains and the gated skid register instead of a multiplexer. There
+is no idle cycle between responses of different slices while at least five
+slices hold responses, because each slice can be granted at most once every
+five cycles.
 
 .. list-table:: Response path with the network idle
    :header-rows: 1
@@ -151,8 +170,10 @@ Far memory
 A slice raises ``far_req_pending`` when it holds a whole packet. The arbiter
 grants one slice with a one-cycle ``far_req_grant`` pulse, round-robin from
 the slice after the last grant. The granted slice sends its beats without a
-gap, each beat gated by the slice's own valid next to the slice and merged by
-an OR tree into the receive register. The arbiter follows the packet at the
+gap. Each beat is gated by the slice's own valid in a far-request merge stage
+above the slice (``u_far_merge_0`` to ``u_far_merge_7``), which ORs it into a
+chain built like the response chain. The two chain ends are ORed into the
+receive register at the centre. The arbiter follows the packet at the
 receive register from the header's opcode (opcode 2 carries four data beats,
 every other opcode none) and gives the next grant in the cycle in which the
 packet's last beat arrives. Because the delay from grant to header is not
@@ -184,6 +205,13 @@ Read data is captured in the setup phase (``apb_psel`` high, ``apb_penable``
 low) and held through the access phase. ``apb_pready`` is the synchronized
 ``presetn``, so it is low while the APB domain is in reset and high otherwise.
 ``apb_pslverr`` is always 0.
+
+The capture in the setup phase takes priority over the reset of the read data
+register. The first transfer after ``presetn`` rises can have its setup phase
+on the last edge at which the synchronized reset is still low and complete in
+the next cycle, and it must read the register's value (the ID, for example).
+The registers it reads already hold their reset values at that edge. A read
+that has to wait in its access phase while the domain is in reset reads 0.
 
 The snapshot request that goes to the core rises only once the last
 acknowledge has fallen in ``pclk``, and falls as soon as software clears
@@ -340,7 +368,7 @@ with the slices as black boxes. They are estimates without the strip's wires.
      - 1,079
      - FIFO (640), output, receive and forwarding registers (128 each)
    * - MBIST control
-     - 180
+     - 181
      - Results and fail receive registers (48 each), sequencer (34)
    * - APB registers
      - 52
@@ -349,31 +377,70 @@ with the slices as black boxes. They are estimates without the strip's wires.
      - 14
      - Slice reset copies (8)
    * - Total
-     - 4,783
+     - 4,784
      -
 
-Synthesis joins the nine equal copies of the core reset into one, which gives
-4,775 flip-flops, 12 clock gates and about 15,900 cells. Of these flip-flops,
-24 are in synchronizers. The cell count is about 13% over the estimate of 14,000 for the
-top. About 3,700 of the cells are inverters, most of them behind flip-flops,
-because the ASAP7 flip-flops have only an inverted output and synthesis keeps
-the polarity of every register.
+The merge stages hold no flip-flops. Synthesis keeps every register, the nine
+copies of the core reset included, which gives 4,784 flip-flops and 12 clock
+gates. Of these flip-flops, 24 are in synchronizers. About 3,700 of the cells
+are inverters, most of them behind flip-flops, because the ASAP7 flip-flops
+have only an inverted output and synthesis keeps the polarity of every
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Area (um2)
+   * - Flat
+     - 15,137
+     - 2,334
+   * - Merge stages kept as modules
+     - 18,443
+     - 2,509
+
+With the merge stages kept, each response stage has about 525 cells and each
+far-request stage 131, because every bit takes its own AND-OR gate instead of
+a gate that combines several slices. The layout needs that netlist, which is
+about 32% over the estimate of 14,000 cells for the top.
 
 Timing
 ------
 
 The slice link gives the top 458 ps of the cycle. The two paths that start at
 a slice's ``host_rsp_valid`` are the tightest, because the valid is used in
-the cycle in which it arrives. In the data path it passes one gate with the
-registered enable, the buffer tree to the 521 gated bits, the OR tree and the
-skid multiplexer of the output register. In the control path it passes the
-check that exactly one source is selected, which loads the output or skid
-register and the acknowledge and history registers. With the slice's 375 ps
-at the pin, the synthesis estimate puts these paths within about 65 ps of the
-833 ps clock, met in some runs and missed in others, and it does not count the
-strip's wires. They are the paths to watch in the first layout. Every other
-link starts or ends in a top register with at most three gate levels beside
-it.
+the cycle in which it arrives. In the data path it passes the select gate in
+its merge stage, the buffer tree to the 521 gated bits, up to four AND-OR
+stages of the chain and the OR in front of the output register. In the control
+path it passes the check that exactly one source is selected, which loads the
+output or skid register and the acknowledge and history registers. With the
+slice's 375 ps at the pin, the synthesis estimate puts both within a few ps of
+the 833 ps clock. The estimate does not count the
+strip's wires (about 470 um from an outer slice to the centre), so these are
+the paths to watch in the layout. Every other link starts or ends in a top
+register with at most three gate levels beside it.
+
+.. list-table:: Synthesis estimate at the slow corner
+   :header-rows: 1
+
+   * - Netlist
+     - Worst slack, ideal clocks (ps)
+     - Miss by the layout estimate (ps)
+     - Latest path
+   * - Flat
+     - -19.6
+     - 7
+     - Core reset synchronizer to ``far_req_valid``
+   * - Merge stages kept
+     - -26.7
+     - 18
+     - Core reset synchronizer to ``far_rsp_ready``
+
+The worst slack with ideal clocks is on the 32-bit hit and miss counters in
+both netlists. The latest paths by the layout estimate run from the core
+reset synchronizer through its ``test_mode`` bypass to the four handshake
+outputs that it holds low.
 
 Smoke test
 ----------
@@ -384,7 +451,9 @@ cycles, sends far packets for writes and odd sectors, counts hits and misses
 and plants one MBIST fault (slice 5, macro 2). It checks the credits, error
 responses, the latencies above, response round robin with no idle cycle,
 far packets against a far-memory model, the APB registers, two counter
-snapshots, MBIST from APB and from the pin, and both resets alone. Run it from
+snapshots, MBIST from APB and from the pin, and both resets alone. After the
+APB reset its first transfer reads ``ID`` in the first cycle after ``presetn``
+rises. Run it from
 the repository root:
 
 .. code-block:: sh

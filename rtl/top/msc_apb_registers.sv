@@ -129,11 +129,14 @@ module msc_apb_registers
   end
 
   // capture read data in the setup phase
+  // The setup phase takes priority over the reset, because the first transfer after presetn can have
+  // its setup phase on the last edge of the reset and complete in the next cycle. The registers it
+  // reads already hold their reset values then. A transfer that waits for the reset reads 0.
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      apb_prdata <= '0;
-    end else if (setup) begin
+    if (setup) begin
       apb_prdata <= read_value;
+    end else if (!apb_rst_n) begin
+      apb_prdata <= '0;
     end
   end
 

@@ -10,8 +10,12 @@ module msc_far_arbiter
   // slice request side
   input  logic [SLICE_COUNT-1:0]              slice_req_pending,
   output logic [SLICE_COUNT-1:0]              slice_req_grant,
-  input  logic [SLICE_COUNT-1:0]              slice_req_valid,
-  input  logic [SLICE_COUNT-1:0][BEAT_BITS-1:0] slice_req_data,
+
+  // beats merged along the strip, each half towards the centre
+  input  logic                                west_beat_valid,
+  input  logic [BEAT_BITS-1:0]                west_beat_data,
+  input  logic                                east_beat_valid,
+  input  logic [BEAT_BITS-1:0]                east_beat_data,
 
   // far request port
   output logic                                far_req_valid,
@@ -62,6 +66,10 @@ module msc_far_arbiter
   logic [POINTER_BITS-1:0]    read_pointer;
   logic [COUNT_BITS-1:0]      held;
   logic [POINTER_BITS:0]      fifo_count;
+  logic [POINTER_BITS:0]      fifo_count_kept;
+  logic [POINTER_BITS:0]      fifo_count_popped;
+  logic [COUNT_BITS-1:0]      held_received;
+  logic [COUNT_BITS-1:0]      held_sent;
   logic                       fifo_empty;
   logic                       push;
   logic                       pop;
@@ -77,15 +85,9 @@ module msc_far_arbiter
   logic                       response_clk;
 
   // receive slice beats
-  // Only the granted slice drives a beat, so the beats are merged by AND and OR along the strip.
-  always_comb begin
-    merged_data = '0;
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      merged_data = merged_data | (slice_req_data[s] & {BEAT_BITS{slice_req_valid[s]}});
-    end
-  end
-
-  assign merged_valid = |slice_req_valid;
+  // Only the granted slice drives a beat, so the two chains are joined by OR.
+  assign merged_valid = west_beat_valid || east_beat_valid;
+  assign merged_data = west_beat_data | east_beat_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,7 +111,9 @@ module msc_far_arbiter
 
   // grant round-robin, one packet in flight at a time
   // The delay from grant to header is not fixed, so the next grant waits for the end of the packet.
-  assign room = held + COUNT_BITS'(receive_valid) + COUNT_BITS'(PACKET_BEATS) <= COUNT_BITS'(HELD_BEATS);
+  assign held_received = held + COUNT_BITS'(receive_valid);
+  assign held_sent = held_received - 1'b1;
+  assign room = held_received + COUNT_BITS'(PACKET_BEATS) <= COUNT_BITS'(HELD_BEATS);
 
   always_comb begin
     for (int s = 0; s < SLICE_COUNT; s++) begin
@@ -158,6 +162,10 @@ module msc_far_arbiter
   assign push = receive_valid && !(head_free && fifo_empty);
   assign pop = head_free && !fifo_empty;
 
+  // count both outcomes ahead, since far_req_ready arrives late in the cycle
+  assign fifo_count_kept = fifo_count + (POINTER_BITS + 1)'(receive_valid);
+  assign fifo_count_popped = fifo_count_kept - 1'b1;
+
   always_comb begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       fifo_write[i] = push && (write_pointer == POINTER_BITS'(i));
@@ -195,8 +203,12 @@ module msc_far_arbiter
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      fifo_count <= fifo_count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
-      held <= held + COUNT_BITS'(receive_valid) - COUNT_BITS'(far_req_valid && far_req_ready);
+      if (!head_free) begin
+        fifo_count <= fifo_count_kept;
+      end else if (!fifo_empty) begin
+        fifo_count <= fifo_count_popped;
+      end
+      held <= (far_req_valid && far_req_ready) ? held_sent : held_received;
       if (head_free) begin
         far_req_valid <= !fifo_empty || receive_valid;
       end

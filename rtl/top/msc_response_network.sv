@@ -7,12 +7,13 @@ module msc_response_network
   input  logic                                     rst_n,
   input  logic                                     scan_en,
 
-  // slice response port registers, read across the strip
+  // slice response port registers and the merge chains along the strip
   input  logic [SLICE_COUNT-1:0]                   slice_rsp_valid,
-  input  logic [SLICE_COUNT-1:0][HOST_TAG_BITS-1:0] slice_rsp_tag,
-  input  logic [SLICE_COUNT-1:0]                   slice_rsp_error,
-  input  logic [SLICE_COUNT-1:0][LINE_BITS-1:0]    slice_rsp_data,
   output logic [SLICE_COUNT-1:0]                   slice_rsp_ack,
+  output logic [SLICE_COUNT-1:0]                   select_enable,
+  input  logic [SLICE_COUNT-1:0]                   slice_select,
+  input  logic [HOST_TAG_BITS+LINE_BITS:0]         west_response,
+  input  logic [HOST_TAG_BITS+LINE_BITS:0]         east_response,
 
   // error responses of the host port
   input  logic                                     error_valid,
@@ -39,15 +40,12 @@ module msc_response_network
     logic [LINE_BITS-1:0]     data;
   } response_t;
 
-  response_t                  source_response [SOURCES];
-  response_t                  west_merged;
-  response_t                  east_merged;
+  response_t                  error_response;
   response_t                  picked;
   response_t                  output_response;
   response_t                  skid_response;
   logic                       output_valid;
   logic                       skid_valid;
-  logic [SOURCES-1:0]         request;
   logic [SOURCES-1:0]         enable;
   logic [SOURCES-1:0]         select_allowed;
   logic [SOURCES-1:0]         select;
@@ -90,43 +88,24 @@ module msc_response_network
     more_than_one = (|several) || (any[0] && any[1]) || (any[0] && any[2]) || (any[1] && any[2]);
   endfunction
 
-  always_comb begin
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      source_response[s].error = slice_rsp_error[s];
-      source_response[s].tag = slice_rsp_tag[s];
-      source_response[s].data = slice_rsp_data[s];
-    end
-    source_response[ERROR_SOURCE].error = 1'b1;
-    source_response[ERROR_SOURCE].tag = error_tag;
-    source_response[ERROR_SOURCE].data = '0;
-  end
-
   // select the enabled sources that hold a response
-  // The enables are registered, so each slice's valid passes one gate next to the slice before it
-  // gates the data. A single enable grants a source known to be waiting. Several enables catch a
-  // response that appears in an idle cycle, which is taken only when exactly one appears.
-  // Nothing is selected while the skid buffer is full.
-  assign request = {error_valid, slice_rsp_valid};
+  // The enables are registered, so each slice's valid passes one gate in its merge stage, next to
+  // the slice, before it gates the data. A single enable grants a source known to be waiting.
+  // Several enables catch a response that appears in an idle cycle, which is taken only when exactly
+  // one appears. Nothing is selected while the skid buffer is full.
   assign select_allowed = enable & {SOURCES{!skid_valid}};
-  assign select = request & select_allowed;
+  assign select_enable = select_allowed[SLICE_COUNT-1:0];
+  assign select = {error_valid && select_allowed[ERROR_SOURCE], slice_select};
   assign select_one = |select && !more_than_one(select);
   assign take = select_one ? select : '0;
   assign take_any = select_one;
   assign error_taken = take[ERROR_SOURCE];
 
-  // merge along the strip, each half towards the centre
-  always_comb begin
-    west_merged = '0;
-    east_merged = '0;
-    for (int s = 0; s < SLICE_COUNT / 2; s++) begin
-      west_merged = west_merged | (source_response[s] & {$bits(response_t){select[s]}});
-    end
-    for (int s = SLICE_COUNT / 2; s < SLICE_COUNT; s++) begin
-      east_merged = east_merged | (source_response[s] & {$bits(response_t){select[s]}});
-    end
-    picked = west_merged | east_merged
-             | (source_response[ERROR_SOURCE] & {$bits(response_t){select[ERROR_SOURCE]}});
-  end
+  // join both chains and the error response at the centre
+  assign error_response.error = 1'b1;
+  assign error_response.tag = error_tag;
+  assign error_response.data = '0;
+  assign picked = west_response | east_response | (error_response & {$bits(response_t){select[ERROR_SOURCE]}});
 
   // output register with skid buffer
   assign output_free = !output_valid || host_rsp_ready;
@@ -160,8 +139,11 @@ module msc_response_network
     .gated_clk(skid_clk)
   );
 
+  // load the skid register or the picked response
+  // Nothing is selected while the skid register is full, so the chains are 0 then and an OR
+  // replaces the multiplexer on the late path.
   always_ff @(posedge output_clk) begin
-    output_response <= skid_valid ? skid_response : picked;
+    output_response <= picked | (skid_response & {$bits(response_t){skid_valid}});
   end
 
   always_ff @(posedge skid_clk) begin

@@ -65,6 +65,7 @@ module msc_top
 );
 
   localparam int MACRO_COUNT = SLICE_COUNT * MACROS_PER_SLICE;
+  localparam int RESPONSE_BITS = 1 + HOST_TAG_BITS + LINE_BITS;
 
   // resets
   logic                                          core_rst_n;
@@ -93,6 +94,9 @@ module msc_top
   logic [SLICE_COUNT-1:0]                        response_error;
   logic [SLICE_COUNT-1:0][LINE_BITS-1:0]         response_data;
   logic [SLICE_COUNT-1:0]                        response_ack;
+  logic [SLICE_COUNT-1:0]                        response_select_enable;
+  logic [SLICE_COUNT-1:0]                        response_select;
+  logic [SLICE_COUNT-1:0][RESPONSE_BITS-1:0]     response_chain;
   logic                                          network_empty;
   logic                                          host_valid_registered;
 
@@ -101,6 +105,8 @@ module msc_top
   logic [SLICE_COUNT-1:0]                        far_grant;
   logic [SLICE_COUNT-1:0]                        far_beat_valid;
   logic [SLICE_COUNT-1:0][BEAT_BITS-1:0]         far_beat_data;
+  logic [SLICE_COUNT-1:0]                        far_chain_valid;
+  logic [SLICE_COUNT-1:0][BEAT_BITS-1:0]         far_chain_data;
   logic [SLICE_COUNT-1:0]                        far_return_valid;
   logic [BEAT_BITS-1:0]                          far_return_data;
   logic                                          arbiter_empty;
@@ -185,10 +191,11 @@ module msc_top
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .slice_rsp_valid(response_valid),
-    .slice_rsp_tag(response_tag),
-    .slice_rsp_error(response_error),
-    .slice_rsp_data(response_data),
     .slice_rsp_ack(response_ack),
+    .select_enable(response_select_enable),
+    .slice_select(response_select),
+    .west_response(response_chain[3]),
+    .east_response(response_chain[4]),
     .error_valid(error_valid),
     .error_tag(error_tag),
     .error_taken(error_taken),
@@ -206,8 +213,10 @@ module msc_top
     .scan_en(scan_en),
     .slice_req_pending(far_pending),
     .slice_req_grant(far_grant),
-    .slice_req_valid(far_beat_valid),
-    .slice_req_data(far_beat_data),
+    .west_beat_valid(far_chain_valid[3]),
+    .west_beat_data(far_chain_data[3]),
+    .east_beat_valid(far_chain_valid[4]),
+    .east_beat_data(far_chain_data[4]),
     .far_req_valid(far_valid_registered),
     .far_req_ready(far_req_ready),
     .far_req_data(far_req_data),
@@ -218,6 +227,170 @@ module msc_top
     .slice_rsp_data(far_return_data),
     .response_enable(response_enable),
     .arbiter_empty(arbiter_empty)
+  );
+
+  // response merge chain above the slices
+  // Each stage sits above its slice, so that one 521-bit partial result runs along the strip in
+  // each half. The west half chains eastward and the east half westward, into the output register.
+  msc_response_merge u_response_merge_0 (
+    .slice_rsp_valid(response_valid[0]),
+    .slice_rsp_tag(response_tag[0]),
+    .slice_rsp_error(response_error[0]),
+    .slice_rsp_data(response_data[0]),
+    .select_enable(response_select_enable[0]),
+    .select(response_select[0]),
+    .chain_in('0),
+    .chain_out(response_chain[0])
+  );
+
+  msc_response_merge u_response_merge_1 (
+    .slice_rsp_valid(response_valid[1]),
+    .slice_rsp_tag(response_tag[1]),
+    .slice_rsp_error(response_error[1]),
+    .slice_rsp_data(response_data[1]),
+    .select_enable(response_select_enable[1]),
+    .select(response_select[1]),
+    .chain_in(response_chain[0]),
+    .chain_out(response_chain[1])
+  );
+
+  msc_response_merge u_response_merge_2 (
+    .slice_rsp_valid(response_valid[2]),
+    .slice_rsp_tag(response_tag[2]),
+    .slice_rsp_error(response_error[2]),
+    .slice_rsp_data(response_data[2]),
+    .select_enable(response_select_enable[2]),
+    .select(response_select[2]),
+    .chain_in(response_chain[1]),
+    .chain_out(response_chain[2])
+  );
+
+  msc_response_merge u_response_merge_3 (
+    .slice_rsp_valid(response_valid[3]),
+    .slice_rsp_tag(response_tag[3]),
+    .slice_rsp_error(response_error[3]),
+    .slice_rsp_data(response_data[3]),
+    .select_enable(response_select_enable[3]),
+    .select(response_select[3]),
+    .chain_in(response_chain[2]),
+    .chain_out(response_chain[3])
+  );
+
+  msc_response_merge u_response_merge_4 (
+    .slice_rsp_valid(response_valid[4]),
+    .slice_rsp_tag(response_tag[4]),
+    .slice_rsp_error(response_error[4]),
+    .slice_rsp_data(response_data[4]),
+    .select_enable(response_select_enable[4]),
+    .select(response_select[4]),
+    .chain_in(response_chain[5]),
+    .chain_out(response_chain[4])
+  );
+
+  msc_response_merge u_response_merge_5 (
+    .slice_rsp_valid(response_valid[5]),
+    .slice_rsp_tag(response_tag[5]),
+    .slice_rsp_error(response_error[5]),
+    .slice_rsp_data(response_data[5]),
+    .select_enable(response_select_enable[5]),
+    .select(response_select[5]),
+    .chain_in(response_chain[6]),
+    .chain_out(response_chain[5])
+  );
+
+  msc_response_merge u_response_merge_6 (
+    .slice_rsp_valid(response_valid[6]),
+    .slice_rsp_tag(response_tag[6]),
+    .slice_rsp_error(response_error[6]),
+    .slice_rsp_data(response_data[6]),
+    .select_enable(response_select_enable[6]),
+    .select(response_select[6]),
+    .chain_in(response_chain[7]),
+    .chain_out(response_chain[6])
+  );
+
+  msc_response_merge u_response_merge_7 (
+    .slice_rsp_valid(response_valid[7]),
+    .slice_rsp_tag(response_tag[7]),
+    .slice_rsp_error(response_error[7]),
+    .slice_rsp_data(response_data[7]),
+    .select_enable(response_select_enable[7]),
+    .select(response_select[7]),
+    .chain_in('0),
+    .chain_out(response_chain[7])
+  );
+
+  // far-request merge chain above the slices
+  msc_far_merge u_far_merge_0 (
+    .slice_req_valid(far_beat_valid[0]),
+    .slice_req_data(far_beat_data[0]),
+    .chain_in_valid(1'b0),
+    .chain_in_data('0),
+    .chain_out_valid(far_chain_valid[0]),
+    .chain_out_data(far_chain_data[0])
+  );
+
+  msc_far_merge u_far_merge_1 (
+    .slice_req_valid(far_beat_valid[1]),
+    .slice_req_data(far_beat_data[1]),
+    .chain_in_valid(far_chain_valid[0]),
+    .chain_in_data(far_chain_data[0]),
+    .chain_out_valid(far_chain_valid[1]),
+    .chain_out_data(far_chain_data[1])
+  );
+
+  msc_far_merge u_far_merge_2 (
+    .slice_req_valid(far_beat_valid[2]),
+    .slice_req_data(far_beat_data[2]),
+    .chain_in_valid(far_chain_valid[1]),
+    .chain_in_data(far_chain_data[1]),
+    .chain_out_valid(far_chain_valid[2]),
+    .chain_out_data(far_chain_data[2])
+  );
+
+  msc_far_merge u_far_merge_3 (
+    .slice_req_valid(far_beat_valid[3]),
+    .slice_req_data(far_beat_data[3]),
+    .chain_in_valid(far_chain_valid[2]),
+    .chain_in_data(far_chain_data[2]),
+    .chain_out_valid(far_chain_valid[3]),
+    .chain_out_data(far_chain_data[3])
+  );
+
+  msc_far_merge u_far_merge_4 (
+    .slice_req_valid(far_beat_valid[4]),
+    .slice_req_data(far_beat_data[4]),
+    .chain_in_valid(far_chain_valid[5]),
+    .chain_in_data(far_chain_data[5]),
+    .chain_out_valid(far_chain_valid[4]),
+    .chain_out_data(far_chain_data[4])
+  );
+
+  msc_far_merge u_far_merge_5 (
+    .slice_req_valid(far_beat_valid[5]),
+    .slice_req_data(far_beat_data[5]),
+    .chain_in_valid(far_chain_valid[6]),
+    .chain_in_data(far_chain_data[6]),
+    .chain_out_valid(far_chain_valid[5]),
+    .chain_out_data(far_chain_data[5])
+  );
+
+  msc_far_merge u_far_merge_6 (
+    .slice_req_valid(far_beat_valid[6]),
+    .slice_req_data(far_beat_data[6]),
+    .chain_in_valid(far_chain_valid[7]),
+    .chain_in_data(far_chain_data[7]),
+    .chain_out_valid(far_chain_valid[6]),
+    .chain_out_data(far_chain_data[6])
+  );
+
+  msc_far_merge u_far_merge_7 (
+    .slice_req_valid(far_beat_valid[7]),
+    .slice_req_data(far_beat_data[7]),
+    .chain_in_valid(1'b0),
+    .chain_in_data('0),
+    .chain_out_valid(far_chain_valid[7]),
+    .chain_out_data(far_chain_data[7])
   );
 
   msc_mbist_control u_mbist_control (

@@ -5,7 +5,9 @@ rtl/lib/msc_clock_gate.sv
 sim/cells/ICGx1_ASAP7_75t_R.v
 rtl/top/msc_reset_control.sv
 rtl/top/msc_host_port.sv
+rtl/top/msc_response_merge.sv
 rtl/top/msc_response_network.sv
+rtl/top/msc_far_merge.sv
 rtl/top/msc_far_arbiter.sv
 rtl/top/msc_mbist_sequencer.sv
 rtl/top/msc_mbist_control.sv

@@ -630,6 +630,10 @@ module msc_top_smoke_tb;
     end
     presetn = 1'b1;
     core_enabled = 1'b0;
+    apb_read(12'h000, read_data);
+    if (read_data != 32'h4D534301) begin
+      fail($sformatf("ID %08x in the first transfer after presetn", read_data));
+    end
     apb_read(12'h004, read_data);
     if (read_data != 32'h0) begin
       fail("CONTROL not cleared by presetn");
