@@ -111,3 +111,30 @@ $(SLICE_BUILD)/eco/inputs.sha256: $(SLICE_BUILD)/route/msc_slice.def FORCE
 $(SLICE_BUILD)/eco/msc_slice.def: $(SLICE_BUILD)/eco/inputs.sha256
 	set -o pipefail; $(LAYOUT) flow/slice/eco.tcl 2>&1 | tee $(@D)/eco.log
 	cat $(@D)/reports/summary.rpt
+
+# Final database, netlist, constraints, abstract, timing views, GDS and picture
+SLICE_KIT := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(addprefix $(SLICE_KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeram_256x128.lef \
+	fakeregfile_128x64.lef)
+SLICE_CELL_GDS := $(addprefix $(SLICE_KIT)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+SLICE_VIEWS := slow fast typical
+
+$(SLICE_BUILD)/final/inputs.sha256: $(SLICE_BUILD)/eco/msc_slice.def FORCE
+	$(call stamp,laypnr --version; klayout -v,$(SLICE_BUILD)/eco/msc_slice.odb $(SLICE_SDC) $(SLICE_FINAL_SCRIPTS))
+
+# Each timing view is written in a session of its own, so that it holds one corner's delays.
+# The kit ships the macros without layout, so their cells stay empty in the GDS.
+$(SLICE_BUILD)/final/msc_slice.gds: $(SLICE_BUILD)/final/inputs.sha256
+	rm -f $@
+	set -o pipefail; $(LAYOUT) flow/slice/finish.tcl 2>&1 | tee $(@D)/finish.log
+	set -o pipefail; for view in $(SLICE_VIEWS); do \
+		SLICE_VIEW=$$view $(LAYOUT) flow/slice/views.tcl 2>&1 | tee $(@D)/views_$$view.log || exit 1; done
+	set -o pipefail; klayout -zz -rd def_file=$(@D)/msc_slice.def -rd gds_out=$@.new \
+		-rd tech_file=$(SLICE_KIT)/KLayout/asap7.lyt -rd lef_files="$(SLICE_LEFS)" \
+		-rd cell_gds="$(SLICE_CELL_GDS)" -rd allow_empty='fake.*' -r flow/slice/merge_gds.py 2>&1 | tee $(@D)/gds.log
+	mv -f $@.new $@
+	PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(@D)/msc_slice.def PICTURE_PNG=$(@D)/msc_slice.png PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl > $(@D)/picture.log 2>&1
+	cat $(@D)/reports/summary.rpt
