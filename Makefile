@@ -19,13 +19,22 @@ SLICE_SETTINGS := flow/slice/settings.tcl
 SLICE_FLOORPLAN_SCRIPTS := $(SLICE_SETTINGS) flow/slice/floorplan.tcl flow/slice/scan.tcl flow/slice/pdn.tcl
 SLICE_GPL_SCRIPTS := $(SLICE_SETTINGS) flow/slice/global_place.tcl flow/slice/scan.tcl flow/slice/checks.tcl
 SLICE_PLACE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/place.tcl flow/slice/place_summary.tcl flow/common/picture.tcl
+SLICE_CTS_SCRIPTS := $(SLICE_SETTINGS) flow/slice/cts.tcl flow/slice/checks.tcl flow/slice/reports.tcl flow/slice/place_summary.tcl
+SLICE_ROUTE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/route.tcl flow/slice/reports.tcl
+SLICE_ECO_SCRIPTS := $(SLICE_SETTINGS) flow/slice/eco.tcl flow/slice/reports.tcl
+SLICE_FINAL_SCRIPTS := $(SLICE_SETTINGS) flow/slice/finish.tcl flow/slice/views.tcl flow/slice/reports.tcl \
+	flow/slice/merge_gds.py flow/common/picture.tcl
 
 # Slice stages
-.PHONY: synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice clean-slice
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice cts-slice route-slice eco-slice final-slice eqcheck-slice clean-slice
 synth-slice: $(SLICE_BUILD)/synth/msc_slice.v
 floorplan-slice: $(SLICE_BUILD)/floorplan/msc_slice.odb
 gpl-slice: $(SLICE_BUILD)/gpl/msc_slice.def
 place-slice: $(SLICE_BUILD)/place/msc_slice.def
+cts-slice: $(SLICE_BUILD)/cts/msc_slice.def
+route-slice: $(SLICE_BUILD)/route/msc_slice.def
+eco-slice: $(SLICE_BUILD)/eco/msc_slice.def
+final-slice: $(SLICE_BUILD)/final/msc_slice.gds
 eqcheck-slice: $(SLICE_BUILD)/eqcheck/passed
 
 clean-slice:

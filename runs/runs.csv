@@ -16,3 +16,8 @@ top-03,2026-12-23,msc_top,place,53.9,0.0,-5.9,33481,,3506.6,22613,strip 80 um; d
 top-04,2026-12-23,msc_top,place,29.0,0.0,-5.2,29001,,3537.4,22951,as top-03 with the reset-to-handshake bounds in the constraints; early sign-off fails sdc on the limits' missing driver and load and shift scan budgets
 top-05,2026-12-23,msc_top,place,70.7,0.0,-7.0,28502,,3191.0,20562,make place-top on newer RTL (15145 cells from synthesis) and a 108.7 um slice; die 942.4 x 237.3 um; floorplan channel and SLVT checks pass
 top-06,2026-12-23,msc_top,place,52.2,0.0,-5.9,29478,,3207.6,20791,make place-top with the final constraints (lock-up latches bounded from their cells); floorplan channel and SLVT checks pass on both levels; slices untimed (no view)
+slice-12,2026-12-23,msc_slice,route,16.8,0.0,10.1,0,4,5085.3,34949,first clock tree and route; figures at global route after repair; router left 4 violations at the stacked tag macros' lowest pins and the clk pin; fill stopped without LVT and SLVT fillers
+slice-13,2026-12-23,msc_slice,route,29.4,0.0,4.6,0,0,5068.3,35324,tag macros two rows above the sector macros; clk pin 24 nm wide; fillers of every flavour; figures on extracted wires
+slice-14,2026-12-23,msc_slice,eco,-9.6,-45.2,12.7,0,0,5118.7,35961,trial: hold ECO to a 10 ps margin on the routed slice-13; 637 buffers broke setup of the near-memory read inputs; not kept
+slice-15,2026-12-23,msc_slice,route,29.4,0.0,5.2,0,2,5074.1,35435,trial: hold margin 15 ps at global route; hold gained 0.6 ps and the router left 2 violations; not kept
+slice-16,2026-12-23,msc_slice,final,31.1,0.0,3.2,0,0,5068.3,35324,constraints read again on extracted wires; ECO repairs misses only and found none; views and GDS written; sign-off setup 32.4 ps hold 3.5 ps drop 0.52% skew 12.8 ps; macros left empty in the GDS after M4.S.2 at the line buffer pins; bench and gate-level runs fail outside the layout

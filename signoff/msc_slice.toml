@@ -53,3 +53,17 @@ against = "mean"
 name = "near_*"
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
+
+# test_mode stays on the slice's interface, but nothing in the slice reads it: the slice has no
+# reset synchronizer (rst_n arrives synchronized from the top) and no clock gate for it to bypass
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is kept on the slice interface; the slice holds no synchronizer or clock gate for it to bypass, and the RTL leaves it unused"
+
+# cfg_slice_id is a constant of each slice instance at the top
+[[crossing]]
+scheme = "static"
+from = ["cfg_slice_id"]
+to = ["u_far.slice_number"]
+reason = "the top ties cfg_slice_id to the literal slice number of each instance, so it never switches after power-up; it is timed as a static input (doc/budgets.rst, Exceptions)"

@@ -74,12 +74,16 @@ lassign [master_size $sector_way0] sector_width sector_height
 lassign [master_size $line_buffer0] line_width
 
 # Place way 0 on the west edge, sector macro below its tag macro, mirrored so the pins face east
+# The tag macro stands two rows above the sector macro, because its lowest pin lies 48 nm
+# above its edge and the router can reach it only with room to the sector macro's obstruction.
+set stack_gap [expr {2 * $row_height}]
+set tag_bottom [expr {$core_bottom + $sector_height + $stack_gap}]
 place_macro -macro_name $sector_way0 -location [list $core_left $core_bottom] -orientation MY
-place_macro -macro_name $tag_way0 -location [list $core_left [expr {$core_bottom + $sector_height}]] -orientation MY
+place_macro -macro_name $tag_way0 -location [list $core_left $tag_bottom] -orientation MY
 
 # Place way 1 on the east edge, unmirrored so the pins face west
 place_macro -macro_name $sector_way1 -location [list [expr {$core_right - $sector_width}] $core_bottom] -orientation R0
-place_macro -macro_name $tag_way1 -location [list [expr {$core_right - $tag_width}] [expr {$core_bottom + $sector_height}]] -orientation R0
+place_macro -macro_name $tag_way1 -location [list [expr {$core_right - $tag_width}] $tag_bottom] -orientation R0
 
 # Place the line buffers back to back at the middle of the south edge, above the near-port band
 set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
@@ -150,9 +154,10 @@ puts "Pins near: [llength $near_names] on bottom:$near_begin-$near_end"
 set_io_pin_constraint -pin_names $near_names -region bottom:$near_begin-$near_end
 
 # Fix the clock at the middle of the north edge, on the nearest M5 track
+# The pin is as wide as a plain M5 wire, since M5 allows only the widths of its width table.
 set clock_x [format %.3f [expr {$die_left + $die_width / 2}]]
 set die_top [expr {[$die yMax] / double($database_units)}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_top] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_top] -pin_size {0.024 0.4} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers $pin_layers_vertical -exclude left:* -exclude right:* -corner_avoidance 1.0
 
 # Swap every flop for its scan twin
