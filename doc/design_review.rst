@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed against the statement of work before any
 design work, by working concrete cases through it and recomputing its
-budgets. Findings DR-01 to DR-15 come from that review and DR-16 to DR-20
-from a second review of the plan. Every finding was adopted, and the
+budgets. Findings DR-01 to DR-15 come from that review, DR-16 to DR-20
+from a second review of the plan, and DR-21 to DR-23 from the protocol
+models. Every finding was adopted, and the
 specification carries each fix. The last column names the testbench run,
 sign-off check or project script that fails if the fault comes back.
 
@@ -198,6 +199,32 @@ sign-off check or project script that fails if the fault comes back.
        again only after the core has seen 0 and then 1. A core reset
        discards near-memory contents.
      - ``test=reset_core``, ``test=disabled``
+   * - DR-21
+     - An earlier read was held until its entry retired while a later
+       partial write used the landed sectors and issued its near read. The
+       read then replayed into a page miss before the merge write was
+       issued, so the eviction missed the merge and the fill overwrote it.
+       Found by the message model.
+     - serious
+     - The frame rule also waits for later requests to the frame that are
+       decided and still owe a near command.
+     - Message model variant 13; slice smoke test; ``test=collisions``
+   * - DR-22
+     - Two requests to one frame with different page tags in consecutive
+       cycles: the second one's table search missed the entry the first one
+       was opening, so the frame got two entries. Found by the pipeline
+       model.
+     - serious
+     - The table searches see the entry or pending request opened by the
+       operation just ahead, like the metadata bypass.
+     - Pipeline model variant 2; slice smoke test; ``test=collisions``
+   * - DR-23
+     - After a far error a held full-line write set the sector-valid bit,
+       and the landing update coming behind it cleared the bit again.
+       Found by the pipeline model.
+     - serious
+     - A landing update only sets sector-valid bits.
+     - Pipeline model variant 4; slice smoke test; ``test=far_error``
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles) and fill latency (8), the MBIST cycle count, the metadata

@@ -160,6 +160,17 @@ A request may use an entry's landed bits only when its page tag equals the
 entry's new page tag. A request for the old page, or for any third page, is
 held until the entry retires and then repeats its lookup (DR-17).
 
+The protocol models (see Protocol models) settled three further rules. A
+request that would open an entry for a frame also waits for later requests to
+that frame that are already decided and still owe a near command, such as a
+partial write that used landed sectors and has not issued its merge write
+(DR-21). The in-flight and pending-line searches see the entry or pending
+request opened by the operation just ahead in the pipeline, as the metadata
+bypass does, so two requests to one frame in consecutive cycles never open
+two entries (DR-22). A landing update only sets sector-valid bits and never
+clears one, so it cannot undo a held full-line write that set the bit after a
+far error (DR-23).
+
 A page miss reads every sector of the old page that is dirty or not known
 clean from near memory before the fill overwrites it, and sends the dirty
 ones to far memory. Far memory acknowledges each writeback with a header-only
