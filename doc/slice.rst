@@ -64,8 +64,9 @@ The slice's input port register holds the request in cycle 2.
      - Work
    * - 2
      - 0
-     - Choose one operation: a late update, a metadata correction, the new
-       request or a repeated lookup, in that order. Drive the set address
+     - Choose one operation: a late update, a metadata correction, a repeated
+       lookup (the oldest waiting request) or the new request, in that order.
+       A new request that is not taken waits in its slot. Drive the set address
        of both ways to the macros. Write the new request into a free slot.
    * - 3
      - 1
@@ -202,9 +203,17 @@ holds it.
    * - Single-sector fill
      - Page tag, occupied, sector valid; on error, complete cleared instead.
    * - Page fill
-     - Page tag, occupied, every sector valid and complete set; after an
-       error, or when a probe contradicted the metadata, no sector valid and
-       complete cleared. Dirty bits are kept in both cases.
+     - Page tag, occupied, every sector valid and complete set.
+   * - Page fill after a far error
+     - Page tag, occupied, complete cleared. The sector-valid bits are left
+       as they are, because a write served by the landed bits may have set
+       its bit since the sector landed.
+   * - Page fill after a kept probe found another page
+     - Page tag, occupied, no sector valid and complete cleared, because the
+       row described a page that near memory did not hold.
+
+Dirty bits are kept in every case. A landing update never clears a
+sector-valid bit except in the last case.
 
 Line buffer
 -----------
@@ -320,8 +329,8 @@ each ASAP7 flip-flop, because the flip-flops have only an inverted output.
      - Flip-flops
      - Cells
    * - 8
-     - 6,343
-     - 30,224
+     - 6,345
+     - 28,805
    * - 12
      - 6,827
      - 32,968
@@ -332,7 +341,9 @@ each ASAP7 flip-flop, because the flip-flops have only an inverted output.
      - 8,279
      - 40,650
 
-Each entry costs about 121 flip-flops and 650 cells. Four scan chains of at
+The row for 8 entries is from the current RTL. The other rows were
+measured before the late-update and arbitration changes, which added 2
+flip-flops. Each entry costs about 121 flip-flops and 650 cells. Four scan chains of at
 most 1,600 flip-flops allow 6,400, so only 8 entries fit, and 8 is also the
 setting nearest the planned 28,000 cells. ``INFLIGHT_ENTRIES`` is therefore 8.
 
@@ -381,6 +392,99 @@ A read whose near line turns out invalid, or of another page, although
 the metadata called it valid, completes with ``host_rsp_error``. The slice
 then invalidates that frame's metadata entry, so the next access probes
 near memory again.
+
+Protocol model findings
+-----------------------
+
+The protocol models (see Protocol models) found three faults in the first
+policy and fixed twelve rules in all. The table shows where the slice
+carries each rule and which smoke case covers it. Signals are in
+``msc_meta_pipeline`` (pipeline), ``msc_request_queue`` (queue) and
+``msc_inflight_table`` (table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Rule
+     - Where the RTL carries it
+     - Smoke case
+   * - 1. Frame rule also waits for later requests that are decided and
+       owe a near command (counterexample 1)
+     - Queue: ``committed`` (slots in ``SLOT_PIPE``, ``SLOT_WRITE``, or
+       ``SLOT_NEAR`` as a write) of any age sets ``frame_blocked``. The
+       held request wakes when the blocker has issued its near write.
+     - Later partial write passes an earlier held request
+   * - 2. Landed bits only for the entry's new page tag
+     - Pipeline stage 2: ``match_probing`` or ``match_tag`` different gives
+       ``OUTCOME_HOLD_ENTRY``, woken by ``decide_valid`` and
+       ``retire_valid``.
+     - Request of the old page after a landing
+   * - 3. Frame-occupied bit
+     - Table: probe decision on ``meta_marked`` and
+       ``META_OCCUPIED_BIT``. Near builder: fills write occupied, valid only
+       without an error.
+     - Far read error on the critical sector; random traffic
+   * - 4. Reset discards near memory, ``cache_enable`` sampled at lookup
+     - Pipeline stage 2: ``cfg_enable`` low turns an open into
+       ``OUTCOME_ERROR``. The enable copy and its rule after reset are in
+       the top.
+     - Not covered
+   * - 5. Far error counts as landed with error
+     - Table: ``fill_written_error`` sets ``landed`` and ``bad``;
+       retirement waits for ``writeback_count`` to reach zero. Reads and
+       merges that find the line invalid complete with an error.
+     - Far error under a held partial write; error landing behind a
+       full-line write
+   * - 6. Partial write pending until its merge write is issued
+     - Queue: ``pending`` and ``committed`` include ``SLOT_NEAR`` and
+       ``SLOT_WRITE`` for writes.
+     - Later partial write passes an earlier held request
+   * - 7. Page miss reads every sector not known clean before the fill
+       overwrites it
+     - Pipeline: ``candidates`` (dirty bits, or dirty or not valid when the
+       row is not complete). Table: ``fill_query_ordered`` holds the fill's
+       near write until the writeback read of that sector has issued. The
+       far reads may leave earlier, which the rule allows.
+     - Page miss writes back the dirty sectors; later partial write case
+   * - 8. Only the opener takes the critical sector from the landing
+     - Queue: ``bypass_found`` takes a read held on the sector. Every later
+       request to a line is held behind the oldest pending one
+       (``line_blocked``), so at most one request per line is held on a
+       sector and it is the oldest. The rule holds in this form.
+     - Read miss on an empty frame; random traffic
+   * - 9. Hit with ``complete`` clear and sector unknown: a read or partial
+       write probes, a full-line write goes ahead
+     - Pipeline stage 2: ``open_kept`` probe, or ``go`` for a full-line
+       write.
+     - Back-to-back requests; far read error on the critical sector
+   * - 10. Table searches bypassed with the entry opened just ahead
+       (counterexample 2)
+     - Pipeline: ``s3_allocate_*`` matched by frame and set into
+       ``s2_entry_*`` and ``s2_held_ways`` in stage 1, and into ``match``
+       and ``held`` in stage 2. Queue: slots in ``SLOT_PIPE`` count in
+       ``pending`` and ``committed``.
+     - Back-to-back requests, one frame, two page tags; table monitor
+   * - 11. Landing update only sets sector-valid bits (counterexample 3)
+     - Pipeline ``OP_UPDATE``, ``UPDATE_PAGE``: after an error the bits are
+       kept. ``update_stale`` from the table marks the kept-probe case,
+       which clears them.
+     - Error landing behind a full-line write
+   * - 12. Metadata miss writes the frame tag at once; arbitration takes
+       late updates, then replays oldest first, then new requests
+     - Pipeline: ``write_meta`` on a miss. Stage 0: ``replay_taken`` ahead
+       of ``arrival_taken``. Queue: ``oldest_ready`` from the age matrix.
+     - Three frames on one set; random traffic
+   * - R5. Three frames on one set
+     - Pipeline: ``held`` and ``free_way`` skip a way that an entry holds.
+       A late update writes only a way whose tag matches its frame
+       (``any_hit``).
+     - Three frames on one set; table monitor
+
+Rules 11 and 12 were changed to match the models. Before, a page landing
+update with an error cleared every sector-valid bit, and new requests went
+ahead of repeated lookups, which were taken lowest slot first. The other
+rules were already carried.
 
 Differences from the architecture plan
 --------------------------------------
@@ -441,8 +545,19 @@ Verification so far
 The smoke test ``tests/unit/msc_slice_smoke_tb.sv`` drives the slice ports
 with models of the top, near memory (commands in order, credits returned
 after 2 to 22 cycles) and far memory (responses in any order, 10 to 70
-cycles). Run it in Verilator with ``--binary --timing``, the wrapper files
-and ``sim/macros``. It checks:
+cycles). The far model can fail or hold back chosen sectors, and the near
+model can slow its reads. Build it from the repository root and give the
+seed on the command line:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -f tests/unit/msc_slice_smoke.f \
+       --top-module msc_slice_smoke_tb -Mdir build/smoke -o smoke
+   build/smoke/smoke +seed=7
+
+Two monitors run all the time. One counts cycles with two in-flight entries
+on one frame. The other counts cycles in which the way an entry holds
+carries another frame's tag. The test checks:
 
 * A read miss on an empty frame, with the probe, the page fill and the
   critical-sector bypass.
@@ -450,6 +565,11 @@ and ``sim/macros``. It checks:
 * Writeback of two dirty sectors on a page miss, then refill of the old
   page with its written data.
 * A far error on the critical sector, then a refill of that sector alone.
+* The directed cases of the protocol models that the slice alone can run:
+  a later partial write that passes an earlier held request, a far error
+  under a held partial write, back-to-back requests to one frame with two
+  page tags, an error landing behind a full-line write, three frames on
+  one set (R5) and a request of the old page after a landing.
 * 1,200 random requests on frames that share a set and on frames on their
   own sets, each read compared with a reference model, ending idle.
 
@@ -466,8 +586,13 @@ and ``sim/macros``. It checks:
      - 6 cycles (8 from acceptance at the top)
      - 8
 
-All 29 checks pass for 200 seeds. MBIST, the sweep after MBIST, reset in
+All 50 checks pass for seeds 1 to 24. Each directed case fails on a copy
+of the RTL with its rule broken. The back-to-back case alone does not
+fail when only the in-flight bypass is removed, because the frame rule
+then holds the second request. MBIST, the sweep after MBIST, reset in
 mid-traffic, ``cfg_enable`` low, the contradiction and correction paths,
+the write right behind a probe update, the failed sector that is probed
+after its row was dropped, the writeback acknowledged after the fill (R4)
 and throughput have not been tested in the slice alone.
 
 Timing
@@ -478,7 +603,9 @@ internal path. The one miss it reports (about 50 ps) is from the
 ``near_wr_valid`` and ``near_wr_data`` port registers to their pins. That
 figure counts an estimated clock tree before the port budget's reference
 to the mean clock arrival exists, so it must be confirmed after the clock
-tree. With ideal clocks and fan-out wires, the worst internal paths miss
-by up to 7 ps. They run from the FIFO counters through the writeback read
-decision into the entries' writeback counts. The metadata read, compare
+tree. With ideal clocks and fan-out wires, the worst internal path misses by
+49 ps. It runs from the far builder's ``pick_sector`` register, which
+drives 65 loads before any buffering, through the evictor vectors into
+``fill_ordered``, and it must be checked again after placement. The next
+paths miss by up to 13 ps. The metadata read, compare
 and registered hit take one cycle with nothing else on the compare path.

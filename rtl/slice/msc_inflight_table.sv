@@ -83,6 +83,7 @@ module msc_inflight_table
   output logic [5:0]            update_sector,
   output logic [1:0]            update_kind,
   output logic                  update_bad,
+  output logic                  update_stale,
   output logic                  update_dirty,
   input  logic                  update_taken,
 
@@ -314,6 +315,9 @@ module msc_inflight_table
   assign update_bad = bad[position(retire_index)];
   assign update_dirty = hit_dirty[position(retire_index)];
 
+  // a kept probe that found another page leaves a row that no longer describes the frame
+  assign update_stale = kept[position(retire_index)] && page[position(retire_index)];
+
   always_comb begin
     if (state[position(retire_index)] == ENTRY_DONE) begin
       update_kind = UPDATE_HIT;
@@ -368,11 +372,9 @@ module msc_inflight_table
             state[e] <= ENTRY_WAIT_EVICTOR;
             page[e] <= 1'b1;
             old_tag[e] <= probe_meta[3:0];
-            bad[e] <= kept[e];
           end else begin
             state[e] <= ENTRY_FILL;
             page[e] <= 1'b1;
-            bad[e] <= kept[e];
           end
         end
 

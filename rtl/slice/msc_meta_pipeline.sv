@@ -41,6 +41,7 @@ module msc_meta_pipeline
   input  logic [5:0]            update_sector,
   input  logic [1:0]            update_kind,
   input  logic                  update_bad,
+  input  logic                  update_stale,
   input  logic                  update_dirty,
   output logic                  update_taken,
 
@@ -123,6 +124,7 @@ module msc_meta_pipeline
     logic [5:0]           sector;
     logic [1:0]           update_kind;
     logic                 update_bad;
+    logic                 update_stale;
     logic                 update_dirty;
   } operation_t;
 
@@ -232,9 +234,9 @@ module msc_meta_pipeline
   assign stage0_blocked = sweep_active || s3_write_valid || mbist_enable;
   assign update_taken = !stage0_blocked && update_valid;
   assign fix_taken = !stage0_blocked && !update_valid && fix_valid;
-  assign arrival_taken = !stage0_blocked && !update_valid && !fix_valid && arrival_valid;
-  assign replay_taken = !stage0_blocked && !update_valid && !fix_valid && !arrival_valid && replay_valid;
-  assign stage0_take = update_taken || fix_taken || arrival_taken || replay_taken;
+  assign replay_taken = !stage0_blocked && !update_valid && !fix_valid && replay_valid;
+  assign arrival_taken = !stage0_blocked && !update_valid && !fix_valid && !replay_valid && arrival_valid;
+  assign stage0_take = update_taken || fix_taken || replay_taken || arrival_taken;
 
   always_comb begin
     s0_op = '0;
@@ -245,19 +247,12 @@ module msc_meta_pipeline
       s0_op.sector = update_sector;
       s0_op.update_kind = update_kind;
       s0_op.update_bad = update_bad;
+      s0_op.update_stale = update_stale;
       s0_op.update_dirty = update_dirty;
     end else if (fix_valid) begin
       s0_op.kind = OP_FIX;
       s0_op.frame = fix_frame;
-    end else if (arrival_valid) begin
-      s0_op.kind = OP_LOOKUP;
-      s0_op.slot = arrival_slot;
-      s0_op.write = arrival_write;
-      s0_op.partial = arrival_partial;
-      s0_op.tag = arrival_addr[30:27];
-      s0_op.frame = arrival_addr[26:6];
-      s0_op.sector = arrival_addr[5:0];
-    end else begin
+    end else if (replay_valid) begin
       s0_op.kind = OP_LOOKUP;
       s0_op.slot = replay_slot;
       s0_op.write = replay_write;
@@ -265,6 +260,14 @@ module msc_meta_pipeline
       s0_op.tag = replay_addr[30:27];
       s0_op.frame = replay_addr[26:6];
       s0_op.sector = replay_addr[5:0];
+    end else begin
+      s0_op.kind = OP_LOOKUP;
+      s0_op.slot = arrival_slot;
+      s0_op.write = arrival_write;
+      s0_op.partial = arrival_partial;
+      s0_op.tag = arrival_addr[30:27];
+      s0_op.frame = arrival_addr[26:6];
+      s0_op.sector = arrival_addr[5:0];
     end
   end
 
@@ -714,9 +717,15 @@ module msc_meta_pipeline
               new_sector_word[63:0] = new_sector_word[63:0] | sector_bit;
             end
           end
+          // Set bits only. After a far error the bits stay as they are, because a write served
+          // by the landed bits may have set its sector since. A stale row is cleared instead.
           default: begin
-            new_complete = !s2_op.update_bad;
-            new_sector_word[63:0] = s2_op.update_bad ? 64'd0 : {64{1'b1}};
+            new_complete = !s2_op.update_bad && !s2_op.update_stale;
+            if (s2_op.update_stale) begin
+              new_sector_word[63:0] = 64'd0;
+            end else if (!s2_op.update_bad) begin
+              new_sector_word[63:0] = {64{1'b1}};
+            end
           end
         endcase
         write_meta = any_hit && (s2_op.update_kind != UPDATE_DROP);

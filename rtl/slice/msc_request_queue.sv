@@ -162,6 +162,8 @@ module msc_request_queue
   logic [SLOTS-1:0] pending;
   logic [SLOTS-1:0] committed;
   logic [SLOTS-1:0] wake;
+  logic [SLOTS-1:0] ready_slots;
+  logic [SLOTS-1:0] oldest_ready;
   logic         replay_found;
   logic [SLOT_BITS-1:0] replay_pick;
   logic [SLOTS-1:0] free_slots;
@@ -294,17 +296,31 @@ module msc_request_queue
     end
   end
 
+  // find the oldest request waiting to repeat its lookup
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      ready_slots[i] = (state[i] == SLOT_READY);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest_ready[i] = ready_slots[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (ready_slots[j] && older[j][i]) begin
+          oldest_ready[i] = 1'b0;
+        end
+      end
+    end
+  end
+
   // pick the replay, write and response candidates
   always_comb begin
-    replay_found = 1'b0;
+    replay_found = |ready_slots;
     replay_pick = '0;
     write_valid = 1'b0;
     write_slot = '0;
     respond_valid = 1'b0;
     respond_slot = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (state[i] == SLOT_READY) begin
-        replay_found = 1'b1;
+      if (oldest_ready[i]) begin
         replay_pick = SLOT_BITS'(i);
       end
       if (state[i] == SLOT_WRITE && data_in_line[i]) begin

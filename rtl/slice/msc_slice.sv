@@ -173,6 +173,7 @@ module msc_slice
   logic [5:0]            update_sector;
   logic [1:0]            update_kind;
   logic                  update_bad;
+  logic                  update_stale;
   logic                  update_dirty;
   logic                  update_taken;
   logic                  landing_valid;
@@ -355,7 +356,7 @@ module msc_slice
     .replay_partial(replay_partial), .replay_addr(replay_addr), .replay_taken(replay_taken),
     .update_valid(update_valid), .update_frame(update_frame), .update_tag(update_tag),
     .update_sector(update_sector), .update_kind(update_kind), .update_bad(update_bad),
-    .update_dirty(update_dirty), .update_taken(update_taken),
+    .update_stale(update_stale), .update_dirty(update_dirty), .update_taken(update_taken),
     .fix_valid(fix_valid), .fix_frame(fix_frame), .fix_taken(fix_taken),
     .search_slot(search_slot), .search_line(search_line),
     .line_blocked(line_blocked), .line_blocker(line_blocker),
@@ -405,7 +406,7 @@ module msc_slice
     .packet_query_tag(packet_query_tag),
     .update_valid(update_valid), .update_frame(update_frame), .update_tag(update_tag),
     .update_sector(update_sector), .update_kind(update_kind), .update_bad(update_bad),
-    .update_dirty(update_dirty), .update_taken(update_taken),
+    .update_stale(update_stale), .update_dirty(update_dirty), .update_taken(update_taken),
     .landing_valid(landing_valid), .landing_entry(landing_entry), .landing_sector(landing_sector),
     .decide_valid(decide_valid), .decide_entry(decide_entry),
     .retire_valid(retire_valid), .retire_entry(retire_entry),

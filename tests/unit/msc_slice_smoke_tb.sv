@@ -8,9 +8,11 @@ module msc_slice_smoke_tb;
   localparam int FAR_LATENCY = 24;
   localparam int NEAR_LATENCY = 10;
   localparam int RANDOM_REQUESTS = 600;
+  localparam int ENTRIES = 8;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         cfg_enable = 1'b1;
 
   logic         host_req_valid = 1'b0;
   logic         host_req_write = 1'b0;
@@ -48,7 +50,9 @@ module msc_slice_smoke_tb;
   logic [5:0]   mbist_fail;
   logic [3:0]   scan_out;
 
-  msc_slice dut (
+  msc_slice #(
+    .INFLIGHT_ENTRIES(ENTRIES)
+  ) dut (
     .clk(clk), .rst_n(rst_n),
     .host_req_valid(host_req_valid), .host_req_write(host_req_write), .host_req_tag(host_req_tag),
     .host_req_addr(host_req_addr), .host_req_be(host_req_be), .host_req_data(host_req_data),
@@ -61,7 +65,7 @@ module msc_slice_smoke_tb;
     .near_cmd_credit(near_cmd_credit), .near_wr_valid(near_wr_valid), .near_wr_data(near_wr_data),
     .near_wr_meta(near_wr_meta), .near_rd_valid(near_rd_valid), .near_rd_data(near_rd_data),
     .near_rd_meta(near_rd_meta),
-    .cfg_slice_id(3'd0), .cfg_enable(1'b1), .cfg_ready(cfg_ready), .cfg_idle(cfg_idle),
+    .cfg_slice_id(3'd0), .cfg_enable(cfg_enable), .cfg_ready(cfg_ready), .cfg_idle(cfg_idle),
     .cfg_hit(cfg_hit), .cfg_miss(cfg_miss),
     .mbist_enable(1'b0), .mbist_clear(1'b0), .mbist_write(1'b0), .mbist_read(1'b0), .mbist_addr(8'd0),
     .mbist_value(1'b0), .mbist_background(1'b0), .mbist_fail(mbist_fail),
@@ -221,6 +225,8 @@ module msc_slice_smoke_tb;
   logic [511:0]  read_line;
   logic [15:0]   read_meta;
   int            near_writes = 0;
+  int            near_delay = 0;
+  int            near_reads_at [logic [33:0]];
 
   always @(posedge clk) begin
     near_cmd_credit <= 1'b0;
@@ -228,10 +234,13 @@ module msc_slice_smoke_tb;
       void'(credit_times.pop_front());
       near_cmd_credit <= 1'b1;
     end
+    if (near_cmd_valid && !near_cmd_write) begin
+      near_reads_at[near_cmd_addr] = near_reads_at.exists(near_cmd_addr) ? near_reads_at[near_cmd_addr] + 1 : 1;
+    end
     if (near_cmd_valid) begin
       credit_times.push_back(cycle + 2 + (spread_latency ? $urandom_range(0, 20) : 4));
       near_commands.push_back('{write: near_cmd_write, addr: near_cmd_addr, complete: !near_cmd_write,
-                                ready: cycle + NEAR_LATENCY + (spread_latency ? $urandom_range(0, 12) : 0),
+                                ready: cycle + NEAR_LATENCY + near_delay + (spread_latency ? $urandom_range(0, 12) : 0),
                                 line: '0, meta: '0});
     end
     if (near_wr_valid) begin
@@ -296,6 +305,12 @@ module msc_slice_smoke_tb;
   int            far_tx_beat = -1;
   far_response_t far_current;
   logic [33:0]   error_key = '1;
+  logic          far_error [logic [33:0]];
+  logic          far_hold [logic [33:0]];
+
+  function automatic logic far_held(input logic [127:0] header);
+    return far_hold.exists({header[39:12], header[45:40]});
+  endfunction
 
   always @(posedge clk) begin
     far_req_grant <= 1'b0;
@@ -313,7 +328,7 @@ module msc_slice_smoke_tb;
           logic [33:0] key;
           key = {far_req_data[39:12], far_req_data[45:40]};
           far_reads++;
-          far_responses.push_back('{header: {79'd0, key == error_key, far_req_data[47:4], FAR_OP_READ_DATA},
+          far_responses.push_back('{header: {79'd0, key == error_key || far_error.exists(key), far_req_data[47:4], FAR_OP_READ_DATA},
                                     data: 1'b1, line: far_line(key), ready: cycle + far_latency()});
         end else begin
           far_rx_beats = 1;
@@ -340,7 +355,7 @@ module msc_slice_smoke_tb;
     far_rsp_valid <= 1'b0;
     if (far_tx_beat < 0) begin
       for (int i = 0; i < far_responses.size(); i++) begin
-        if (far_responses[i].ready <= cycle) begin
+        if (far_responses[i].ready <= cycle && !far_held(far_responses[i].header)) begin
           far_current = far_responses[i];
           far_responses.delete(i);
           far_tx_beat = 0;
@@ -416,6 +431,102 @@ module msc_slice_smoke_tb;
     return line;
   endfunction
 
+  // watch the in-flight table: one entry per frame, and a held way keeps its frame
+  int double_entries = 0;
+  int lost_ways = 0;
+
+  function automatic logic [31:0] tag_row(input logic way, input logic [7:0] set);
+    return way ? dut.u_pipeline.u_tag_way1.u_macro.memory[set] : dut.u_pipeline.u_tag_way0.u_macro.memory[set];
+  endfunction
+
+  function automatic logic [127:0] sector_row(input logic way, input logic [7:0] set);
+    return way ? dut.u_pipeline.u_sector_way1.u_macro.memory[set] : dut.u_pipeline.u_sector_way0.u_macro.memory[set];
+  endfunction
+
+  always @(posedge clk) begin
+    for (int a = 0; a < ENTRIES; a++) begin
+      if (dut.u_table.valid[a]) begin
+        logic [31:0] row;
+        row = tag_row(dut.u_table.way[a], dut.u_table.frame[a][7:0]);
+        if (row[TAG_WORD_VALID_BIT] && row[12:0] != dut.u_table.frame[a][20:8]) begin
+          lost_ways++;
+          if (lost_ways < 4) begin
+            $display("  [%0d] entry %0d of frame %h lost way %0d to frame tag %h", cycle, a, dut.u_table.frame[a],
+                     dut.u_table.way[a], row[12:0]);
+          end
+        end
+        for (int b = a + 1; b < ENTRIES; b++) begin
+          if (dut.u_table.valid[b] && dut.u_table.frame[a] == dut.u_table.frame[b]) begin
+            double_entries++;
+            if (double_entries < 4) begin
+              $display("  [%0d] entries %0d and %0d both open on frame %h", cycle, a, b, dut.u_table.frame[a]);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // look up the table, the slots and the metadata rows
+  function automatic logic entry_open(input logic [20:0] frame);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (dut.u_table.valid[e] && dut.u_table.frame[e] == frame) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic sector_landed(input logic [20:0] frame, input logic [5:0] sector);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (dut.u_table.valid[e] && dut.u_table.frame[e] == frame && dut.u_table.landed[e][sector]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic slot_in_state(input logic [30:0] addr, input int wanted);
+    for (int i = 0; i < 8; i++) begin
+      if (int'(dut.u_queue.state[i]) == wanted && dut.u_queue.slot_addr[i] == addr) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int row_way(input logic [20:0] frame);
+    for (int w = 0; w < 2; w++) begin
+      logic [31:0] row;
+      row = tag_row(w[0], frame[7:0]);
+      if (row[TAG_WORD_VALID_BIT] && row[12:0] == frame[20:8]) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_until_closed(input logic [20:0] frame, input int limit);
+    int start;
+    start = cycle;
+    while (entry_open(frame) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  // record the way that each late update of one frame writes
+  logic [20:0] watched_frame = '1;
+  int          watched_update_way = -1;
+  int          watched_updates = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_pipeline.s2_valid && dut.u_pipeline.s2_op.kind == 2'd1 && dut.u_pipeline.s2_op.frame == watched_frame) begin
+      watched_updates++;
+      watched_update_way = dut.u_pipeline.write_meta ? int'(dut.u_pipeline.write_meta_way) : -1;
+    end
+  end
+
   // random requests checked against the reference when each read returns
   task automatic random_traffic(input string name, input int count, input logic [20:0] frame_step,
                                 input int frames, input int pages, input int sectors, input int write_percent);
@@ -484,6 +595,13 @@ module msc_slice_smoke_tb;
   logic [63:0]  part_be;
   int           command_latency;
   int           fill_latency;
+  int           seed;
+  logic [511:0] data_a0;
+  logic [511:0] data_a1;
+  logic [511:0] expected_a0;
+  logic [127:0] row_sectors;
+  int           hit_reads;
+  logic [30:0]  held_addr;
 
   initial begin
     page_a_sector_5 = {4'd3, FRAME, 6'd5};
@@ -496,6 +614,14 @@ module msc_slice_smoke_tb;
       written_part[w * 32 +: 32] = 32'h5a5a_0000 + w;
     end
     part_be = 64'h00ff_0000_f0f0_000f;
+    for (int w = 0; w < 16; w++) begin
+      data_a0[w * 32 +: 32] = 32'ha0a0_0000 + w;
+      data_a1[w * 32 +: 32] = 32'ha1a1_0000 + w;
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("smoke: seed %0d", seed);
 
     $display("smoke: reset and metadata sweep");
     repeat (20) @(posedge clk);
@@ -581,10 +707,158 @@ module msc_slice_smoke_tb;
     wait_idle(8000);
     check("slice idle after the error case", cfg_idle);
 
+    // Frame 0x02345, pages 6 and 7. The later partial write of 6:0 still owes its merge write
+    // when the read of 7:1 replays into a page miss, so the miss must wait for it. Near reads
+    // are slowed down to hold the merge read open.
+    $display("smoke: later partial write passes an earlier held request");
+    far_hold[far_key({4'd6, 21'h02345, 6'd63})] = 1'b1;
+    expected_a0 = merge(far_pattern(far_key({4'd6, 21'h02345, 6'd0})), data_a0, part_be);
+    send(1'b0, 8'h30, {4'd6, 21'h02345, 6'd1}, '0, '0);
+    send(1'b0, 8'h31, {4'd7, 21'h02345, 6'd1}, '0, '0);
+    wait_response(8'h30, 4000);
+    near_delay = 80;
+    send(1'b1, 8'h32, {4'd6, 21'h02345, 6'd0}, part_be, data_a0);
+    begin
+      int start;
+      start = cycle;
+      while (!slot_in_state({4'd6, 21'h02345, 6'd0}, 4) && cycle - start < 4000) begin
+        @(posedge clk);
+      end
+    end
+    check("partial write served by the landed bits before the entry retires",
+          slot_in_state({4'd6, 21'h02345, 6'd0}, 4) && entry_open(21'h02345));
+    far_hold.delete(far_key({4'd6, 21'h02345, 6'd63}));
+    wait_response(8'h31, 8000);
+    wait_response(8'h32, 8000);
+    near_delay = 0;
+    check("held read of the other page answered after the page miss",
+          response_data[8'h31] == far_line(far_key({4'd7, 21'h02345, 6'd1})) && !response_error[8'h31]
+          && response_cycle.exists(8'h32) && !response_error[8'h32]);
+    wait_idle(20000);
+    check("far memory holds the partial write after the eviction", far_memory.exists(far_key({4'd6, 21'h02345, 6'd0}))
+          && far_memory[far_key({4'd6, 21'h02345, 6'd0})] == expected_a0);
+    send(1'b0, 8'h33, {4'd6, 21'h02345, 6'd0}, '0, '0);
+    wait_response(8'h33, 8000);
+    check("read of that line returns the partial write", response_data[8'h33] == expected_a0 && !response_error[8'h33]);
+    wait_idle(20000);
+
+    // Frame 0x02346. A partial write held on a sector whose far read fails.
+    $display("smoke: far error under a held partial write");
+    far_error[far_key({4'd6, 21'h02346, 6'd1})] = 1'b1;
+    send(1'b1, 8'h34, {4'd6, 21'h02346, 6'd1}, part_be, data_a1);
+    wait_response(8'h34, 4000);
+    check("partial write on a failed sector answers with an error", response_cycle.exists(8'h34) && response_error[8'h34]);
+    wait_idle(20000);
+    far_error.delete(far_key({4'd6, 21'h02346, 6'd1}));
+    check("entry retires, write-data credit and request credits all returned",
+          cfg_idle && wdata_credits == 1 && request_credits == 8);
+
+    // Frame 0x03456 holds page 6 with every sector unknown after a far error. The reads of
+    // 6:5 and 7:5 follow each other, and the second must not open an entry of its own.
+    $display("smoke: back-to-back requests, one frame, two page tags");
+    far_error[far_key({4'd6, 21'h03456, 6'd5})] = 1'b1;
+    send(1'b0, 8'h40, {4'd6, 21'h03456, 6'd1}, '0, '0);
+    wait_response(8'h40, 4000);
+    wait_idle(20000);
+    far_error.delete(far_key({4'd6, 21'h03456, 6'd5}));
+    double_entries = 0;
+    send(1'b0, 8'h41, {4'd6, 21'h03456, 6'd5}, '0, '0);
+    send(1'b0, 8'h42, {4'd7, 21'h03456, 6'd5}, '0, '0);
+    wait_response(8'h41, 8000);
+    wait_response(8'h42, 8000);
+    check("second request held, never a second entry on the frame", double_entries == 0);
+    check("both reads return their own page", response_data[8'h41] == far_line(far_key({4'd6, 21'h03456, 6'd5}))
+          && response_data[8'h42] == far_line(far_key({4'd7, 21'h03456, 6'd5}))
+          && !response_error[8'h41] && !response_error[8'h42]);
+    wait_idle(20000);
+
+    // Frame 0x04567, page 6. Sector 0 fails while sector 62 is held back, so a full-line
+    // write to 6:0 is served by the landed bits before the failed fill retires.
+    $display("smoke: error landing behind a full-line write");
+    far_error[far_key({4'd6, 21'h04567, 6'd0})] = 1'b1;
+    far_hold[far_key({4'd6, 21'h04567, 6'd62})] = 1'b1;
+    send(1'b0, 8'h50, {4'd6, 21'h04567, 6'd1}, '0, '0);
+    wait_response(8'h50, 4000);
+    begin
+      int start;
+      start = cycle;
+      while (!sector_landed(21'h04567, 6'd0) && cycle - start < 8000) begin
+        @(posedge clk);
+      end
+    end
+    send(1'b1, 8'h51, {4'd6, 21'h04567, 6'd0}, '1, data_a0);
+    wait_response(8'h51, 4000);
+    check("full-line write on the failed sector proceeds", response_cycle.exists(8'h51) && !response_error[8'h51]
+          && entry_open(21'h04567));
+    far_hold.delete(far_key({4'd6, 21'h04567, 6'd62}));
+    wait_idle(20000);
+    far_error.delete(far_key({4'd6, 21'h04567, 6'd0}));
+    row_sectors = (row_way(21'h04567) >= 0) ? sector_row(row_way(21'h04567) == 1, 8'h67) : '0;
+    check("metadata keeps the written sector valid and dirty", row_sectors[0] && row_sectors[64]);
+    hit_reads = near_reads_at.exists({1'b0, 21'h04567, 6'd0, 6'd0}) ? near_reads_at[{1'b0, 21'h04567, 6'd0, 6'd0}] : 0;
+    send(1'b0, 8'h52, {4'd6, 21'h04567, 6'd0}, '0, '0);
+    wait_response(8'h52, 4000);
+    hit_reads = near_reads_at[{1'b0, 21'h04567, 6'd0, 6'd0}] - hit_reads;
+    check("read of the written sector hits with one near read", response_data[8'h52] == data_a0 && hit_reads == 1);
+    wait_idle(20000);
+
+    // Frames 0x00089, 0x00189 and 0x00289 share set 0x89. Sector 62 of the first two is held
+    // back so their entries stay open.
+    $display("smoke: three frames on one set");
+    far_hold[far_key({4'd6, 21'h00189, 6'd62})] = 1'b1;
+    far_hold[far_key({4'd6, 21'h00289, 6'd62})] = 1'b1;
+    lost_ways = 0;
+    watched_frame = 21'h00189;
+    send(1'b0, 8'h60, {4'd6, 21'h00189, 6'd1}, '0, '0);
+    wait_response(8'h60, 4000);
+    send(1'b0, 8'h61, {4'd6, 21'h00089, 6'd1}, '0, '0);
+    wait_response(8'h61, 4000);
+    wait_until_closed(21'h00089, 8000);
+    check("first two frames take way 0 and way 1", row_way(21'h00189) == 0 && row_way(21'h00089) == 1
+          && dut.u_pipeline.lru[8'h89] == 1'b0);
+    send(1'b0, 8'h62, {4'd6, 21'h00289, 6'd1}, '0, '0);
+    wait_response(8'h62, 4000);
+    check("third frame takes the retired frame's way, not the held one", row_way(21'h00289) == 1
+          && row_way(21'h00189) == 0 && lost_ways == 0);
+    send(1'b0, 8'h63, {4'd6, 21'h00089, 6'd2}, '0, '0);
+    repeat (400) @(posedge clk);
+    check("a miss waits while both ways are held", !response_cycle.exists(8'h63) && !entry_open(21'h00089)
+          && row_way(21'h00189) == 0 && row_way(21'h00289) == 1);
+    far_hold.delete(far_key({4'd6, 21'h00189, 6'd62}));
+    wait_until_closed(21'h00189, 8000);
+    check("late update of the held frame lands in its own way", watched_updates == 1 && watched_update_way == 0);
+    far_hold.delete(far_key({4'd6, 21'h00289, 6'd62}));
+    wait_response(8'h63, 8000);
+    check("waiting miss answered once a way is free", response_data[8'h63] == far_line(far_key({4'd6, 21'h00089, 6'd2}))
+          && !response_error[8'h63] && lost_ways == 0);
+    wait_idle(20000);
+
+    // Frame 0x05678 holds page 6. Page 7 fills it with sector 63 held back, and a read of
+    // 6:0 after sector 0 of page 7 has landed must wait for the entry to retire.
+    $display("smoke: request of the old page after a landing");
+    send(1'b0, 8'h70, {4'd6, 21'h05678, 6'd0}, '0, '0);
+    wait_response(8'h70, 4000);
+    wait_idle(20000);
+    far_hold[far_key({4'd7, 21'h05678, 6'd63})] = 1'b1;
+    send(1'b0, 8'h71, {4'd7, 21'h05678, 6'd0}, '0, '0);
+    wait_response(8'h71, 4000);
+    send(1'b0, 8'h72, {4'd6, 21'h05678, 6'd0}, '0, '0);
+    repeat (300) @(posedge clk);
+    check("request of the old page waits on the entry", !response_cycle.exists(8'h72) && sector_landed(21'h05678, 6'd0));
+    far_hold.delete(far_key({4'd7, 21'h05678, 6'd63}));
+    wait_response(8'h72, 8000);
+    check("old page read back after the entry retires", response_data[8'h72] == far_line(far_key({4'd6, 21'h05678, 6'd0}))
+          && !response_error[8'h72]);
+    wait_idle(20000);
+    check("slice idle after the directed cases", cfg_idle);
+
+
     spread_latency = 1'b1;
     random_traffic("3 frames on one set, 3 pages each", RANDOM_REQUESTS, 21'h00800, 3, 3, 4, 40);
     random_traffic("8 frames on 8 sets, 2 pages each", RANDOM_REQUESTS, 21'h00001, 8, 2, 16, 30);
 
+    check("never two in-flight entries on one frame", double_entries == 0);
+    check("a held way always keeps its frame", lost_ways == 0);
     $display("FIGURE slice_hit_cmd_cycles %0d", command_latency);
     $display("FIGURE slice_fill_rsp_cycles %0d", fill_latency);
     $display("smoke: %0d hits, %0d misses, %0d near writes, %0d far reads, %0d far writes",
@@ -606,7 +880,7 @@ module msc_slice_smoke_tb;
                dut.u_queue.state[i], dut.u_queue.slot_write[i], dut.u_queue.slot_partial[i], dut.u_queue.slot_addr[i],
                dut.u_queue.hold_kind[i], dut.u_queue.hold_reference[i], dut.u_queue.pending[i], dut.u_queue.committed[i]);
     end
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (dut.u_table.valid[e]) begin
         $display("  entry %0d state %0d page %b frame %h tag %0d issued %0d landed %h count %0d attached %b", e,
                  dut.u_table.state[e], dut.u_table.page[e], dut.u_table.frame[e], dut.u_table.new_tag[e],
