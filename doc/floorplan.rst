@@ -206,10 +206,13 @@ abstract of run top-05 (108.702 x 150.930 um) the slice pitch is 116.784 um,
 each channel is 8.082 um and the die is 942.41 um wide, against about 975 um
 in the plan.
 
-The die height stacks the gap under the slices, the slice, a keep-out of at least 2 um (rounded up to the row grid), the
-strip and a margin for the north pins:
+The die height stacks the gap under the slices, the slice, a gap of at least
+4 um (rounded up to the row grid), the strip and a margin for the north pins:
 
-    H = 2.112 + h + 2.208 + 79.92 + 2.16 = 237.33 um   (h = 150.93)
+    H = 2.112 + h + 4.098 + 79.92 + 2.16 = 239.22 um   (h = 150.93)
+
+The gap above the slices is twice their 2 um keep-out. It has no rows, so the
+wires to the slice pins turn there clear of cell pins and rails.
 
 Rows exist only in the strip (296 rows of 0.27 um), so no cell of the top can
 be placed beside or between the slices.
@@ -244,12 +247,11 @@ stacks, so the strip needs 1,400 / 18.2 = 77 um, rounded up to 296 rows
 (79.92 um). That gives about 2,900 tracks on M4 and M6, of which the buses
 take about half.
 
-Note that the figure of 1,400 holds only if the response and far-request
-merges are spread along the strip. In the current netlist every slice's
-response and far-request data runs to the middle, so about 3,500 wires cross
-it (run top-02 in ``runs/``). A strip of twice the height did not lower the
-router's overflow, while spreading the placement did, so the strip stays at
-80 um.
+The figure of 1,400 holds because the response and far-request merges are
+built as one stage above each slice (see Merge fences below). With both merges
+at the middle of the die, about 3,500 wires crossed it (run top-02 in
+``runs/``), and a strip of twice the height did not lower the router's
+overflow.
 
 Pins
 ~~~~
@@ -315,12 +317,50 @@ defaults, which break the via spacing rules. The platform gives M8 and M9 no
 resistance, so the flow sets them to the extraction rules' 8.4e-3 and 8.9e-3
 before any drop analysis.
 
+Merge fences
+~~~~~~~~~~~~
+
+The response merge and the far-request merge are built as one stage above
+each slice, chained eastward from slice 0 and westward from slice 7 into the
+output registers at the middle of the strip. Synthesis keeps each stage as a
+block, and ``flow/top/place.tcl`` fences it in an exclusive region over its
+own slice's pins, found by its instance name. Only one partial response (521
+wires) and one partial far request (129 wires) then run along each half of
+the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - x from the slice origin (um)
+     - y above the foot of the strip (um)
+   * - ``u_response_merge_<s>``
+     - about 525
+     - 46.0 to 88.5
+     - 12 to 52
+   * - ``u_far_merge_<s>``
+     - 131
+     - 88.5 to 114.0
+     - 12 to 52
+
+The x ranges cover the slice's ``host_rsp_*`` pins (50.6 to 88.3 um from its
+origin) and ``far_req_*`` pins (88.4 to 105.7 um). The far fence reaches into
+the channel. The fences stand off the foot of the strip, because the request
+and far-response broadcasts to the slices run along the lowest rows, next to
+the pins they feed. With the fences at the foot (run top-07) both shared the
+same rows and global routing overflowed by 30,695 tracks. Clock, repair and
+hold buffers join no group, so the fences leave the rows below, above and
+between them free.
+
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
-The top's cells are placed at a target density of 0.30 with routability
-driving the placer. At 0.60 they packed at the middle of the strip, next to
-the slices' north pins, and the router could not close there.
+The top's cells are placed for routes alone, at a target density of 0.30. At
+0.60 they packed at the middle of the strip, next to the slices' north pins,
+and the router could not close there. Placed by timing, the broadcasts'
+buffers lined up along the foot of the strip and global routing overflowed by
+9,043 tracks, at about the same slack.
 
 After global placement ``flow/top/scan.tcl`` puts the top's scan flip-flops
 (4,780 in run top-05) at the heads of the 32 chains, 150 on each, west to east, so
@@ -329,6 +369,45 @@ flip-flops come first, and a lock-up latch (``DLLx1``) on pclk follows the last
 of them. A synchronizer's first stage is always followed by its own second
 stage. Each top chain then holds at most 150 + 1,600 = 1,750 flip-flops, within
 the 2,000 of the specification, as long as each slice chain stays within 1,600.
+
+Setup is repaired in three passes: RVT and LVT, then SLVT, then RVT and LVT
+again. Between the last two the flow swaps SLVT cells back to LVT, those with
+the most setup slack first, in timed batches of 250, until no SLVT cell keeps
+more than 10 ps of setup slack or the share is down to 20%. The same
+procedure runs after the clock tree and on global routes.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge in the channel between slices 3 and 4 and
+rises through the channel, which has no rows, to a root buffer
+(``BUFx16f``) at the middle of the strip, straight above the pin. The tree
+builder hangs both trees below it and counts each slice clock pin's insertion
+delay from the slice's timing view (``max_clock_tree_path``, about 190 ps at
+the slow corner and 115 ps at the fast one). The slices' pins are therefore
+clocked that much before the top's registers, so that the slices' own
+registers are clocked with the top's.
+
+ROUTED_CLOCK_TABLE
+
+The constraints are read again once the tree is built, so that the port
+budgets count from the mean clock arrival, and setup and hold are repaired at
+both corners, the shift paths included, with a hold margin of 10 ps.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and the supply mesh holds M8 and M9. Global
+routing keeps 30% of M2 and M3 and 15% of M4 to M7 for detailed routing, since
+M4 to M7 carry no cell pins in the strip. It routes without timing: timed, it
+held about a thousand late broadcast nets straight along the foot of the strip
+and overflowed there. The route stage stops where a gcell edge has no free
+track, and counts the edges that exceed the adjusted capacity.
+
+Setup and hold are repaired once more on the global routes, without a
+``repair_design`` pass, which on global routes buffered every net into the
+slices for sharper edges. The rows are filled with plain fillers after
+detailed routing.
 
 Checks
 ~~~~~~

@@ -21,3 +21,21 @@ slice-13,2026-12-23,msc_slice,route,29.4,0.0,4.6,0,0,5068.3,35324,tag macros two
 slice-14,2026-12-23,msc_slice,eco,-9.6,-45.2,12.7,0,0,5118.7,35961,trial: hold ECO to a 10 ps margin on the routed slice-13; 637 buffers broke setup of the near-memory read inputs; not kept
 slice-15,2026-12-23,msc_slice,route,29.4,0.0,5.2,0,2,5074.1,35435,trial: hold margin 15 ps at global route; hold gained 0.6 ps and the router left 2 violations; not kept
 slice-16,2026-12-23,msc_slice,final,31.1,0.0,3.2,0,0,5068.3,35324,constraints read again on extracted wires; ECO repairs misses only and found none; views and GDS written; sign-off setup 32.4 ps hold 3.5 ps drop 0.52% skew 12.8 ps; macros left empty in the GDS after M4.S.2 at the line buffer pins; bench and gate-level runs fail outside the layout
+slice-17,2026-12-23,msc_slice,route,14.2,0.0,11.2,0,653,5052.7,33829,new RTL (28805 cells and 6345 flops from synthesis) on a core of 1984 sites; figures at global route after repair; router left 653 violations on M4 and M5 at both line buffers' pin edges where M5 tracks crossed the pins; extraction stopped with RCX-0577 on 69 shorts
+top-07,2026-12-23,msc_top,place,-217.6,-184917.3,-8.8,30695,,4471.3,36160,merge stages fenced over their slices in the lowest 16 um of the strip; first top run timed into the slices (slice-16 views); overflow on M4 and M6 in the lowest 35 um; SLVT 35.1%
+top-08,2026-12-23,msc_top,place,-129.5,-99464.0,-7.9,11773,,4169.9,33011,fences 28 to 72 um above the foot of the strip; worst path is the skid register's round trip through every merge stage; SLVT 41.6%
+top-09,2026-12-23,msc_top,place,-128.1,-81374.9,-7.9,998,,4170.4,33410,global-route reserve 30% on M2 and M3 and 15% on M4 to M7; setup repair RVT and LVT then SLVT; SLVT 41.9%
+top-10,2026-12-23,msc_top,place,-337.6,-274258.3,-7.9,1278,,4220.2,33452,trial: setup repair without SLVT; not kept
+top-11,2026-12-23,msc_top,place,-197.0,-156498.2,-7.9,1332,,4369.5,35242,trial: one setup pass with SLVT then SLVT given back; SLVT 24.0%; not kept
+top-12,2026-12-23,msc_top,place,-131.0,-90766.2,-7.9,1190,,4159.4,33281,setup repair RVT and LVT then SLVT then SLVT given back to LVT above 20 ps of slack; SLVT 26.1%
+top-13,2026-12-23,msc_top,place,-215.9,-165303.5,2.7,1046,,4184.3,32756,trial: soft blockage over the lowest 4 um of the strip; not kept
+top-14,2026-12-23,msc_top,place,-167.6,-137151.1,-0.1,210,,4195.0,33830,fences 12 to 52 um above the foot of the strip; SLVT 17.5%
+top-15,2026-12-23,msc_top,route,-581.8,-585046.8,-54.0,1698,2,6350.2,53102,first tree and route on top-14; timed global route over on 1559 edges but not stopped; repair_design on global routes added 20284 buffers; near-memory input hold -51 ps at slice 0
+top-16,2026-12-23,msc_top,cts,-273.3,-179339.7,9.6,,,4881.5,41891,constraints read after the wires at the tree; route stopped at the timed global route (1559 edges over)
+top-17,2026-12-23,msc_top,cts,-273.3,-179339.7,9.6,70,,4881.5,41891,global route without timing; route stopped on 65 edges over the adjusted capacity
+top-18,2026-12-23,msc_top,place,-155.5,,,9043,,,,strip 4 um above the slices on the new slice abstract (108.216 um; die 938.84 x 239.22 um); timed placement; route stopped on 2242 edges
+top-19,2026-12-23,msc_top,cts,-218.7,-111660.5,9.9,85,,4918.6,41426,placement for routes (place: -181.5 ps and 18 tracks over); route stopped on 85 edges over, one track each beside the M7 via stacks
+top-20,2026-12-23,msc_top,route,-833.1,-1228181.9,-40.7,5816,,6905.3,55935,trial: route stops only on edges without free tracks; setup and hold repair on global routes added 14500 cells and left 5816 edges over; stopped by hand; not kept
+top-21,2026-12-23,msc_top,route,-505.1,-806244.3,-44.5,85,2,4918.6,41426,no repair on global routes; router left 2 violations at the clk pin (M5 width table and minimum area); GDS written; SLVT 22.7%
+slice-18,2026-12-23,msc_slice,final,5.8,0.0,6.3,0,0,5018.6,33530,line buffer seam moved 4 sites east to 54.324 um so the nearest M5 track lies 16 nm outside both pin edges; router clean; 2 gcell edges over the adjusted capacity with free tracks; ECO found no miss; views and GDS written; sign-off setup 27.9 ps hold 7.5 ps drop 0.52% skew 9.3 ps power 61.0 mW; 15 checks pass and antenna is not applicable; a repeat gave the same DEF and netlist
+slice-19,2026-12-23,msc_slice,final,18.9,0.0,4.8,0,0,5108.1,35392,trial: make final-slice picked up uncommitted RTL edits in rtl/slice (30667 cells and 6375 flops from synthesis; 2005 sites); seam moved 1 site; router clean; not signed off; build folder rebuilt from the committed RTL afterwards

@@ -85,8 +85,35 @@ place_macro -macro_name $tag_way0 -location [list $core_left $tag_bottom] -orien
 place_macro -macro_name $sector_way1 -location [list [expr {$core_right - $sector_width}] $core_bottom] -orientation R0
 place_macro -macro_name $tag_way1 -location [list [expr {$core_right - $tag_width}] $tag_bottom] -orientation R0
 
-# Place the line buffers back to back at the middle of the south edge, above the near-port band
-set middle [expr {$core_left + round(($core_right - $core_left) / 2 / $site_width) * $site_width}]
+# Find the seam of the line buffers, the site nearest the middle that keeps their pins off the M5 tracks
+# The line buffer's M4 supply stripes end 24 nm short of its signal pins. Where an M5 track crosses the
+# pins, the router drops a via on each pin whose M4 enclosure comes within 17 nm of a stripe. The seam
+# therefore moves by whole sites until the nearest track beyond each pin edge lies 12 to 20 nm outside
+# the macro, where a via on it still overlaps the pin.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+set site_units [expr {int(round($site_width * $database_units))}]
+set line_units [[[$block findInst $line_buffer0] getMaster] getWidth]
+set centre_seam [expr {[$core xMin] + round(([$core xMax] - [$core xMin]) / 2.0 / $site_units) * $site_units}]
+set clearance_min [expr {round(0.012 * $database_units)}]
+set clearance_max [expr {round(0.020 * $database_units)}]
+set seam ""
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {$centre_seam + $step * $site_units}]
+    set east_clearance [expr {($m5_origin - ($candidate + $line_units)) % $m5_pitch}]
+    set west_clearance [expr {(($candidate - $line_units) - $m5_origin) % $m5_pitch}]
+    if {min($east_clearance, $west_clearance) >= $clearance_min && max($east_clearance, $west_clearance) <= $clearance_max} {
+        set seam $candidate
+        break
+    }
+}
+if {$seam eq ""} { error "no seam for the line buffers clears the M5 tracks" }
+puts [format "Line buffer seam %.3f um (%+d sites from the middle), M5 tracks %.0f nm west and %.0f nm east of the pins" \
+    [expr {$seam / double($database_units)}] [expr {($seam - $centre_seam) / $site_units}] \
+    [expr {1000.0 * $west_clearance / $database_units}] [expr {1000.0 * $east_clearance / $database_units}]]
+
+# Place the line buffers back to back at the seam, above the near-port band
+set middle [expr {$seam / double($database_units)}]
 set line_bottom [expr {$core_bottom + $south_band}]
 place_macro -macro_name $line_buffer0 -location [list [expr {$middle - $line_width}] $line_bottom] -orientation R0
 place_macro -macro_name $line_buffer1 -location [list $middle $line_bottom] -orientation MY
