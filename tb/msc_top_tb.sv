@@ -1,0 +1,1854 @@
+// Rockface-MSC top-level testbench
+
+`timescale 1ns/1ps
+
+module msc_top_tb;
+
+  import msc_pkg::*;
+  import msc_ref_model_pkg::*;
+  import msc_tb_pkg::*;
+
+  // register offsets
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_SNAPSHOT = 12'h00C;
+  localparam bit [11:0] REG_RESULT0 = 12'h010;
+  localparam bit [11:0] REG_RESULT1 = 12'h014;
+  localparam bit [31:0] ID_VALUE = 32'h4D53_4301;
+
+  // STATUS bits
+  localparam int STATUS_ENABLED = 0;
+  localparam int STATUS_READY = 1;
+  localparam int STATUS_MBIST_BUSY = 2;
+  localparam int STATUS_MBIST_DONE = 3;
+  localparam int STATUS_MBIST_FAIL = 4;
+  localparam int STATUS_SNAPSHOT = 5;
+
+  // minimum reset lengths and the sweep
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int SWEEP_CYCLES = 256;
+
+  // latency limits
+  localparam int HIT_CMD_LIMIT = 8;
+  localparam int FILL_RSP_LIMIT = 10;
+  localparam int MBIST_CYCLE_LIMIT = 16000;
+
+  // clocks and resets
+  real clk_period_ns = 0.833;
+  real clk_high_ns;
+  real pclk_high_ns = 5.0;
+  real pclk_low_ns = 5.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // host ports
+  logic          host_req_valid;
+  logic          host_req_ready;
+  logic          host_req_write;
+  logic [45:0]   host_req_addr;
+  logic [7:0]    host_req_tag;
+  logic [511:0]  host_req_data;
+  logic [63:0]   host_req_be;
+  logic          host_rsp_valid;
+  logic          host_rsp_ready;
+  logic [7:0]    host_rsp_tag;
+  logic [511:0]  host_rsp_data;
+  logic          host_rsp_error;
+
+  // far ports
+  logic          far_req_valid;
+  logic          far_req_ready;
+  logic [127:0]  far_req_data;
+  logic          far_rsp_valid;
+  logic          far_rsp_ready;
+  logic [127:0]  far_rsp_data;
+  logic          far_rsp_header;
+
+  // near ports
+  logic [7:0]          near_cmd_valid;
+  logic [7:0]          near_cmd_write;
+  logic [8*34-1:0]     near_cmd_addr;
+  logic [7:0]          near_cmd_credit;
+  logic [7:0]          near_wr_valid;
+  logic [8*128-1:0]    near_wr_data;
+  logic [8*4-1:0]      near_wr_meta;
+  logic [7:0]          near_rd_valid;
+  logic [8*128-1:0]    near_rd_data;
+  logic [8*4-1:0]      near_rd_meta;
+
+  // APB
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // test pins
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic        mbist_start = 1'b0;
+  logic        mbist_done;
+  logic        mbist_fail;
+
+  // clock generators
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ns = clk_period_ns / 2.0;
+    forever begin
+      #(clk_high_ns) clk = 1'b1;
+      #(clk_period_ns - clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // pclk runs near 100 MHz with a drifting phase against clk
+  initial begin
+    #(0.1 + ($urandom_range(4000) / 1000.0));
+    forever begin
+      pclk = 1'b1;
+      #(pclk_high_ns);
+      pclk = 1'b0;
+      #(pclk_low_ns + ($urandom_range(40) / 1000.0));
+    end
+  end
+
+  msc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_write (host_req_write),
+    .host_req_addr  (host_req_addr),
+    .host_req_tag   (host_req_tag),
+    .host_req_data  (host_req_data),
+    .host_req_be    (host_req_be),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_tag   (host_rsp_tag),
+    .host_rsp_data  (host_rsp_data),
+    .host_rsp_error (host_rsp_error),
+    .far_req_valid  (far_req_valid),
+    .far_req_ready  (far_req_ready),
+    .far_req_data   (far_req_data),
+    .far_rsp_valid  (far_rsp_valid),
+    .far_rsp_ready  (far_rsp_ready),
+    .far_rsp_data   (far_rsp_data),
+    .near_cmd_valid (near_cmd_valid),
+    .near_cmd_write (near_cmd_write),
+    .near_cmd_addr  (near_cmd_addr),
+    .near_cmd_credit(near_cmd_credit),
+    .near_wr_valid  (near_wr_valid),
+    .near_wr_data   (near_wr_data),
+    .near_wr_meta   (near_wr_meta),
+    .near_rd_valid  (near_rd_valid),
+    .near_rd_data   (near_rd_data),
+    .near_rd_meta   (near_rd_meta),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
+  );
+
+  // near-memory subchannels
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_near
+    msc_near_model #(.SLICE(s)) u_near (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .cmd_valid  (near_cmd_valid[s]),
+      .cmd_write  (near_cmd_write[s]),
+      .cmd_addr   (near_cmd_addr[s*34 +: 34]),
+      .cmd_credit (near_cmd_credit[s]),
+      .wr_valid   (near_wr_valid[s]),
+      .wr_data    (near_wr_data[s*128 +: 128]),
+      .wr_meta    (near_wr_meta[s*4 +: 4]),
+      .rd_valid   (near_rd_valid[s]),
+      .rd_data    (near_rd_data[s*128 +: 128]),
+      .rd_meta    (near_rd_meta[s*4 +: 4])
+    );
+  end
+
+  // far memory
+  msc_far_model u_far (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (far_req_valid),
+    .req_ready  (far_req_ready),
+    .req_data   (far_req_data),
+    .rsp_valid  (far_rsp_valid),
+    .rsp_ready  (far_rsp_ready),
+    .rsp_data   (far_rsp_data),
+    .rsp_header (far_rsp_header)
+  );
+
+  // APB master
+  msc_apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // protocol assertions
+  msc_protocol_checker u_checker (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .host_req_ready  (host_req_ready),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_ready  (host_rsp_ready),
+    .host_rsp_tag    (host_rsp_tag),
+    .host_rsp_data   (host_rsp_data),
+    .host_rsp_error  (host_rsp_error),
+    .far_req_valid   (far_req_valid),
+    .far_req_ready   (far_req_ready),
+    .far_req_data    (far_req_data),
+    .far_rsp_ready   (far_rsp_ready),
+    .near_cmd_valid  (near_cmd_valid),
+    .near_cmd_credit (near_cmd_credit),
+    .near_wr_valid   (near_wr_valid)
+  );
+
+  // pready stays low while the APB domain is in reset
+  logic apb_reset_seen;
+  always @(posedge pclk) begin
+    apb_reset_seen <= !presetn;
+    if (!presetn && apb_reset_seen && apb_pready !== 1'b0) begin
+      fail("apb_pready high while presetn is low");
+    end
+  end
+
+  // host driver and response checker
+
+  typedef struct {
+    bit write;
+    bit [45:0] address;
+    bit [511:0] data;
+    bit [63:0] enable;
+  } request_t;
+
+  typedef struct {
+    request_t request;
+    expect_t expected;
+    longint accepted;
+    longint first_valid;
+  } record_t;
+
+  request_t pending_requests[$];
+  record_t records[int];
+  record_t lost[int];
+  request_t offered;
+  int gap_percent = 20;
+  int rsp_ready_percent = 80;
+  int tag_limit = 256;
+  bit core_enabled;
+  bit enable_uncertain;
+  int accepted_count;
+  int answered_count;
+  int error_count;
+  longint last_answer;
+  longint last_accept;
+  int last_tag;
+  longint answer_first_valid[int];
+
+  // core reset bookkeeping
+  longint reset_release;
+  bit sweep_window;
+
+  // far_rsp_ready must stay high while this is set
+  bit expect_far_ready;
+
+  // MBIST window: no traffic may pass while mbist_done is low after a start
+  bit mbist_window;
+
+  function automatic bit tag_free(int tag);
+    if (records.exists(tag) || lost.exists(tag)) begin
+      return 1'b0;
+    end
+    return !(host_req_valid && host_req_tag == tag);
+  endfunction
+
+  function automatic int choose_tag();
+    int tag;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      tag = $urandom_range(255);
+      if (tag_free(tag)) begin
+        return tag;
+      end
+    end
+    for (tag = 0; tag < 256; tag++) begin
+      if (tag_free(tag)) begin
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string describe(request_t request);
+    return $sformatf("%s %h be %h", request.write ? "write" : "read", request.address,
+                     request.enable);
+  endfunction
+
+  // compare one response with its expectation
+  function automatic void check_response(int tag, record_t record, bit error, bit [511:0] data);
+    string what;
+    bit data_needed;
+    what = $sformatf("tag %0d (%s, accepted cycle %0d)", tag, describe(record.request),
+                     record.accepted);
+    if (!record.expected.error_any && error != record.expected.error) begin
+      fail($sformatf("%s: error %0d, expected %0d", what, error, record.expected.error));
+      return;
+    end
+    data_needed = !error && !record.request.write;
+    if (!data_needed && data != '0) begin
+      fail($sformatf("%s: data not zero on a write or error response", what));
+    end
+    if (data_needed && data != record.expected.data) begin
+      for (int word = 0; word < 8; word++) begin
+        if (data[word*64 +: 64] != record.expected.data[word*64 +: 64]) begin
+          fail($sformatf("%s: word %0d is %h, expected %h", what, word, data[word*64 +: 64],
+                         record.expected.data[word*64 +: 64]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // accept and drive requests
+  always @(posedge clk) begin
+    if (host_req_valid && host_req_ready) begin
+      record_t record;
+      if (!rst_n) begin
+        // taken while the core was in reset: the request is lost with the others
+        lost[host_req_tag] = record;
+      end else begin
+        if (sweep_window) begin
+          fail($sformatf("request accepted %0d cycles after the core reset ended, inside the sweep",
+                         now - reset_release));
+        end
+        if (mbist_window) begin
+          fail("request accepted during an MBIST run");
+        end
+        if (enable_uncertain && offered.write) begin
+          fail("testbench issued a write while cache_enable was changing");
+        end
+        record.request = offered;
+        record.expected = model().apply(offered.write, offered.address, offered.data,
+                                        offered.enable, core_enabled || enable_uncertain);
+        if (enable_uncertain) begin
+          record.expected.error_any = 1'b1;
+        end
+        record.accepted = now;
+        record.first_valid = -1;
+        records[host_req_tag] = record;
+        accepted_count++;
+        last_accept = now;
+        last_tag = host_req_tag;
+      end
+    end
+
+    if (!host_req_valid || host_req_ready) begin
+      int tag;
+      host_req_valid <= 1'b0;
+      host_req_write <= 1'($urandom);
+      host_req_addr <= 46'({$urandom, $urandom});
+      host_req_tag <= 8'($urandom);
+      host_req_be <= {$urandom, $urandom};
+      tag = choose_tag();
+      if (pending_requests.size() > 0 && records.size() < tag_limit && tag >= 0
+          && $urandom_range(99) >= gap_percent) begin
+        offered = pending_requests.pop_front();
+        host_req_valid <= 1'b1;
+        host_req_write <= offered.write;
+        host_req_addr <= offered.address;
+        host_req_tag <= 8'(tag);
+        host_req_data <= offered.data;
+        host_req_be <= offered.enable;
+      end
+    end
+  end
+
+  // check responses
+  always @(posedge clk) begin
+    if (rst_n && host_rsp_valid === 1'b1 && records.exists(host_rsp_tag)) begin
+      if (records[host_rsp_tag].first_valid < 0) begin
+        records[host_rsp_tag].first_valid = now;
+      end
+    end
+    if (host_rsp_valid === 1'b1 && host_rsp_ready) begin
+      int tag;
+      tag = host_rsp_tag;
+      if (records.exists(tag)) begin
+        check_response(tag, records[tag], host_rsp_error, host_rsp_data);
+        answer_first_valid[tag] = records[tag].first_valid;
+        records.delete(tag);
+        answered_count++;
+        error_count += int'(host_rsp_error);
+        last_answer = now;
+      end else if (lost.exists(tag)) begin
+        lost.delete(tag);
+      end else begin
+        fail($sformatf("response with tag %0d, which has no request outstanding", tag));
+      end
+    end
+    host_rsp_ready <= ($urandom_range(99) < rsp_ready_percent);
+  end
+
+  // core reset: everything outstanding is lost
+  always @(negedge rst_n) begin
+    foreach (records[tag]) begin
+      lost[tag] = records[tag];
+    end
+    records.delete();
+    core_enabled = 1'b0;
+    model().core_reset();
+  end
+
+  // Count cycles between edges, so every process that samples on a rising edge reads the same
+  // cycle number.
+  always @(negedge clk) begin
+    now++;
+  end
+
+  // the sweep holds every port for 256 cycles after the reset ends
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_window <= 1'b0;
+      reset_release <= now;
+    end else if (now - reset_release <= SWEEP_CYCLES) begin
+      sweep_window <= 1'b1;
+      if (far_rsp_ready === 1'b1 && sweep_window) begin
+        fail("far_rsp_ready high during the metadata sweep");
+      end
+    end else begin
+      sweep_window <= 1'b0;
+      lost.delete();
+    end
+    if (expect_far_ready && rst_n && far_rsp_ready !== 1'b1) begin
+      fail("far_rsp_ready low outside reset, sweep and MBIST");
+    end
+    if (mbist_window && (|near_cmd_valid || far_req_valid)) begin
+      fail("near or far traffic during an MBIST run");
+    end
+  end
+
+  // watchdogs
+
+  longint cycle_limit = 400000;
+  int stall_limit = 8000;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (now > cycle_limit) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (records.size() > 0 && now - last_answer > stall_limit && now - last_accept > stall_limit) begin
+        fail($sformatf("watchdog: %0d requests outstanding, none answered for %0d cycles",
+                       records.size(), stall_limit));
+        list_outstanding();
+        finish_run();
+      end
+      if (failures >= failure_limit) begin
+        $display("too many failures, stopping");
+        finish_run();
+      end
+    end
+  end
+
+  function automatic void list_outstanding();
+    int shown;
+    shown = 0;
+    foreach (records[tag]) begin
+      if (shown < 8) begin
+        string note;
+        note = "";
+        if (model().far_fails(records[tag].request.address[39:6])) begin
+          note = ", failing sector";
+        end
+        $display("  outstanding tag %0d: %s, slice %0d%s, accepted cycle %0d", tag,
+                 describe(records[tag].request), slice_of(records[tag].request.address), note,
+                 records[tag].accepted);
+      end
+      shown++;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("summary: %0d cycles, %0d accepted, %0d answered, %0d error responses, %0d far reads, %0d far writes",
+             now, accepted_count, answered_count, error_count, u_far.reads, u_far.writes);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  // addresses and warm lines
+
+  // frame of a slice's frame index, inverting the slice hash
+  function automatic bit [23:0] frame_of(int slice, bit [20:0] index);
+    bit [2:0] low;
+    low = 3'(slice) ^ index[7:5] ^ index[15:13];
+    return {index, low};
+  endfunction
+
+  function automatic bit [45:0] address_of(int slice, bit [20:0] index, bit [3:0] page_tag,
+                                           bit [5:0] sector);
+    return {6'd0, page_tag, frame_of(slice, index), sector, 6'd0};
+  endfunction
+
+  function automatic int slice_of(bit [45:0] address);
+    return int'(frame_slice(address[35:12]));
+  endfunction
+
+  function automatic bit [511:0] random_line();
+    bit [511:0] data;
+    for (int i = 0; i < 16; i++) begin
+      data[i*32 +: 32] = $urandom;
+    end
+    return data;
+  endfunction
+
+  function automatic bit [63:0] random_enable();
+    case ($urandom_range(3))
+      0: return {$urandom, $urandom};
+      1: return 64'hFF << (8 * $urandom_range(7));
+      2: return 64'(1) << $urandom_range(63);
+      default: return {$urandom, $urandom} & {$urandom, $urandom};
+    endcase
+  endfunction
+
+  // Load one page into near memory as valid lines; dirty lines get new data that far memory
+  // lacks. Sectors outside the valid mask are left occupied but invalid.
+  function automatic void preload_page(int slice, bit [20:0] index, bit [3:0] page_tag,
+                                       bit [63:0] valid, bit [63:0] dirty);
+    for (int sector = 0; sector < 64; sector++) begin
+      bit [45:0] address;
+      bit [511:0] data;
+      bit is_dirty;
+      address = address_of(slice, index, page_tag, 6'(sector));
+      is_dirty = valid[sector] && dirty[sector];
+      if (valid[sector]) begin
+        data = is_dirty ? random_line() : msc_ref_model::far_initial(address[39:6]);
+        model().preload(address[39:6], data);
+      end else begin
+        data = random_line();
+      end
+      near(slice).put({index, 6'(sector)}, data,
+                      meta_encode(page_tag, valid[sector], is_dirty, 1'b1));
+    end
+  endfunction
+
+  // request helpers
+
+  function automatic void issue(bit write, bit [45:0] address, bit [511:0] data, bit [63:0] enable);
+    request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.enable = write ? enable : 64'($urandom);
+    pending_requests.push_back(request);
+  endfunction
+
+  function automatic void read_line(bit [45:0] address);
+    issue(1'b0, address, random_line(), '0);
+  endfunction
+
+  function automatic void write_line(bit [45:0] address);
+    issue(1'b1, address, random_line(), '1);
+  endfunction
+
+  function automatic void write_part(bit [45:0] address);
+    issue(1'b1, address, random_line(), random_enable());
+  endfunction
+
+  function automatic void random_access(bit [45:0] address);
+    case ($urandom_range(9))
+      0, 1, 2, 3, 4: read_line(address);
+      5, 6: write_line(address);
+      7, 8: write_part(address);
+      default: issue(1'b1, address, random_line(), '0);
+    endcase
+  endfunction
+
+  // wait for every request to be sent and answered
+  task automatic drain(int limit = 60000);
+    longint start;
+    start = now;
+    // sample between edges, after the driver's updates have landed
+    while (pending_requests.size() > 0 || host_req_valid || records.size() > 0) begin
+      @(negedge clk);
+      if (now - start > limit) begin
+        fail($sformatf("drain: %0d requests unanswered after %0d cycles", records.size(), limit));
+        list_outstanding();
+        finish_run();
+      end
+    end
+  endtask
+
+  // wait until far and near memory have been quiet for a while
+  task automatic settle(int quiet = 100, int limit = 60000);
+    longint start;
+    int calm;
+    drain(limit);
+    start = now;
+    calm = 0;
+    while (calm < quiet) begin
+      @(negedge clk);
+      if (u_far.idle() && near_idle() && !far_req_valid && !(|near_cmd_valid)) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (now - start > limit) begin
+        fail($sformatf("settle: far memory has %0d requests open after %0d cycles",
+                       u_far.outstanding(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Read a new page on every frame that holds written lines, so every dirty line is written
+  // back, then compare far memory with the host view.
+  task automatic flush_and_check_far();
+    bit [23:0] frames[$];
+    bit [15:0] tags_used[bit [23:0]];
+    line_t first_bad;
+    int bad;
+    msc_ref_model reference;
+    reference = model();
+    foreach (reference.host_mem[line]) begin
+      bit [23:0] frame;
+      frame = line[29:6];
+      if (!tags_used.exists(frame)) begin
+        tags_used[frame] = '0;
+        frames.push_back(frame);
+      end
+      tags_used[frame][line[33:30]] = 1'b1;
+    end
+    $display("flush: evicting %0d frames", frames.size());
+    foreach (frames[i]) begin
+      int free_tag;
+      free_tag = 0;
+      while (tags_used[frames[i]][free_tag]) begin
+        free_tag++;
+      end
+      read_line({6'd0, 4'(free_tag), frames[i], 6'd0, 6'd0});
+    end
+    settle(200);
+    bad = model().far_mismatches(first_bad);
+    if (bad > 0) begin
+      fail($sformatf("far memory differs from the host view on %0d lines, first %h", bad,
+                     {first_bad, 6'd0}));
+    end else begin
+      $display("flush: far memory matches the host view on %0d lines", model().host_mem.size());
+    end
+  endtask
+
+  // register helpers
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    u_apb.write(address, data);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    u_apb.read(address, data);
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int limit, string what);
+    bit [31:0] status;
+    for (int poll = 0; poll < limit; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index] == value) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS bit %0d (%s) not %0d after %0d polls", bit_index, what, value, limit));
+  endtask
+
+  // set cache_enable and wait until the core has taken it
+  task automatic set_enable(bit value);
+    bit [31:0] control;
+    reg_read(REG_CONTROL, control);
+    control[0] = value;
+    reg_write(REG_CONTROL, control);
+    wait_status(STATUS_ENABLED, value, 50, "core enabled");
+    repeat (4) @(posedge clk);
+    core_enabled = value;
+  endtask
+
+  // core reset for the given number of clk cycles, asserted between edges
+  task automatic pulse_core_reset(int cycles);
+    @(posedge clk);
+    #(clk_period_ns * ($urandom_range(90) + 5) / 100.0);
+    rst_n = 1'b0;
+    expect_far_ready = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(clk_period_ns * ($urandom_range(90) + 5) / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(int cycles);
+    @(posedge pclk);
+    #($urandom_range(9000) / 1000.0);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #($urandom_range(4000) / 1000.0);
+    presetn = 1'b1;
+  endtask
+
+  // Background workers for what runs beside the main sequence. The runs start them by flag
+  // rather than with fork, which the compiled bench mishandles once a run's code is split.
+  bit apb_reset_start = 1'b0;
+  bit apb_reset_busy = 1'b0;
+  int apb_reset_delay = 0;
+  bit apb_reset_on_transfer = 1'b0;
+
+  initial begin
+    forever begin
+      wait (apb_reset_start);
+      apb_reset_start = 1'b0;
+      repeat (apb_reset_delay) @(posedge clk);
+      if (apb_reset_on_transfer) begin
+        wait (apb_psel === 1'b1);
+        if ($urandom_range(1)) begin
+          wait (apb_penable === 1'b1);
+        end
+        #2.0;
+        presetn = 1'b0;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        #($urandom_range(4000) / 1000.0);
+        presetn = 1'b1;
+      end else begin
+        pulse_apb_reset(APB_RESET_CYCLES);
+      end
+      apb_reset_busy = 1'b0;
+    end
+  end
+
+  task automatic start_apb_reset(int delay, bit on_transfer);
+    apb_reset_delay = delay;
+    apb_reset_on_transfer = on_transfer;
+    apb_reset_busy = 1'b1;
+    apb_reset_start = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    wait_status(STATUS_READY, 1'b1, 100, "core ready");
+    expect_far_ready = 1'b1;
+  endtask
+
+  // first reset of the run, then enable the cache
+  task automatic power_up(bit enable = 1'b1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (CORE_RESET_CYCLES + 4) @(posedge clk);
+    #0.3 presetn = 1'b1;
+    #0.2 rst_n = 1'b1;
+    wait_core_ready();
+    if (enable) begin
+      set_enable(1'b1);
+    end
+  endtask
+
+  // take a counter snapshot and return the hit and miss counts of each slice
+  task automatic snapshot(output int hits[SLICE_COUNT], output int misses[SLICE_COUNT]);
+    bit [31:0] value;
+    reg_write(REG_SNAPSHOT, 32'd1);
+    wait_status(STATUS_SNAPSHOT, 1'b1, 50, "snapshot ready");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      reg_read(12'h100 + 12'(8 * s), value);
+      hits[s] = int'(value);
+      reg_read(12'h104 + 12'(8 * s), value);
+      misses[s] = int'(value);
+    end
+    reg_write(REG_SNAPSHOT, 32'd0);
+    wait_status(STATUS_SNAPSHOT, 1'b0, 50, "snapshot released");
+  endtask
+
+  // latency watches
+
+  int near_watch_slice = -1;
+  bit [33:0] near_watch_addr;
+  longint near_watch_cycle;
+  bit [27:0] far_watch_page;
+  bit [5:0] far_watch_sector;
+  bit far_watch_armed;
+  longint far_watch_cycle;
+
+  always @(posedge clk) begin
+    if (near_watch_slice >= 0 && near_watch_cycle < 0 && near_cmd_valid[near_watch_slice]
+        && !near_cmd_write[near_watch_slice]
+        && near_cmd_addr[near_watch_slice*34 +: 34] == near_watch_addr) begin
+      near_watch_cycle = now;
+    end
+    if (far_watch_armed && far_watch_cycle < 0 && far_rsp_valid && far_rsp_ready && far_rsp_header
+        && far_rsp_data[3:0] == FAR_OP_READ_DATA && far_rsp_data[39:12] == far_watch_page
+        && far_rsp_data[45:40] == far_watch_sector) begin
+      far_watch_cycle = now;
+    end
+  end
+
+  // port activity in a measuring window
+  bit measuring;
+  int request_stalls;
+  int response_idle;
+  always @(posedge clk) begin
+    if (measuring) begin
+      request_stalls += int'(host_req_valid && !host_req_ready);
+      response_idle += int'(!host_rsp_valid);
+    end
+  end
+
+  // mbist_done edges
+  longint mbist_done_fell;
+  longint mbist_done_rose;
+  logic mbist_done_last;
+  always @(posedge clk) begin
+    if (mbist_done === 1'b1 && mbist_done_last === 1'b0) begin
+      mbist_done_rose = now;
+    end
+    if (mbist_done === 1'b0 && mbist_done_last === 1'b1) begin
+      mbist_done_fell = now;
+    end
+    mbist_done_last <= mbist_done;
+  end
+
+  // tests
+
+  // hot addresses for the random mixes
+  bit [45:0] hot[$];
+
+  function automatic void build_hot(int frames_per_slice, int tags, int sectors);
+    hot.delete();
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int f = 0; f < frames_per_slice; f++) begin
+        bit [20:0] index;
+        index = 21'(700 + (f / 2) * 256 + (f % 2));
+        for (int t = 0; t < tags; t++) begin
+          for (int sector = 0; sector < sectors; sector++) begin
+            hot.push_back(address_of(s, index, 4'(t), 6'(sector * 5)));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Pick a hot address. Page tag 0 is taken most of the time, so most accesses hit and the
+  // page misses stay few enough for a short run.
+  function automatic bit [45:0] pick_hot();
+    bit [45:0] address;
+    address = hot[$urandom_range(hot.size() - 1)];
+    if ($urandom_range(99) < 80) begin
+      address[39:36] = 4'd0;
+    end
+    return address;
+  endfunction
+
+  task automatic expect_equal(string what, longint value, longint expected);
+    if (value != expected) begin
+      fail($sformatf("%s is %0d, expected %0d", what, value, expected));
+    end
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("%s (offset %h) reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  function automatic int far_activity();
+    return u_far.reads + u_far.writes;
+  endfunction
+
+  function automatic int near_activity();
+    int total;
+    total = 0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      total += near_reads[s] + near_writes[s];
+    end
+    return total;
+  endfunction
+
+  // sustained read hits over all eight slices
+  task automatic test_workload();
+    bit [20:0] index;
+    int issued[SLICE_COUNT];
+    int hits[SLICE_COUNT];
+    int misses[SLICE_COUNT];
+    int base;
+    longint window_start;
+    longint window_end;
+    real gbps;
+    int total;
+    int window;
+
+    near_read_latency_min = 12;
+    near_read_latency_max = 20;
+    near_credit_delay_min = 1;
+    near_credit_delay_max = 3;
+    total = 4000;
+    window = 3000;
+    power_up();
+
+    // warm eight pages in every slice, a quarter of their lines dirty
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      issued[s] = 0;
+      for (int f = 0; f < 8; f++) begin
+        preload_page(s, 21'(f * 9 + 3), 4'(f + 1), '1, 64'h1111_1111_1111_1111);
+      end
+    end
+
+    // bring the metadata of every frame on chip
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int f = 0; f < 8; f++) begin
+        read_line(address_of(s, 21'(f * 9 + 3), 4'(f + 1), 6'(f)));
+        issued[s]++;
+      end
+    end
+    drain();
+    $display("workload: metadata warm, %0d reads", answered_count);
+
+    // steady reads, slices in turn
+    for (int i = 0; i < total; i++) begin
+      int s;
+      int f;
+      s = i % SLICE_COUNT;
+      f = $urandom_range(7);
+      read_line(address_of(s, 21'(f * 9 + 3), 4'(f + 1), 6'($urandom_range(63))));
+      issued[s]++;
+    end
+    base = answered_count;
+    wait (answered_count >= base + (total - window) / 2);
+    window_start = now;
+    request_stalls = 0;
+    response_idle = 0;
+    measuring = 1'b1;
+    wait (answered_count >= base + (total - window) / 2 + window);
+    window_end = now;
+    measuring = 1'b0;
+    drain();
+    gbps = real'(window) * 64.0 / real'(window_end - window_start) * 1.2;
+    $display("workload: %0d responses in %0d cycles, host_req_ready low for %0d offered cycles, no response offered in %0d",
+             window, window_end - window_start, request_stalls, response_idle);
+    $display("FIGURE hit_gbps %0.2f", gbps);
+    if (gbps < 76.8) begin
+      $display("workload: hit bandwidth below the 76.8 GB/s target");
+    end
+
+    // every read was a hit and none touched far memory
+    expect_equal("far requests during the workload", far_activity(), 0);
+    snapshot(hits, misses);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      expect_equal($sformatf("HIT_COUNT%0d", s), hits[s], issued[s]);
+      expect_equal($sformatf("MISS_COUNT%0d", s), misses[s], 0);
+    end
+  endtask
+
+  // latency without contention
+  task automatic test_latency();
+    int slices[4];
+    int hit_worst;
+    int fill_worst;
+    int cycles;
+    bit [45:0] address;
+
+    slices = '{0, 3, 6, 5};
+    u_far.in_order = 1'b1;
+    u_far.gap_percent = 0;
+    u_far.ready_percent = 100;
+    u_far.delay_min = 30;
+    u_far.delay_max = 30;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    power_up();
+
+    // metadata hit to the near read command
+    hit_worst = 0;
+    foreach (slices[k]) begin
+      bit [20:0] index;
+      index = 21'(200 + k);
+      preload_page(slices[k], index, 4'd6, '1, '0);
+      read_line(address_of(slices[k], index, 4'd6, 6'd0));
+      settle(20);
+      near_watch_addr = {1'b0, index, 6'd7, 6'd0};
+      near_watch_cycle = -1;
+      near_watch_slice = slices[k];
+      read_line(address_of(slices[k], index, 4'd6, 6'd7));
+      drain();
+      near_watch_slice = -1;
+      if (near_watch_cycle < 0) begin
+        fail($sformatf("latency: no near read seen for the hit in slice %0d", slices[k]));
+      end else begin
+        cycles = int'(near_watch_cycle - last_accept);
+        $display("latency: slice %0d hit, near command in cycle %0d", slices[k], cycles);
+        hit_worst = (cycles > hit_worst) ? cycles : hit_worst;
+      end
+      settle(20);
+    end
+
+    // critical far sector to the host response
+    fill_worst = 0;
+    foreach (slices[k]) begin
+      address = address_of(slices[k], 21'(300 + k), 4'd9, 6'd13);
+      far_watch_page = address[39:12];
+      far_watch_sector = 6'd13;
+      far_watch_cycle = -1;
+      far_watch_armed = 1'b1;
+      read_line(address);
+      drain();
+      far_watch_armed = 1'b0;
+      if (far_watch_cycle < 0 || answer_first_valid[last_tag] < 0) begin
+        fail($sformatf("latency: critical sector of slice %0d not seen", slices[k]));
+      end else begin
+        cycles = int'(answer_first_valid[last_tag] - far_watch_cycle);
+        $display("latency: slice %0d fill, response in cycle %0d", slices[k], cycles);
+        fill_worst = (cycles > fill_worst) ? cycles : fill_worst;
+      end
+      settle(50);
+    end
+
+    $display("FIGURE hit_cmd_cycles %0d", hit_worst);
+    $display("FIGURE fill_rsp_cycles %0d", fill_worst);
+    if (hit_worst > HIT_CMD_LIMIT) begin
+      fail($sformatf("hit to near command takes %0d cycles, limit %0d", hit_worst, HIT_CMD_LIMIT));
+    end
+    if (fill_worst > FILL_RSP_LIMIT) begin
+      fail($sformatf("critical sector to response takes %0d cycles, limit %0d", fill_worst,
+                     FILL_RSP_LIMIT));
+    end
+  endtask
+
+  // page, sector and metadata misses with writeback
+  task automatic test_misses();
+    int slices[4];
+    slices = '{0, 2, 5, 7};
+    power_up();
+
+    // fill a page with full and partial writes
+    foreach (slices[k]) begin
+      for (int sector = 0; sector < 4; sector++) begin
+        write_line(address_of(slices[k], 21'(40 + k), 4'd1, 6'(sector)));
+        write_part(address_of(slices[k], 21'(40 + k), 4'd1, 6'(sector + 4)));
+      end
+      for (int sector = 0; sector < 8; sector++) begin
+        read_line(address_of(slices[k], 21'(40 + k), 4'd1, 6'(sector)));
+      end
+    end
+    drain();
+    $display("misses: pages written");
+
+    // evict it with another page, then bring it back from far memory
+    foreach (slices[k]) begin
+      read_line(address_of(slices[k], 21'(40 + k), 4'd2, 6'd5));
+      write_part(address_of(slices[k], 21'(40 + k), 4'd2, 6'd6));
+    end
+    drain();
+    foreach (slices[k]) begin
+      for (int sector = 0; sector < 8; sector++) begin
+        read_line(address_of(slices[k], 21'(40 + k), 4'd1, 6'(sector)));
+      end
+    end
+    drain();
+    $display("misses: pages evicted and read back");
+
+    // sector misses on a page with only its even sectors valid
+    for (int s = 1; s < 4; s += 2) begin
+      preload_page(s, 21'(60 + s), 4'd4, 64'h5555_5555_5555_5555, 64'h1111_1111_1111_1111);
+      for (int sector = 0; sector < 12; sector++) begin
+        read_line(address_of(s, 21'(60 + s), 4'd4, 6'(sector)));
+      end
+      write_part(address_of(s, 21'(60 + s), 4'd4, 6'd17));
+      write_line(address_of(s, 21'(60 + s), 4'd4, 6'd19));
+      read_line(address_of(s, 21'(60 + s), 4'd4, 6'd17));
+    end
+    drain();
+    $display("misses: sector misses done");
+
+    // metadata misses: four frames of one set
+    preload_page(4, 21'd70, 4'd0, '1, 64'hF0);
+    preload_page(4, 21'd326, 4'd1, '1, 64'h0F);
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        bit [45:0] address;
+        address = address_of(4, 21'(70 + k * 256), 4'(k), 6'(round * 3 + k));
+        if (k == 3) begin
+          write_part(address);
+        end else begin
+          read_line(address);
+        end
+      end
+    end
+    drain();
+    $display("misses: metadata misses done");
+
+    flush_and_check_far();
+  endtask
+
+  // requests that meet on one line, frame or set
+  task automatic test_collisions();
+    bit [45:0] address;
+    power_up();
+    gap_percent = 0;
+
+    // one line, missing and then resident
+    address = address_of(1, 21'd500, 4'd3, 6'd9);
+    for (int round = 0; round < 2; round++) begin
+      repeat (24) random_access(address);
+      drain();
+    end
+    $display("collisions: same line done");
+
+    // two pages on one frame
+    for (int i = 0; i < 32; i++) begin
+      random_access(address_of(2, 21'd510, (i % 2) ? 4'd5 : 4'd6, 6'(i % 5)));
+    end
+    drain();
+    $display("collisions: same frame done");
+
+    // three frames 8 MB apart in one set, misses in a row
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 3; k++) begin
+        address = address_of(3, 21'd520, 4'd0, 6'(round)) + 46'(k) * 46'h80_0000;
+        if (slice_of(address) != 3) begin
+          fail("collisions: 8 MB stride left the slice");
+        end
+        if (round == 1) begin
+          write_part(address);
+        end else begin
+          read_line(address);
+        end
+      end
+    end
+    drain();
+    $display("collisions: three arrays done");
+
+    // Case (a): hits still waiting for near credits, then a page miss on their frame.
+    preload_page(4, 21'd530, 4'd7, '1, 64'h00FF);
+    read_line(address_of(4, 21'd530, 4'd7, 6'd0));
+    settle(20);
+    near_credit_delay_min = 30;
+    near_credit_delay_max = 40;
+    near_read_latency_min = 30;
+    near_read_latency_max = 40;
+    for (int i = 0; i < 3; i++) begin
+      read_line(address_of(4, 21'd530, 4'd7, 6'(3 + i)));
+      write_part(address_of(4, 21'd530, 4'd7, 6'(10 + i)));
+    end
+    read_line(address_of(4, 21'd530, 4'd8, 6'd3));
+    read_line(address_of(4, 21'd530, 4'd7, 6'd4));
+    write_part(address_of(4, 21'd530, 4'd7, 6'd11));
+    drain();
+    near_credit_delay_min = 1;
+    near_credit_delay_max = 4;
+    near_read_latency_min = 12;
+    near_read_latency_max = 24;
+    $display("collisions: case (a) done");
+
+    // Case (b): requests to the old and the new page while the new page fills.
+    u_far.delay_min = 150;
+    u_far.delay_max = 250;
+    preload_page(5, 21'd540, 4'd1, '1, 64'hFFFF);
+    read_line(address_of(5, 21'd540, 4'd1, 6'd0));
+    settle(20);
+    read_line(address_of(5, 21'd540, 4'd2, 6'd20));
+    for (int i = 0; i < 8; i++) begin
+      read_line(address_of(5, 21'd540, 4'd1, 6'(i)));
+      read_line(address_of(5, 21'd540, 4'd2, 6'(20 + i)));
+      write_part(address_of(5, 21'd540, 4'd2, 6'(30 + i)));
+    end
+    drain();
+    u_far.delay_min = 20;
+    u_far.delay_max = 80;
+    $display("collisions: case (b) done");
+
+    // Case (c): a failed sector keeps its frame occupied after the metadata entry is dropped.
+    address = address_of(6, 21'd550, 4'd2, 6'd7);
+    model().poison(address[39:6]);
+    read_line(address_of(6, 21'd550, 4'd2, 6'd0));
+    settle(20);
+    write_line(address_of(6, 21'd550, 4'd2, 6'd1));
+    write_part(address_of(6, 21'd550, 4'd2, 6'd2));
+    read_line(address);
+    drain();
+    read_line(address_of(6, 21'd806, 4'd3, 6'd0));
+    read_line(address_of(6, 21'd1062, 4'd3, 6'd0));
+    settle(20);
+    read_line(address_of(6, 21'd550, 4'd4, 6'd7));
+    settle(20);
+    read_line(address_of(6, 21'd550, 4'd2, 6'd1));
+    read_line(address_of(6, 21'd550, 4'd2, 6'd2));
+    drain();
+    $display("collisions: case (c) done");
+
+    // Case (d): more writes to missing pages in one slice than the line buffer has lines.
+    u_far.delay_min = 100;
+    u_far.delay_max = 200;
+    for (int sector = 0; sector < 5; sector++) begin
+      for (int f = 0; f < 8; f++) begin
+        address = address_of(7, 21'(600 + f), 4'(f), 6'(sector * 3));
+        if ((sector + f) % 2 == 0) begin
+          write_line(address);
+        end else begin
+          write_part(address);
+        end
+      end
+    end
+    drain();
+    u_far.delay_min = 20;
+    u_far.delay_max = 80;
+    $display("collisions: case (d) done");
+
+    flush_and_check_far();
+  endtask
+
+  // far read errors
+  task automatic test_far_error();
+    bit [45:0] address;
+    int failing[3];
+    failing = '{2, 5, 9};
+    power_up();
+
+    // failing sectors 2, 5 and 9 of one page in four slices
+    for (int s = 0; s < 4; s++) begin
+      foreach (failing[i]) begin
+        address = address_of(s, 21'(90 + s), 4'd3, 6'(failing[i]));
+        model().poison(address[39:6]);
+      end
+      address = address_of(s, 21'(94 + s), 4'd3, 6'd4);
+      model().poison(address[39:6]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      read_line(address_of(s, 21'(90 + s), 4'd3, 6'd0));
+      read_line(address_of(s, 21'(90 + s), 4'd3, 6'd2));
+      read_line(address_of(s, 21'(90 + s), 4'd3, 6'd5));
+      write_part(address_of(s, 21'(90 + s), 4'd3, 6'd5));
+      write_line(address_of(s, 21'(90 + s), 4'd3, 6'd9));
+      read_line(address_of(s, 21'(90 + s), 4'd3, 6'd9));
+      read_line(address_of(s, 21'(90 + s), 4'd3, 6'd2));
+    end
+    drain();
+    $display("far_error: failing sectors in a filled page done");
+
+    // the critical sector itself fails
+    for (int s = 0; s < 4; s++) begin
+      read_line(address_of(s, 21'(94 + s), 4'd3, 6'd4));
+      read_line(address_of(s, 21'(94 + s), 4'd3, 6'd6));
+      write_part(address_of(s, 21'(94 + s), 4'd3, 6'd4));
+    end
+    drain();
+    $display("far_error: failing critical sectors done");
+
+    // a partial write held on a failing sector during a slow fill
+    u_far.delay_min = 100;
+    u_far.delay_max = 150;
+    address = address_of(4, 21'd98, 4'd5, 6'd33);
+    model().poison(address[39:6]);
+    read_line(address_of(4, 21'd98, 4'd5, 6'd0));
+    write_part(address);
+    read_line(address);
+    write_line(address_of(4, 21'd98, 4'd5, 6'd34));
+    drain();
+    u_far.delay_min = 20;
+    u_far.delay_max = 80;
+
+    flush_and_check_far();
+
+    // the written-back line has lost its poison, the others keep it
+    read_line(address_of(0, 21'd90, 4'd3, 6'd9));
+    read_line(address_of(0, 21'd90, 4'd3, 6'd2));
+    drain();
+  endtask
+
+  // cache_enable at 0 and addresses out of range
+  task automatic test_disabled();
+    int far_before;
+    int near_before;
+    int errors_before;
+    bit [31:0] value;
+    power_up(1'b0);
+
+    // registers
+    expect_register(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    expect_register(12'h018, 32'h0, "unused offset");
+    expect_register(12'h0FC, 32'h0, "unused offset");
+    expect_register(12'h140, 32'h0, "unused offset");
+    expect_register(12'hFFC, 32'h0, "unused offset");
+    expect_register(REG_CONTROL, 32'h0, "CONTROL after reset");
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_ENABLED] || !value[STATUS_READY]) begin
+      fail($sformatf("STATUS after reset reads %h", value));
+    end
+
+    // every request fails while cache_enable is 0
+    preload_page(0, 21'd10, 4'd1, '1, '0);
+    far_before = far_activity();
+    near_before = near_activity();
+    errors_before = error_count;
+    for (int i = 0; i < 40; i++) begin
+      random_access(address_of(i % SLICE_COUNT, 21'(10 + i), 4'd1, 6'(i)));
+    end
+    settle(50);
+    expect_equal("error responses while disabled", error_count - errors_before, 40);
+    expect_equal("far requests while disabled", far_activity(), far_before);
+    expect_equal("near commands while disabled", near_activity(), near_before);
+    $display("disabled: requests refused while cache_enable is 0");
+
+    // enabled, warm reads succeed
+    set_enable(1'b1);
+    for (int i = 0; i < 8; i++) begin
+      read_line(address_of(0, 21'd10, 4'd1, 6'(i)));
+    end
+    settle(50);
+
+    // addresses above 1 TB fail and touch nothing
+    far_before = far_activity();
+    near_before = near_activity();
+    errors_before = error_count;
+    for (int i = 0; i < 32; i++) begin
+      bit [45:0] address;
+      address = address_of(i % SLICE_COUNT, 21'(10 + i), 4'd1, 6'(i));
+      address[45:40] = 6'($urandom_range(62) + 1);
+      random_access(address);
+    end
+    settle(50);
+    expect_equal("error responses out of range", error_count - errors_before, 32);
+    expect_equal("far requests out of range", far_activity(), far_before);
+    expect_equal("near commands out of range", near_activity(), near_before);
+    $display("disabled: addresses out of range refused");
+
+    // cache_enable back to 0, then 1 again
+    set_enable(1'b0);
+    far_before = far_activity();
+    near_before = near_activity();
+    for (int i = 0; i < 16; i++) begin
+      random_access(address_of(i % SLICE_COUNT, 21'(10 + i), 4'd1, 6'(i)));
+    end
+    settle(50);
+    expect_equal("far requests after disable", far_activity(), far_before);
+    expect_equal("near commands after disable", near_activity(), near_before);
+    set_enable(1'b1);
+    for (int i = 0; i < 64; i++) begin
+      random_access(address_of(i % SLICE_COUNT, 21'(10 + i % 4), 4'd1, 6'(i % 8)));
+    end
+    drain();
+    flush_and_check_far();
+  endtask
+
+  // check the MBIST result registers and pins after a run
+  task automatic check_mbist_result(bit [47:0] expected);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] status;
+    reg_read(REG_RESULT0, low);
+    reg_read(REG_RESULT1, high);
+    reg_read(REG_STATUS, status);
+    if ({high[15:0], low} != expected || high[31:16] != 16'd0) begin
+      fail($sformatf("MBIST result %h_%h, expected %h", high, low, expected));
+    end
+    if (!status[STATUS_MBIST_DONE] || status[STATUS_MBIST_BUSY]
+        || status[STATUS_MBIST_FAIL] != (expected != 0)) begin
+      fail($sformatf("STATUS after MBIST reads %h", status));
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== (expected != 0)) begin
+      fail($sformatf("MBIST pins done %b fail %b", mbist_done, mbist_fail));
+    end
+  endtask
+
+  // MBIST from APB with traffic in flight, then from the pin
+  // requests offered while a run started from the pin is going on
+  bit mbist_traffic_start = 1'b0;
+
+  initial begin
+    wait (mbist_traffic_start);
+    wait (mbist_done === 1'b0);
+    mbist_window = 1'b1;
+    expect_far_ready = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      random_access(pick_hot());
+    end
+    wait (mbist_done === 1'b1);
+    mbist_window = 1'b0;
+  end
+
+  task automatic test_mbist();
+    longint start;
+    int cycles;
+    build_hot(2, 1, 8);
+    power_up();
+    preload_page(0, 21'd700, 4'd0, '1, 64'hFF);
+    preload_page(3, 21'd701, 4'd0, '1, 64'hF0F0);
+
+    // start from APB while requests are in flight
+    for (int i = 0; i < 200; i++) begin
+      random_access(pick_hot());
+    end
+    wait (accepted_count >= 60);
+    expect_far_ready = 1'b0;
+    reg_write(REG_CONTROL, 32'h3);
+    start = now;
+    wait_status(STATUS_MBIST_DONE, 1'b1, 1000, "MBIST done");
+    $display("mbist: APB run done %0d cycles after the CONTROL write", mbist_done_rose - start);
+    check_mbist_result('0);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_core_ready();
+    drain();
+
+    // start from the pin, with requests offered during the run
+    settle(50);
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    mbist_start = 1'b1;
+    start = now;
+    mbist_traffic_start = 1'b1;
+    while (now - start < 3 * MBIST_CYCLE_LIMIT && mbist_done_rose <= start) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+    mbist_window = 1'b0;
+    mbist_start = 1'b0;
+    if (mbist_done_rose <= start) begin
+      fail("mbist: no mbist_done after a start from the pin");
+    end else begin
+      cycles = int'(mbist_done_rose - start);
+      $display("FIGURE mbist_cycles %0d", cycles);
+      if (cycles > MBIST_CYCLE_LIMIT) begin
+        fail($sformatf("MBIST takes %0d cycles, limit %0d", cycles, MBIST_CYCLE_LIMIT));
+      end
+    end
+    check_mbist_result('0);
+    wait_core_ready();
+
+    // near memory still holds its lines afterwards
+    for (int i = 0; i < 200; i++) begin
+      random_access(pick_hot());
+    end
+    drain();
+    flush_and_check_far();
+  endtask
+
+  // one macro made to fail
+  task automatic test_mbist_fail();
+    int macro;
+    string stuck;
+    if (!$value$plusargs("mbist_expect=%d", macro) || !$value$plusargs("mbist_stuck=%s", stuck)) begin
+      fail("mbist_fail needs +mbist_stuck=NAME and +mbist_expect=MACRO");
+      return;
+    end
+    $display("mbist_fail: macro %0d made to fail through %s", macro, stuck);
+    power_up();
+    expect_far_ready = 1'b0;
+    reg_write(REG_CONTROL, 32'h3);
+    wait_status(STATUS_MBIST_DONE, 1'b1, 1000, "MBIST done");
+    check_mbist_result(48'(1) << macro);
+    reg_write(REG_CONTROL, 32'h1);
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_reset_core();
+    bit [31:0] value;
+    build_hot(3, 2, 6);
+    power_up();
+    preload_page(1, 21'd700, 4'd0, '1, 64'hFF00);
+    preload_page(6, 21'd956, 4'd1, '1, 64'h00FF);
+    for (int i = 0; i < 250; i++) begin
+      random_access(pick_hot());
+    end
+    wait (accepted_count >= 120);
+    gap_percent = 0;
+    pulse_core_reset(CORE_RESET_CYCLES);
+
+    // the request offered in the first cycle after the reset waits for the sweep
+    @(posedge clk);
+    if (host_req_valid !== 1'b1) begin
+      fail("reset_core: no request offered in the first cycle after the reset");
+    end
+    gap_percent = 20;
+    wait_core_ready();
+    expect_register(REG_CONTROL, 32'h1, "CONTROL after a core reset");
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_ENABLED]) begin
+      fail("reset_core: core enabled straight after a core reset");
+    end
+    drain();
+    $display("reset_core: requests after the reset answered, %0d errors so far", error_count);
+
+    // writing 1 again does not enable the core
+    reg_write(REG_CONTROL, 32'h1);
+    repeat (60) @(posedge clk);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_ENABLED]) begin
+      fail("reset_core: core enabled by writing 1 without 0 first");
+    end
+    for (int i = 0; i < 8; i++) begin
+      random_access(pick_hot());
+    end
+    drain();
+
+    // 0 then 1 enables it, and far memory holds the data
+    set_enable(1'b0);
+    set_enable(1'b1);
+    for (int i = 0; i < 120; i++) begin
+      random_access(pick_hot());
+    end
+    drain();
+    flush_and_check_far();
+  endtask
+
+  // APB reset alone in mid-traffic and in mid-transfer
+  task automatic test_reset_apb();
+    bit [31:0] value;
+    int accepted_before;
+    build_hot(3, 2, 6);
+    power_up();
+    preload_page(2, 21'd700, 4'd0, '1, 64'hFF00);
+    for (int i = 0; i < 100; i++) begin
+      random_access(pick_hot());
+    end
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+
+    // only reads while cache_enable may be changing
+    enable_uncertain = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      read_line(pick_hot());
+    end
+    accepted_before = accepted_count;
+    start_apb_reset(0, 1'b1);
+    reg_read(REG_STATUS, value);
+    wait (!apb_reset_busy);
+
+    // an access in the first cycle after the reset
+    expect_register(REG_ID, ID_VALUE, "ID right after the APB reset");
+    if (accepted_count == accepted_before) begin
+      fail("reset_apb: the core stopped taking requests during the APB reset");
+    end
+    expect_register(REG_CONTROL, 32'h0, "CONTROL after the APB reset");
+    wait_status(STATUS_ENABLED, 1'b0, 50, "core disabled after the APB reset");
+    core_enabled = 1'b0;
+    set_enable(1'b1);
+    drain();
+    enable_uncertain = 1'b0;
+    $display("reset_apb: traffic recovered");
+
+    for (int i = 0; i < 100; i++) begin
+      random_access(pick_hot());
+    end
+    drain();
+    flush_and_check_far();
+  endtask
+
+  // bring both domains back to a known state after a reset
+  task automatic recover(string what, int requests, bit handshake);
+    bit [31:0] value;
+    wait (rst_n === 1'b1 && presetn === 1'b1);
+    wait_core_ready();
+    expect_register(REG_ID, ID_VALUE, {"ID after ", what});
+
+    // the snapshot handshake still completes
+    if (handshake) begin
+      check_handshake(what);
+    end
+
+    // enable again and check a few requests
+    set_enable(1'b0);
+    set_enable(1'b1);
+    drain();
+    enable_uncertain = 1'b0;
+    for (int i = 0; i < requests; i++) begin
+      random_access(pick_hot());
+    end
+    drain();
+    enable_uncertain = 1'b1;
+  endtask
+
+  task automatic check_handshake(string what);
+    reg_write(REG_SNAPSHOT, 32'd0);
+    wait_status(STATUS_SNAPSHOT, 1'b0, 20, {"snapshot idle after ", what});
+    reg_write(REG_SNAPSHOT, 32'd1);
+    wait_status(STATUS_SNAPSHOT, 1'b1, 20, {"snapshot ready after ", what});
+    reg_write(REG_SNAPSHOT, 32'd0);
+    wait_status(STATUS_SNAPSHOT, 1'b0, 20, {"snapshot released after ", what});
+  endtask
+
+  // 0 core reset alone, 1 APB reset alone, 2 both together
+  task automatic reset_kind(int kind);
+    case (kind)
+      0: pulse_core_reset(CORE_RESET_CYCLES);
+      1: pulse_apb_reset(APB_RESET_CYCLES);
+      default: begin
+        start_apb_reset(0, 1'b0);
+        pulse_core_reset(CORE_RESET_CYCLES);
+        wait (!apb_reset_busy);
+      end
+    endcase
+  endtask
+
+  // resets together, overlapping, and in every cycle of a clock-crossing transfer
+  task automatic test_reset_both();
+    int enable_span;
+    int snapshot_span;
+    int fine_span;
+    enable_span = 28;
+    snapshot_span = 48;
+    fine_span = 12;
+
+    // Near memory is scrubbed by every core reset, so the traffic stays on two frames to keep
+    // the refills short.
+    build_hot(1, 1, 4);
+    hot = hot[0:7];
+    power_up();
+    enable_uncertain = 1'b1;
+
+    // together and overlapping, from a random state
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int i = 0; i < 16; i++) begin
+        read_line(pick_hot());
+      end
+      repeat ($urandom_range(60, 10)) @(posedge clk);
+      case (kind)
+        0: reset_kind(2);
+        1: begin
+          start_apb_reset(0, 1'b0);
+          repeat (2) @(posedge clk);
+          pulse_core_reset(CORE_RESET_CYCLES);
+          wait (!apb_reset_busy);
+        end
+        2: begin
+          start_apb_reset(10, 1'b0);
+          pulse_core_reset(CORE_RESET_CYCLES);
+          wait (!apb_reset_busy);
+        end
+        default: begin
+          pulse_core_reset(CORE_RESET_CYCLES);
+          pulse_apb_reset(APB_RESET_CYCLES);
+        end
+      endcase
+      recover($sformatf("overlapping resets, case %0d", kind), 6, 1'b1);
+    end
+    $display("reset_both: together and overlapping done");
+
+    // Every clk cycle of the first pclk cycles of a cache_enable change, where the core takes
+    // the new value, and then every fourth cycle while STATUS follows it back.
+    for (int offset = 0; offset < enable_span; offset += (offset < fine_span) ? 1 : 4) begin
+      for (int i = 0; i < 4; i++) begin
+        read_line(pick_hot());
+      end
+      reg_write(REG_CONTROL, (offset % 2) ? 32'h1 : 32'h0);
+      repeat (offset) @(posedge clk);
+      reset_kind(offset % 3);
+      recover($sformatf("a reset %0d cycles into a cache_enable change", offset), 2, 1'b0);
+    end
+    $display("reset_both: cache_enable offsets done");
+
+    // the same over a snapshot handshake
+    for (int offset = 0; offset < snapshot_span; offset += (offset < fine_span) ? 1 : 4) begin
+      reg_write(REG_SNAPSHOT, 32'd1);
+      repeat (offset) @(posedge clk);
+      reset_kind((offset + 1) % 3);
+      recover($sformatf("a reset %0d cycles into a snapshot", offset), 2, 1'b1);
+    end
+    $display("reset_both: snapshot offsets done");
+    enable_uncertain = 1'b0;
+  endtask
+
+  // random mix
+  task automatic test_random();
+    gap_percent = $urandom_range(50);
+    rsp_ready_percent = $urandom_range(100, 40);
+    u_far.in_order = 1'($urandom_range(1));
+    u_far.delay_min = $urandom_range(40, 5);
+    u_far.delay_max = u_far.delay_min + $urandom_range(120);
+    u_far.ready_percent = $urandom_range(100, 50);
+    u_far.gap_percent = $urandom_range(30);
+    near_read_latency_min = $urandom_range(20, 6);
+    near_read_latency_max = near_read_latency_min + $urandom_range(30);
+    near_credit_delay_max = $urandom_range(12, 1);
+    $display("random: gaps %0d%%, response ready %0d%%, far delay %0d..%0d %s, near latency %0d..%0d",
+             gap_percent, rsp_ready_percent, u_far.delay_min, u_far.delay_max,
+             u_far.in_order ? "in order" : "out of order", near_read_latency_min,
+             near_read_latency_max);
+    build_hot(3, 2, 8);
+    power_up();
+    for (int s = 0; s < SLICE_COUNT; s += 3) begin
+      preload_page(s, 21'd700, 4'd0, {$urandom, $urandom}, {$urandom, $urandom});
+    end
+    foreach (hot[i]) begin
+      if ($urandom_range(99) < 3 && !model().host_mem.exists(hot[i][39:6])) begin
+        model().poison(hot[i][39:6]);
+      end
+    end
+    for (int i = 0; i < 600; i++) begin
+      random_access(pick_hot());
+    end
+    drain();
+    flush_and_check_far();
+  endtask
+
+  // Start each run in a process of its own. Called from one process, every task was
+  // inlined into one function that took the C++ compiler 13 minutes.
+  int run_index = 0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_index == 1);
+    test_workload();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 2);
+    test_latency();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 3);
+    test_misses();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 4);
+    test_collisions();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 5);
+    test_far_error();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 6);
+    test_disabled();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 7);
+    test_mbist();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 8);
+    test_mbist_fail();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 9);
+    test_reset_core();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 10);
+    test_reset_apb();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 11);
+    test_reset_both();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 12);
+    test_random();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    string test;
+    int seed;
+    host_req_valid = 1'b0;
+    host_req_data = '0;
+    host_rsp_ready = 1'b0;
+    core_enabled = 1'b0;
+    enable_uncertain = 1'b0;
+    expect_far_ready = 1'b0;
+    mbist_window = 1'b0;
+    accepted_count = 0;
+    answered_count = 0;
+    error_count = 0;
+    last_answer = 0;
+    last_accept = 0;
+    now = 0;
+    reset_release = 0;
+    near_watch_cycle = -1;
+    far_watch_cycle = -1;
+    far_watch_armed = 1'b0;
+    measuring = 1'b0;
+    mbist_done_fell = -1;
+    mbist_done_rose = -1;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
+    end
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period_ns);
+
+    case (test)
+      "workload": run_index = 1;
+      "latency": run_index = 2;
+      "misses": run_index = 3;
+      "collisions": run_index = 4;
+      "far_error": run_index = 5;
+      "disabled": run_index = 6;
+      "mbist": run_index = 7;
+      "mbist_fail": run_index = 8;
+      "reset_core": run_index = 9;
+      "reset_apb": run_index = 10;
+      "reset_both": run_index = 11;
+      "random": run_index = 12;
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait (run_finished);
+
+    drain();
+    if (records.size() != 0) begin
+      fail($sformatf("%0d requests never answered", records.size()));
+    end
+    finish_run();
+  end
+
+endmodule
