@@ -20,8 +20,10 @@ module msc_protocol_checker (
 
   import msc_pkg::*;
 
-  // core reset seen at the previous edge, so the first edge of a reset is exempt
-  logic reset_seen;
+  // Core reset seen at the previous edge, so the first edge of a reset is exempt. It starts at 0
+  // because gate-level runs begin from a random state, in which the first edge shows the
+  // flip-flops' start values before the reset has acted.
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
     reset_seen <= !rst_n;
   end

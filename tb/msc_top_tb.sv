@@ -234,8 +234,9 @@ module msc_top_tb;
     .near_wr_valid   (near_wr_valid)
   );
 
-  // pready stays low while the APB domain is in reset
-  logic apb_reset_seen;
+  // Pready stays low while the APB domain is in reset. The mark starts at 0 because gate-level
+  // runs begin from a random state, before the reset has acted.
+  logic apb_reset_seen = 1'b0;
   always @(posedge pclk) begin
     apb_reset_seen <= !presetn;
     if (!presetn && apb_reset_seen && apb_pready !== 1'b0) begin

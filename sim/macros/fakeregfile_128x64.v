@@ -19,8 +19,16 @@ module fakeregfile_128x64 (
   initial begin : fault_injection
     string target;
     string path;
+    string raw_path;
     read_mask = '1;
-    path = $sformatf("%m");
+    raw_path = $sformatf("%m");
+    path = "";
+    // drop the escape marks of a netlist's flattened names, so RTL and netlist paths read alike
+    foreach (raw_path[i]) begin
+      if (raw_path[i] != "\\" && raw_path[i] != " ") begin
+        path = {path, raw_path.substr(i, i)};
+      end
+    end
     if ($value$plusargs("mbist_stuck=%s", target) && target.len() > 0) begin
       for (int i = 0; i + target.len() <= path.len(); i++) begin
         if (path.substr(i, i + target.len() - 1) == target) begin
