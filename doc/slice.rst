@@ -128,7 +128,11 @@ Decision
      - Near write without a fill.
    * - Metadata hit, same page, sector invalid, entry complete
      - Open a single-sector fill.
-   * - Metadata hit, same page, sector unknown (entry not complete)
+   * - Metadata hit, same page, sector unknown (entry not complete), read
+     - Near read, as for a hit. The line's metadata decides when the data
+       return.
+   * - Metadata hit, same page, sector unknown, partial write or repeated
+       read
      - Open a probe on the hit way.
    * - Metadata hit, other page or frame not occupied
      - Open a page fill, with an evictor when dirty or unknown sectors exist.
@@ -138,7 +142,11 @@ Decision
 
 A hit read issues a near read whose data fill the slot's own line. A
 partial write issues a merge read whose data merge into the staging
-register. A full-line write waits for its data to reach the slot's line
+register. A read of an unknown sector is served in the same way when its
+line turns out valid and of the requested page. Otherwise the read repeats
+its lookup with a flag that makes it open the probe. Until its data have
+been checked, such a read counts as pending, so later requests to the line
+or to the frame wait behind it. A full-line write waits for its data to reach the slot's line
 and for the write engine. A write sets the sector's valid and dirty bits
 in the same pass through the pipeline.
 
@@ -233,6 +241,14 @@ Line buffer
 The write port serves far beats first, then the FIFO, then the staging
 register. The read port serves four-beat bursts (a near write, a far
 writeback packet) and single beats for the response register.
+
+The response port takes the next response from the slots while the top
+still holds the response register. It then reads beat 0 of that line in
+every cycle and keeps the beat only if the acknowledge is in the port
+register when the beat returns. A response taken by the top in cycle T is
+therefore followed by the next one in cycle T+6, which lets the top take
+each slice once every 8 cycles in turn. A status-only response waits
+behind the register and is loaded in the cycle of the acknowledge.
 
 Near read data bound for the buffer (hit reads and writeback reads) pass
 through an 8-beat FIFO. A beat waits there only in a cycle taken by a far
@@ -329,8 +345,8 @@ each ASAP7 flip-flop, because the flip-flops have only an inverted output.
      - Flip-flops
      - Cells
    * - 8
-     - 6,345
-     - 28,805
+     - 6,375
+     - 30,667
    * - 12
      - 6,827
      - 32,968
@@ -342,8 +358,8 @@ each ASAP7 flip-flop, because the flip-flops have only an inverted output.
      - 40,650
 
 The row for 8 entries is from the current RTL. The other rows were
-measured before the late-update and arbitration changes, which added 2
-flip-flops. Each entry costs about 121 flip-flops and 650 cells. Four scan chains of at
+measured before the late-update, arbitration, error-landing and response
+changes, which added 32 flip-flops. Each entry costs about 121 flip-flops and 650 cells. Four scan chains of at
 most 1,600 flip-flops allow 6,400, so only 8 entries fit, and 8 is also the
 setting nearest the planned 28,000 cells. ``INFLIGHT_ENTRIES`` is therefore 8.
 
@@ -370,9 +386,12 @@ Policy
        write fails.
    * - Far response with the error bit
      - The fill line is written invalid but occupied, the sector lands, and
-       the entry is marked bad. A read or merge that finds the line invalid
-       completes with ``host_rsp_error``; a full-line write proceeds. The
-       entry retires only after every writeback is acknowledged.
+       the entry is marked bad. A read or partial write held on the sector
+       completes with ``host_rsp_error`` when it lands, and a partial write
+       then frees the staging register. A read or merge that later finds
+       the line invalid completes with ``host_rsp_error``. A full-line write
+       proceeds. The entry retires only after every writeback is
+       acknowledged.
    * - Acceptance order per line
      - Older pending requests to the line hold later ones; near memory keeps
        commands to one address in order. A write responds after its four
@@ -432,8 +451,10 @@ carries each rule and which smoke case covers it. Signals are in
      - Not covered
    * - 5. Far error counts as landed with error
      - Table: ``fill_written_error`` sets ``landed`` and ``bad``;
-       retirement waits for ``writeback_count`` to reach zero. Reads and
-       merges that find the line invalid complete with an error.
+       retirement waits for ``writeback_count`` to reach zero. Queue:
+       ``failed`` answers a read or partial write held on the sector with an
+       error when the error lands. Reads and merges that find the line
+       invalid complete with an error.
      - Far error under a held partial write; error landing behind a
        full-line write
    * - 6. Partial write pending until its merge write is issued
@@ -507,6 +528,9 @@ Differences from the architecture plan
 * A probe returns no data to its requester. Held requests repeat their
   lookup after the probe, so a metadata miss that finds the page costs a
   second near read.
+* A read of a sector that the row does not know reads near memory directly
+  instead of through a probe, and it does not set the sector's valid bit in
+  the row. The row learns the bit only from a probe, a fill or a write.
 * A full-line write to an invalid sector of a present page writes near
   memory directly instead of filling the sector from far memory first.
 * The lookup outcome, the new entry and the LRU bit take effect at the end
@@ -586,7 +610,7 @@ carries another frame's tag. The test checks:
      - 6 cycles (8 from acceptance at the top)
      - 8
 
-All 50 checks pass for seeds 1 to 24. Each directed case fails on a copy
+All 50 checks pass for seeds 1 to 24 on the current RTL. Each directed case fails on a copy
 of the RTL with its rule broken. The back-to-back case alone does not
 fail when only the in-flight bypass is removed, because the frame rule
 then holds the second request. MBIST, the sweep after MBIST, reset in
@@ -600,12 +624,13 @@ Timing
 
 Synthesis at the slow corner meets 833 ps by its layout estimate on every
 internal path. The one miss it reports (about 50 ps) is from the
-``near_wr_valid`` and ``near_wr_data`` port registers to their pins. That
+near-memory port registers (``near_cmd_addr``, ``near_wr_data``) to their
+pins. That
 figure counts an estimated clock tree before the port budget's reference
 to the mean clock arrival exists, so it must be confirmed after the clock
 tree. With ideal clocks and fan-out wires, the worst internal path misses by
-49 ps. It runs from the far builder's ``pick_sector`` register, which
-drives 65 loads before any buffering, through the evictor vectors into
-``fill_ordered``, and it must be checked again after placement. The next
-paths miss by up to 13 ps. The metadata read, compare
+19 ps. It runs from a slot state through the queue's search and wake-up
+logic back into a slot state, and the path from the slot states through
+the response choice into ``host_rsp_error`` misses by 18 ps. Both must be
+checked again after placement. The metadata read, compare
 and registered hit take one cycle with nothing else on the compare path.

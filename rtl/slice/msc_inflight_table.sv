@@ -91,6 +91,7 @@ module msc_inflight_table
   output logic                  landing_valid,
   output logic [ENTRY_BITS-1:0] landing_entry,
   output logic [5:0]            landing_sector,
+  output logic                  landing_error,
   output logic                  decide_valid,
   output logic [ENTRY_BITS-1:0] decide_entry,
   output logic                  retire_valid,
@@ -451,6 +452,7 @@ module msc_inflight_table
   assign landing_valid = fill_written;
   assign landing_entry = fill_written_entry;
   assign landing_sector = fill_written_sector;
+  assign landing_error = fill_written_error;
   assign decide_valid = probe_valid;
   assign decide_entry = probe_entry;
   assign retire_valid = update_taken;

@@ -32,6 +32,7 @@ module msc_meta_pipeline
   input  logic                  replay_write,
   input  logic                  replay_partial,
   input  logic [30:0]           replay_addr,
+  input  logic                  replay_probe,
   output logic                  replay_taken,
 
   // late update of a retiring in-flight entry
@@ -87,6 +88,7 @@ module msc_meta_pipeline
   output logic [2:0]            outcome_kind,
   output logic [4:0]            outcome_reference,
   output logic                  outcome_miss,
+  output logic                  outcome_unknown,
   output logic                  allocate_valid,
   output logic [ENTRY_BITS-1:0] allocate_index,
   output logic [1:0]            allocate_kind,
@@ -119,6 +121,7 @@ module msc_meta_pipeline
     logic [SLOT_BITS-1:0] slot;
     logic                 write;
     logic                 partial;
+    logic                 probe;
     logic [3:0]           tag;
     logic [20:0]          frame;
     logic [5:0]           sector;
@@ -188,6 +191,7 @@ module msc_meta_pipeline
   logic [2:0]  s3_outcome_kind;
   logic [4:0]  s3_outcome_reference;
   logic        s3_outcome_miss;
+  logic        s3_outcome_unknown;
   logic        s3_race_check;
   logic [5:0]  s3_sector;
   logic        s3_allocate_valid;
@@ -257,6 +261,7 @@ module msc_meta_pipeline
       s0_op.slot = replay_slot;
       s0_op.write = replay_write;
       s0_op.partial = replay_partial;
+      s0_op.probe = replay_probe;
       s0_op.tag = replay_addr[30:27];
       s0_op.frame = replay_addr[26:6];
       s0_op.sector = replay_addr[5:0];
@@ -454,6 +459,7 @@ module msc_meta_pipeline
   logic [2:0]   decide_kind;
   logic [4:0]   decide_reference;
   logic         decide_miss;
+  logic         decide_unknown;
   logic         decide_race_check;
   logic         decide_allocate;
   logic [1:0]   decide_allocate_kind;
@@ -552,6 +558,7 @@ module msc_meta_pipeline
     decide_kind = OUTCOME_RETRY;
     decide_reference = '0;
     decide_miss = 1'b0;
+    decide_unknown = 1'b0;
     decide_race_check = 1'b0;
     decide_allocate = 1'b0;
     decide_allocate_kind = FILL_PROBE;
@@ -572,12 +579,14 @@ module msc_meta_pipeline
     case (s2_op.kind)
       OP_LOOKUP: begin
         logic go;
+        logic unknown;
         logic open;
         logic [1:0] open_kind;
         logic open_way;
         logic open_kept;
         logic open_evict;
         go = 1'b0;
+        unknown = 1'b0;
         open = 1'b0;
         open_kind = FILL_PROBE;
         open_way = hit_way;
@@ -607,6 +616,13 @@ module msc_meta_pipeline
           end else if (hit_complete) begin
             open = 1'b1;
             open_kind = FILL_SINGLE;
+          end else if (!s2_op.write && !s2_op.probe) begin
+            // Read a sector not known valid at once and let its line decide. A line found
+            // invalid sends the read back with the probe flag, so a probe is paid only then.
+            go = 1'b1;
+            unknown = 1'b1;
+            lru_update = 1'b1;
+            lru_update_way = hit_way;
           end else begin
             open = 1'b1;
             open_kind = FILL_PROBE;
@@ -627,6 +643,7 @@ module msc_meta_pipeline
           if (!s2_op.write) begin
             if (credit_ok && fifo_ok) begin
               decide_kind = OUTCOME_READ;
+              decide_unknown = unknown;
               issue_command = 1'b1;
               reserve = 1'b1;
             end else begin
@@ -773,6 +790,7 @@ module msc_meta_pipeline
     s3_outcome_kind <= decide_kind;
     s3_outcome_reference <= decide_reference;
     s3_outcome_miss <= decide_miss;
+    s3_outcome_unknown <= decide_unknown;
     s3_race_check <= decide_race_check && (decide_kind == OUTCOME_HOLD_ENTRY || decide_kind == OUTCOME_HOLD_SECTOR);
     s3_sector <= s2_op.sector;
     s3_allocate_index <= entry_free_index;
@@ -841,6 +859,7 @@ module msc_meta_pipeline
   assign outcome_kind = (s3_race_check && race) ? OUTCOME_REPLAY : s3_outcome_kind;
   assign outcome_reference = s3_outcome_reference;
   assign outcome_miss = s3_outcome_miss;
+  assign outcome_unknown = s3_outcome_unknown;
   assign allocate_valid = s3_allocate_valid;
   assign allocate_index = s3_allocate_index;
   assign allocate_kind = s3_allocate_kind;

@@ -30,6 +30,7 @@ module msc_request_queue
   output logic                  replay_write,
   output logic                  replay_partial,
   output logic [30:0]           replay_addr,
+  output logic                  replay_probe,
   input  logic                  replay_taken,
 
   // order search for the lookup in the second stage
@@ -46,11 +47,13 @@ module msc_request_queue
   input  logic [2:0]            outcome_kind,
   input  logic [4:0]            outcome_reference,
   input  logic                  outcome_miss,
+  input  logic                  outcome_unknown,
 
   // in-flight table events
   input  logic                  landing_valid,
   input  logic [ENTRY_BITS-1:0] landing_entry,
   input  logic [5:0]            landing_sector,
+  input  logic                  landing_error,
   input  logic                  decide_valid,
   input  logic [ENTRY_BITS-1:0] decide_entry,
   input  logic                  retire_valid,
@@ -145,6 +148,8 @@ module msc_request_queue
   logic [4:0]   hold_reference [SLOTS];
   logic [2:0]   retry_count [SLOTS];
   logic         slot_miss [SLOTS];
+  logic         slot_unknown [SLOTS];
+  logic         slot_probe [SLOTS];
   logic         slot_error [SLOTS];
   logic         slot_has_data [SLOTS];
   logic         data_in_line [SLOTS];
@@ -162,6 +167,8 @@ module msc_request_queue
   logic [SLOTS-1:0] pending;
   logic [SLOTS-1:0] committed;
   logic [SLOTS-1:0] wake;
+  logic [SLOTS-1:0] failed;
+  logic         failed_release;
   logic [SLOTS-1:0] ready_slots;
   logic [SLOTS-1:0] oldest_ready;
   logic         replay_found;
@@ -224,11 +231,12 @@ module msc_request_queue
   assign arrival_partial = port_write && !(&staging_be);
   assign arrival_addr = port_addr;
 
-  // requests that still have a near command to issue
+  // Requests that still have a near command to issue. A read of a sector not known valid counts
+  // until its data are checked, because a line found invalid sends it back to a probe.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       pending[i] = (state[i] == SLOT_READY) || (state[i] == SLOT_PIPE) || (state[i] == SLOT_HELD)
-                   || (state[i] == SLOT_WRITE) || ((state[i] == SLOT_NEAR) && slot_write[i]);
+                   || (state[i] == SLOT_WRITE) || ((state[i] == SLOT_NEAR) && (slot_write[i] || slot_unknown[i]));
     end
   end
 
@@ -278,6 +286,19 @@ module msc_request_queue
                                    && landing_sector == slot_addr[i][5:0]);
         default: wake[i] = (retry_count[i] == 3'd0);
       endcase
+    end
+  end
+
+  // Fail a read or partial write held on a sector that lands with an error. Repeating its
+  // lookup instead can meet the entry already retired, and a new probe then reads the failing
+  // sector again. A full-line write repeats and proceeds.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      failed[i] = (state[i] == SLOT_HELD) && (hold_kind[i] == HOLD_SECTOR)
+                  && landing_valid && landing_error
+                  && landing_entry == hold_reference[i][ENTRY_BITS-1:0]
+                  && landing_sector == slot_addr[i][5:0]
+                  && !(slot_write[i] && !slot_partial[i]);
     end
   end
 
@@ -348,6 +369,7 @@ module msc_request_queue
     replay_write <= slot_write[replay_pick];
     replay_partial <= slot_partial[replay_pick];
     replay_addr <= slot_addr[replay_pick];
+    replay_probe <= slot_probe[replay_pick];
   end
   assign write_addr = slot_addr[write_slot];
   assign respond_tag = slot_tag[respond_slot];
@@ -361,7 +383,8 @@ module msc_request_queue
   assign move_beat = staging_beat;
   assign move_data = staging_data[staging_beat * 128 +: 128];
   assign move_last = move_valid && move_taken && (staging_beat == 2'd3);
-  assign staging_release = move_last || (merge_done_valid && !merge_done_good);
+  assign failed_release = staging_busy && !staging_moving && failed[staging_owner];
+  assign staging_release = move_last || (merge_done_valid && !merge_done_good) || failed_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -391,7 +414,7 @@ module msc_request_queue
   always_comb begin
     fix_request = 1'b0;
     fix_request_frame = '0;
-    if (read_done_valid && !read_done_good) begin
+    if (read_done_valid && !read_done_good && !slot_unknown[read_done_slot]) begin
       fix_request = 1'b1;
       fix_request_frame = slot_addr[read_done_slot][26:6];
     end else if (merge_done_valid && !merge_done_good) begin
@@ -425,6 +448,8 @@ module msc_request_queue
         hold_reference[i] <= '0;
         retry_count[i] <= '0;
         slot_miss[i] <= 1'b0;
+        slot_unknown[i] <= 1'b0;
+        slot_probe[i] <= 1'b0;
         slot_error[i] <= 1'b0;
         slot_has_data[i] <= 1'b0;
         data_in_line[i] <= 1'b0;
@@ -448,6 +473,7 @@ module msc_request_queue
               slot_tag[i] <= port_tag;
               slot_addr[i] <= port_addr;
               slot_miss[i] <= 1'b0;
+              slot_probe[i] <= 1'b0;
               slot_error[i] <= 1'b0;
               slot_has_data[i] <= 1'b0;
               data_in_line[i] <= 1'b0;
@@ -464,6 +490,7 @@ module msc_request_queue
           SLOT_PIPE: begin
             if (outcome_valid && outcome_slot == SLOT_BITS'(i)) begin
               slot_miss[i] <= slot_miss[i] | outcome_miss;
+              slot_unknown[i] <= outcome_unknown;
               hold_reference[i] <= outcome_reference;
               case (outcome_kind)
                 OUTCOME_HOLD_REQUEST: begin
@@ -502,12 +529,19 @@ module msc_request_queue
           SLOT_HELD: begin
             if (bypass_claim && bypass_slot == SLOT_BITS'(i)) begin
               state[i] <= SLOT_LOAD;
+            end else if (failed[i]) begin
+              state[i] <= SLOT_RESPOND;
+              slot_error[i] <= 1'b1;
             end else if (wake[i]) begin
               state[i] <= SLOT_READY;
             end
           end
           SLOT_NEAR: begin
-            if (read_done_valid && read_done_slot == SLOT_BITS'(i)) begin
+            // a sector read before it was known valid repeats its lookup as a probe
+            if (read_done_valid && read_done_slot == SLOT_BITS'(i) && slot_unknown[i] && !read_done_good) begin
+              state[i] <= SLOT_READY;
+              slot_probe[i] <= 1'b1;
+            end else if (read_done_valid && read_done_slot == SLOT_BITS'(i)) begin
               state[i] <= SLOT_RESPOND;
               slot_has_data[i] <= read_done_good;
               slot_error[i] <= !read_done_good;

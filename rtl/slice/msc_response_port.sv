@@ -49,14 +49,22 @@ module msc_response_port
   logic                 acknowledged;
   logic                 busy;
   logic                 loading;
+  logic                 queued_status;
   logic                 miss;
   logic [SLOT_BITS-1:0] slot;
+  logic [HOST_TAG_BITS-1:0] next_tag;
+  logic                 next_error;
   logic [2:0]           requested;
+  logic [2:0]           next_beat;
   logic                 returning;
   logic [1:0]           returning_beat;
+  logic                 register_free;
+  logic                 beat_kept;
+  logic                 early_drop;
   logic                 load_last;
   logic                 bypass_last;
   logic                 status_only;
+  logic                 status_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,16 +74,24 @@ module msc_response_port
     end
   end
 
-  assign response_free = !host_rsp_valid && !busy;
-  assign respond_taken = respond_valid && response_free && !bypass_claim;
+  // The register may be rewritten at the end of a cycle in which it is empty or acknowledged.
+  // While the top still holds the register, beat 0 of the next line is read in every cycle and
+  // kept only if the acknowledge is there when it returns, so the reload starts at once.
+  assign register_free = !host_rsp_valid || acknowledged;
+  assign early_drop = returning && !register_free;
+  assign beat_kept = returning && register_free;
+  assign next_beat = early_drop ? 3'd0 : requested;
+
+  // take the next response, into the register or queued behind it
+  assign response_free = !host_rsp_valid && !busy && !queued_status;
+  assign respond_taken = respond_valid && !busy && !queued_status && !bypass_claim;
   assign status_only = respond_taken && !respond_data;
-
-  assign read_request = loading && (requested != 3'd4);
+  assign status_now = status_only && register_free;
+  assign read_request = loading && (next_beat != 3'd4) && (register_free || next_beat == 3'd0);
   assign read_line = {2'b00, slot};
-  assign read_beat = requested[1:0];
-  assign load_last = returning && returning_beat == 2'd3;
+  assign read_beat = next_beat[1:0];
+  assign load_last = beat_kept && returning_beat == 2'd3;
   assign bypass_last = bypass_beat_valid && bypass_beat == 2'd3;
-
   assign complete_valid = status_only || load_last || bypass_last;
   assign complete_slot = status_only ? respond_slot : slot;
 
@@ -85,8 +101,11 @@ module msc_response_port
       host_rsp_valid <= 1'b0;
       busy <= 1'b0;
       loading <= 1'b0;
+      queued_status <= 1'b0;
       miss <= 1'b0;
       slot <= '0;
+      next_tag <= '0;
+      next_error <= 1'b0;
       requested <= '0;
       returning <= 1'b0;
       returning_beat <= '0;
@@ -98,36 +117,52 @@ module msc_response_port
       cfg_hit <= complete_valid && !(status_only ? respond_miss : miss);
       cfg_miss <= complete_valid && (status_only ? respond_miss : miss);
       returning <= read_request && read_grant;
-      returning_beat <= requested[1:0];
+      returning_beat <= next_beat[1:0];
+      requested <= (read_request && read_grant) ? next_beat + 3'd1 : next_beat;
       if (acknowledged) begin
         host_rsp_valid <= 1'b0;
       end
+
       if (bypass_claim) begin
         busy <= 1'b1;
         miss <= 1'b1;
         slot <= bypass_slot;
         host_rsp_tag <= bypass_tag;
         host_rsp_error <= bypass_error;
-      end else if (respond_taken) begin
-        slot <= respond_slot;
-        miss <= respond_miss;
+      end else if (status_now) begin
+        host_rsp_valid <= 1'b1;
         host_rsp_tag <= respond_tag;
         host_rsp_error <= respond_error;
-        if (respond_data) begin
-          busy <= 1'b1;
-          loading <= 1'b1;
-          requested <= '0;
-        end else begin
-          host_rsp_valid <= 1'b1;
-        end
+      end else if (status_only) begin
+        queued_status <= 1'b1;
+        next_tag <= respond_tag;
+        next_error <= respond_error;
+      end else if (respond_taken) begin
+        busy <= 1'b1;
+        loading <= 1'b1;
+        requested <= '0;
+        slot <= respond_slot;
+        miss <= respond_miss;
+        next_tag <= respond_tag;
+        next_error <= respond_error;
       end
-      if (read_request && read_grant) begin
-        requested <= requested + 3'd1;
+
+      // a status response queued behind the register
+      if (queued_status && register_free) begin
+        queued_status <= 1'b0;
+        host_rsp_valid <= 1'b1;
+        host_rsp_tag <= next_tag;
+        host_rsp_error <= next_error;
       end
+
       if (load_last) begin
+        busy <= 1'b0;
         loading <= 1'b0;
+        host_rsp_valid <= 1'b1;
+        host_rsp_tag <= next_tag;
+        host_rsp_error <= next_error;
       end
-      if (load_last || bypass_last) begin
+      if (bypass_last) begin
         busy <= 1'b0;
         host_rsp_valid <= 1'b1;
       end
@@ -135,15 +170,15 @@ module msc_response_port
   end
 
   always_ff @(posedge clk) begin
-    if (status_only) begin
+    if (status_now || (queued_status && register_free)) begin
       host_rsp_data <= '0;
-    end else if (returning) begin
+    end else if (beat_kept) begin
       host_rsp_data[returning_beat * BEAT_BITS +: BEAT_BITS] <= read_data;
     end else if (bypass_beat_valid) begin
       host_rsp_data[bypass_beat * BEAT_BITS +: BEAT_BITS] <= bypass_data;
     end
   end
 
-  assign idle = !host_rsp_valid && !busy;
+  assign idle = !host_rsp_valid && !busy && !queued_status;
 
 endmodule

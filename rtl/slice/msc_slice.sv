@@ -127,6 +127,7 @@ module msc_slice
   logic [SLOT_BITS-1:0]  replay_slot;
   logic                  replay_write;
   logic                  replay_partial;
+  logic                  replay_probe;
   logic [30:0]           replay_addr;
   logic                  replay_taken;
   logic [SLOT_BITS-1:0]  search_slot;
@@ -140,6 +141,7 @@ module msc_slice
   logic [2:0]            outcome_kind;
   logic [4:0]            outcome_reference;
   logic                  outcome_miss;
+  logic                  outcome_unknown;
   logic                  fix_valid;
   logic [20:0]           fix_frame;
   logic                  fix_taken;
@@ -179,6 +181,7 @@ module msc_slice
   logic                  landing_valid;
   logic [ENTRY_BITS-1:0] landing_entry;
   logic [5:0]            landing_sector;
+  logic                  landing_error;
   logic                  decide_valid;
   logic [ENTRY_BITS-1:0] decide_entry;
   logic                  retire_valid;
@@ -322,12 +325,14 @@ module msc_slice
     .arrival_partial(arrival_partial), .arrival_addr(arrival_addr), .arrival_taken(arrival_taken),
     .replay_valid(replay_valid), .replay_slot(replay_slot), .replay_write(replay_write),
     .replay_partial(replay_partial), .replay_addr(replay_addr), .replay_taken(replay_taken),
+    .replay_probe(replay_probe),
     .search_slot(search_slot), .search_line(search_line),
     .line_blocked(line_blocked), .line_blocker(line_blocker),
     .frame_blocked(frame_blocked), .frame_blocker(frame_blocker),
     .outcome_valid(outcome_valid), .outcome_slot(outcome_slot), .outcome_kind(outcome_kind),
-    .outcome_reference(outcome_reference), .outcome_miss(outcome_miss),
+    .outcome_reference(outcome_reference), .outcome_miss(outcome_miss), .outcome_unknown(outcome_unknown),
     .landing_valid(landing_valid), .landing_entry(landing_entry), .landing_sector(landing_sector),
+    .landing_error(landing_error),
     .decide_valid(decide_valid), .decide_entry(decide_entry),
     .retire_valid(retire_valid), .retire_entry(retire_entry),
     .bypass_entry(bypass_entry), .bypass_sector(bypass_sector), .bypass_found(bypass_found),
@@ -354,6 +359,7 @@ module msc_slice
     .arrival_partial(arrival_partial), .arrival_addr(arrival_addr), .arrival_taken(arrival_taken),
     .replay_valid(replay_valid), .replay_slot(replay_slot), .replay_write(replay_write),
     .replay_partial(replay_partial), .replay_addr(replay_addr), .replay_taken(replay_taken),
+    .replay_probe(replay_probe),
     .update_valid(update_valid), .update_frame(update_frame), .update_tag(update_tag),
     .update_sector(update_sector), .update_kind(update_kind), .update_bad(update_bad),
     .update_stale(update_stale), .update_dirty(update_dirty), .update_taken(update_taken),
@@ -369,7 +375,7 @@ module msc_slice
     .decide_valid(decide_valid), .decide_entry(decide_entry),
     .retire_valid(retire_valid), .retire_entry(retire_entry),
     .outcome_valid(outcome_valid), .outcome_slot(outcome_slot), .outcome_kind(outcome_kind),
-    .outcome_reference(outcome_reference), .outcome_miss(outcome_miss),
+    .outcome_reference(outcome_reference), .outcome_miss(outcome_miss), .outcome_unknown(outcome_unknown),
     .allocate_valid(allocate_valid), .allocate_index(allocate_index), .allocate_kind(allocate_kind),
     .allocate_frame(allocate_frame), .allocate_way(allocate_way), .allocate_tag(allocate_tag),
     .allocate_old_tag(allocate_old_tag), .allocate_sector(allocate_sector), .allocate_evict(allocate_evict),
@@ -408,6 +414,7 @@ module msc_slice
     .update_sector(update_sector), .update_kind(update_kind), .update_bad(update_bad),
     .update_stale(update_stale), .update_dirty(update_dirty), .update_taken(update_taken),
     .landing_valid(landing_valid), .landing_entry(landing_entry), .landing_sector(landing_sector),
+    .landing_error(landing_error),
     .decide_valid(decide_valid), .decide_entry(decide_entry),
     .retire_valid(retire_valid), .retire_entry(retire_entry),
     .idle(table_idle));
