@@ -25,19 +25,20 @@ Units
        request broadcast and one pending error response
    * - Response network
      - ``rtl/top/msc_response_network.sv``
-     - Registered enables per source, the join of both merge chains and the
-       error response, output register with skid buffer, ``host_rsp_ack`` per
-       slice
+     - Enables per source decided a cycle ahead, the join of both merge
+       chains and the error response, output register with skid buffer,
+       ``host_rsp_ack`` per slice
    * - Response merge (eight stages)
      - ``rtl/top/msc_response_merge.sv``
-     - Select of one slice's response and its AND-OR into the chain
+     - The slice's enable register, the select of its response and the AND-OR
+       into the chain
    * - Far-memory arbiter
      - ``rtl/top/msc_far_arbiter.sv``
      - Round-robin packet grants, receive register, five-beat FIFO behind the
        ``far_req`` output register, response demultiplexer
    * - Far-request merge (eight stages)
      - ``rtl/top/msc_far_merge.sv``
-     - AND-OR of one slice's beat into the chain
+     - The slice's owner register and the AND-OR of its beat into the chain
    * - APB registers
      - ``rtl/top/msc_apb_registers.sv``
      - Registers in ``pclk``, the crossings of ``cache_enable``, status and
@@ -105,42 +106,59 @@ Host responses
 --------------
 
 Each source (the eight slices and the error response register, which comes
-last) has a registered enable. The top reads the selected slice's response
-port register across the strip straight into the output register. A source is
-selected when its valid and its enable are both high.
+last) has an enable register. A slice's enable is held in its merge stage,
+above the slice, and the response network keeps a copy of every enable at the
+centre. A source is selected when its valid and its enable are both high. The
+top reads the selected slice's response port register across the strip
+straight into the output register.
 
 The merge is a chain of eight stages, ``u_response_merge_0`` to
-``u_response_merge_7``, one above each slice. Stage ``s`` forms the select of
-slice ``s``, gates that slice's 521 bits (error, tag and data) with it and ORs
-them into the partial result that comes from its outer neighbour. Stages 0 to
-3 chain eastward and stages 7 to 4 westward, so that only one 521-bit bus
-runs along the strip in each half. At the centre the two chain ends and the
-gated error response are ORed into the output register. A slice's data
-therefore passes at most four AND-OR stages and one OR in the cycle in which
-it is taken, and the select is the only logic that depends on a slice's valid
-in the data path. Every stage is a module of its own, so that the layout can
-place it above its slice. Synthesis must keep the 16 merge modules as
-hierarchy, because a flat netlist lets it build gates that combine two or
-three slices, which pulls every slice's bus to the middle of the strip.
+``u_response_merge_7``, one above each slice. Stage ``s`` ANDs the valid of
+slice ``s`` with its enable register, gates that slice's 521 bits (error, tag
+and data) with the result and ORs them into the partial result that comes
+from its outer neighbour. Stages 0 to 3 chain eastward and stages 7 to 4
+westward, so that only one 521-bit bus runs along the strip in each half. At
+the centre the two chain ends and the gated error response are ORed and pass a
+multiplexer into the output register. A stage gates its data only with
+registers beside it or in its slice, so a response crosses the strip once:
+from the slice's port register through its own stage, at most three more
+AND-OR stages and the OR at the centre, into the output or skid register.
+Every stage is a module of its own, so that the layout can place it above its
+slice. Synthesis must keep the 16 merge modules as hierarchy, because a flat
+netlist lets it build gates that combine two or three slices, which pulls every
+slice's bus to the middle of the strip.
 
-The enables of the next cycle are decided from registered state alone.
+The enables of the next cycle are decided at the centre from registered state
+alone and loaded into the stages and the centre's copy at the end of the
+cycle.
 
 * A grant enables one source whose received valid (the slice's valid one cycle
   earlier) is known to be waiting. The grant is round-robin from the source
   after the last one taken, so a granted response is taken unless the skid
   register is full.
 * When no source is known to be waiting, every source is enabled, except one
-  taken in the last two cycles. A response that appears in such a cycle is
-  taken in its first cycle, if it appears alone. Two or more that appear
-  together are all left, and grants take them from the cycle after next.
+  taken in the last cycle. A response that appears in such a cycle is taken in
+  its first cycle, if it appears alone. Two or more that appear together are
+  all left, and grants take them from the cycle after next.
 
-A response is taken into the output register, or into the skid register while
-the host holds the output register. Nothing is selected while the skid
-register is full, so the chains are 0 then, and the output register takes the
-OR of the chains and the gated skid register instead of a multiplexer. There
-is no idle cycle between responses of different slices while at least five
-slices hold responses, because each slice can be granted at most once every
-five cycles.
+A source that is selected while the skid register is empty clears its own
+enable for the next cycle. Its stage does this from its own select and the
+skid register's state, which comes from the centre, so the selects never have
+to reach the centre and return to the stages in the same cycle. The centre
+clears its copy in the same way from the selects it receives. Together with the
+two rules above, a slice is not enabled in the two cycles after a take.
+
+A response is taken when it is selected alone and the skid register is empty.
+It goes into the output register, or into the skid register while the host
+holds the output register. The selects do not depend on the skid state, so the
+chains can carry a response that is not taken while the skid register is full,
+and the multiplexer then loads the skid register into the output register. Its
+control is a register at the centre and settles long before the chains. The
+clock gates of the output and skid registers open on any select (the OR of the
+nine selects), and the valid bits follow the take, so a load in a cycle in
+which two sources are selected is harmless. There is no idle cycle between
+responses of different slices while at least five slices hold responses,
+because each slice can be granted at most once every five cycles.
 
 .. list-table:: Response path with the network idle
    :header-rows: 1
@@ -168,16 +186,24 @@ Far memory
 ----------
 
 A slice raises ``far_req_pending`` when it holds a whole packet. The arbiter
-grants one slice with a one-cycle ``far_req_grant`` pulse, round-robin from
-the slice after the last grant. The granted slice sends its beats without a
-gap. Each beat is gated by the slice's own valid in a far-request merge stage
-above the slice (``u_far_merge_0`` to ``u_far_merge_7``), which ORs it into a
-chain built like the response chain. The two chain ends are ORed into the
-receive register at the centre. The arbiter follows the packet at the
-receive register from the header's opcode (opcode 2 carries four data beats,
-every other opcode none) and gives the next grant in the cycle in which the
-packet's last beat arrives. Because the delay from grant to header is not
-fixed by the slice link, only one packet is in flight across the strip.
+grants one slice with a one-cycle ``far_req_grant`` pulse, round-robin from the
+slice after the last grant. The granted slice sends its beats without a gap.
+Each slice has a far-request merge stage above it (``u_far_merge_0`` to
+``u_far_merge_7``) with an owner register, which is loaded from the
+``far_req_grant`` register in the cycle after each grant and keeps its value
+until the next grant. The grant passes the slice's port register and the beats
+leave through the slice's output register, so the header cannot reach the chain
+before the owner has changed. The stage gates the slice's 128 data bits with
+the owner register alone and its valid with both, and ORs them into a chain
+built like the response chain. The two chain ends are ORed into the receive
+register at the centre. Between beats the chain carries whatever the owner
+drives on its data pins, which is harmless because the receive register's data
+are used only with its valid. The arbiter follows the packet at the receive
+register from the header's opcode (opcode 2 carries four data beats, every
+other opcode none) and gives the next grant in the cycle in which the packet's
+last beat arrives. Because the delay from grant to header is not fixed by the
+slice link, only one packet is in flight across the strip, and a beat from a
+slice that does not own the chain is dropped.
 
 Beats go from the receive register into the ``far_req`` output register, or
 into a five-entry FIFO behind it while ``far_req_ready`` holds the output
@@ -359,13 +385,13 @@ with the slices as black boxes. They are estimates without the strip's wires.
      - 1,326
      - Input and skid registers, 625 bits each
    * - Response network
-     - 1,089
+     - 1,096
      - Output and skid registers, 521 bits each
    * - Statistics
      - 1,043
      - 16 counters and 16 snapshot registers of 32 bits
    * - Far-memory arbiter
-     - 1,079
+     - 1,080
      - FIFO (640), output, receive and forwarding registers (128 each)
    * - MBIST control
      - 181
@@ -376,12 +402,15 @@ with the slices as black boxes. They are estimates without the strip's wires.
    * - Reset control
      - 14
      - Slice reset copies (8)
+   * - Merge stages
+     - 16
+     - One enable or owner register per stage
    * - Total
-     - 4,784
+     - 4,808
      -
 
-The merge stages hold no flip-flops. Synthesis keeps every register, the nine
-copies of the core reset included, which gives 4,784 flip-flops and 12 clock
+Synthesis keeps every register, the nine copies of the core reset and the
+three of the skid state included, which gives 4,808 flip-flops and 12 clock
 gates. Of these flip-flops, 24 are in synchronizers. About 3,700 of the cells
 are inverters, most of them behind flip-flops, because the ASAP7 flip-flops
 have only an inverted output and synthesis keeps the polarity of every
@@ -394,32 +423,43 @@ register.
      - Cells
      - Area (um2)
    * - Flat
-     - 15,137
-     - 2,334
+     - 15,119
+     - 2,357
    * - Merge stages kept as modules
-     - 18,443
-     - 2,509
+     - 18,495
+     - 2,534
 
-With the merge stages kept, each response stage has about 525 cells and each
-far-request stage 131, because every bit takes its own AND-OR gate instead of
+With the merge stages kept, each response stage has about 530 cells and each
+far-request stage 133, because every bit takes its own AND-OR gate instead of
 a gate that combines several slices. The layout needs that netlist, which is
 about 32% over the estimate of 14,000 cells for the top.
 
 Timing
 ------
 
-The slice link gives the top 458 ps of the cycle. The two paths that start at
-a slice's ``host_rsp_valid`` are the tightest, because the valid is used in
-the cycle in which it arrives. In the data path it passes the select gate in
-its merge stage, the buffer tree to the 521 gated bits, up to four AND-OR
-stages of the chain and the OR in front of the output register. In the control
-path it passes the check that exactly one source is selected, which loads the
-output or skid register and the acknowledge and history registers. With the
-slice's 375 ps at the pin, the synthesis estimate puts both within a few ps of
-the 833 ps clock. The estimate does not count the
-strip's wires (about 470 um from an outer slice to the centre), so these are
-the paths to watch in the layout. Every other link starts or ends in a top
-register with at most three gate levels beside it.
+The slice link gives the top 458 ps of the cycle. Every signal that gates a
+merge stage's data is a register beside it or in its slice, so no path crosses
+the strip more than once in a cycle. The paths that start at a slice's
+``host_rsp_valid`` are the tightest, because the valid is used in the cycle in
+which it arrives. In the data path it passes the select gate in its merge
+stage, the buffer tree to the 521 gated bits, up to four AND-OR stages of the
+chain and the OR and multiplexer in front of the output register. In the
+control path the select reaches the centre, where the OR of the selects opens
+the clock gates of the output and skid registers, and the check that exactly
+one source is selected loads the valid, acknowledge and round-robin registers.
+The synthesis estimate takes the slice as a black box and does not time paths
+from its pins, so these paths are judged in the layout, with the strip's wires
+(about 470 um from an outer slice to the centre).
+
+Two paths run the other way, from the centre out to the stages. The enables are
+decided from the centre's registers through the round-robin grant and then
+cross the strip into the stages' enable registers. With ideal wires they arrive
+about 140 ps before the edge, and that margin must cover the wire to slices 0
+and 7. The skid state is held in three registers, which drive the multiplexer,
+the stages and the enable decision, so that none of these waits for another's
+buffer tree. The owner registers of the far-request stages load from the
+``far_req_grant`` register, so their paths are wires alone. Every other link
+starts or ends in a top register with at most three gate levels beside it.
 
 .. list-table:: Synthesis estimate at the slow corner
    :header-rows: 1
@@ -429,13 +469,13 @@ register with at most three gate levels beside it.
      - Miss by the layout estimate (ps)
      - Latest path
    * - Flat
-     - -19.6
+     - -18.0
+     - 13
+     - Core reset synchronizer to ``far_rsp_ready``
+   * - Merge stages kept
+     - -20.3
      - 7
      - Core reset synchronizer to ``far_req_valid``
-   * - Merge stages kept
-     - -26.7
-     - 18
-     - Core reset synchronizer to ``far_rsp_ready``
 
 The worst slack with ideal clocks is on the 32-bit hit and miss counters in
 both netlists. The latest paths by the layout estimate run from the core

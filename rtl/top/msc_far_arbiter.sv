@@ -10,6 +10,8 @@ module msc_far_arbiter
   // slice request side
   input  logic [SLICE_COUNT-1:0]              slice_req_pending,
   output logic [SLICE_COUNT-1:0]              slice_req_grant,
+  output logic                                owner_load,
+  output logic [SLICE_COUNT-1:0]              owner_next,
 
   // beats merged along the strip, each half towards the centre
   input  logic                                west_beat_valid,
@@ -85,7 +87,8 @@ module msc_far_arbiter
   logic                       response_clk;
 
   // receive slice beats
-  // Only the granted slice drives a beat, so the two chains are joined by OR.
+  // Only the granted slice's stage passes its data, so the two chains are joined by OR. The data
+  // is not gated by the valid and is used only with it.
   assign merged_valid = west_beat_valid || east_beat_valid;
   assign merged_data = west_beat_data | east_beat_data;
 
@@ -129,11 +132,13 @@ module msc_far_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_req_grant <= '0;
+      owner_load <= 1'b0;
       pointer <= '0;
       packet_busy <= 1'b0;
       packet_beats_left <= '0;
     end else begin
       slice_req_grant <= grant;
+      owner_load <= grant_any;
       for (int s = 0; s < SLICE_COUNT; s++) begin
         if (grant[s]) begin
           pointer <= 3'(s + 1);
@@ -153,6 +158,11 @@ module msc_far_arbiter
       end
     end
   end
+
+  // move the owner registers in the merge stages one cycle after each grant
+  // The grant passes the slice's port register and its beat the slice's output register, so the
+  // header cannot reach the chain before the owner has changed.
+  assign owner_next = slice_req_grant;
 
   // beat FIFO toward far memory, behind an output register
   // A beat goes straight to the output register when the FIFO is empty.

@@ -3,14 +3,18 @@
 module msc_response_merge
   import msc_pkg::*;
 (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
   // response port register of this slice
   input  logic                              slice_rsp_valid,
   input  logic [HOST_TAG_BITS-1:0]          slice_rsp_tag,
   input  logic                              slice_rsp_error,
   input  logic [LINE_BITS-1:0]              slice_rsp_data,
 
-  // registered enable from the response network, and the select back to it
-  input  logic                              select_enable,
+  // next enable from the response network, and the select back to it
+  input  logic                              enable_next,
+  input  logic                              take_allowed,
   output logic                              select,
 
   // partial result from the outer neighbour and toward the centre, as {error, tag, data}
@@ -20,8 +24,21 @@ module msc_response_merge
 
   localparam int RESPONSE_BITS = 1 + HOST_TAG_BITS + LINE_BITS;
 
+  logic enable;
+
+  // register the enable next to the slice
+  // A select that can be taken now clears the enable here rather than at the centre, so the next
+  // enable never waits for the selects to cross the strip.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b1;
+    end else begin
+      enable <= enable_next && !(select && take_allowed);
+    end
+  end
+
   // gate this slice's response and add it to the chain
-  assign select = slice_rsp_valid && select_enable;
+  assign select = slice_rsp_valid && enable;
   assign chain_out = chain_in | ({slice_rsp_error, slice_rsp_tag, slice_rsp_data} & {RESPONSE_BITS{select}});
 
 endmodule

@@ -10,7 +10,8 @@ module msc_response_network
   // slice response port registers and the merge chains along the strip
   input  logic [SLICE_COUNT-1:0]                   slice_rsp_valid,
   output logic [SLICE_COUNT-1:0]                   slice_rsp_ack,
-  output logic [SLICE_COUNT-1:0]                   select_enable,
+  output logic [SLICE_COUNT-1:0]                   enable_next,
+  output logic                                     take_allowed,
   input  logic [SLICE_COUNT-1:0]                   slice_select,
   input  logic [HOST_TAG_BITS+LINE_BITS:0]         west_response,
   input  logic [HOST_TAG_BITS+LINE_BITS:0]         east_response,
@@ -46,10 +47,11 @@ module msc_response_network
   response_t                  skid_response;
   logic                       output_valid;
   logic                       skid_valid;
+  logic                       skid_full;
   logic [SOURCES-1:0]         enable;
-  logic [SOURCES-1:0]         select_allowed;
+  logic [SOURCES-1:0]         enable_allowed;
   logic [SOURCES-1:0]         select;
-  logic                       select_one;
+  logic                       select_any;
   logic [SOURCES-1:0]         take;
   logic                       take_any;
   logic [SLICE_COUNT-1:0]     valid_received;
@@ -59,9 +61,10 @@ module msc_response_network
   logic [SOURCES-1:0]         known;
   logic [SOURCES-1:0]         grant;
   logic [SOURCES-1:0]         catch_set;
-  logic [SOURCES-1:0]         enable_next;
+  logic [SOURCES-1:0]         enable_decided;
   logic [SOURCES-1:0][SOURCES-1:0] earlier;
-  logic [3:0]                 pointer;
+  logic [SOURCES-1:0]         after;
+  logic [SOURCES-1:0]         after_next;
   logic                       output_free;
   logic                       load_output;
   logic                       load_skid;
@@ -89,16 +92,14 @@ module msc_response_network
   endfunction
 
   // select the enabled sources that hold a response
-  // The enables are registered, so each slice's valid passes one gate in its merge stage, next to
-  // the slice, before it gates the data. A single enable grants a source known to be waiting.
-  // Several enables catch a response that appears in an idle cycle, which is taken only when exactly
-  // one appears. Nothing is selected while the skid buffer is full.
-  assign select_allowed = enable & {SOURCES{!skid_valid}};
-  assign select_enable = select_allowed[SLICE_COUNT-1:0];
-  assign select = {error_valid && select_allowed[ERROR_SOURCE], slice_select};
-  assign select_one = |select && !more_than_one(select);
-  assign take = select_one ? select : '0;
-  assign take_any = select_one;
+  // Each merge stage keeps its own copy of its enable, so a slice's valid meets only registered
+  // state next to the slice. A single enable grants a source known to be waiting. Several enables
+  // catch a response that appears in an idle cycle, which is taken only when exactly one appears.
+  // Nothing is taken while the skid register is full.
+  assign select = {error_valid && enable[ERROR_SOURCE], slice_select};
+  assign select_any = |select;
+  assign take_any = take_allowed && select_any && !more_than_one(select);
+  assign take = take_any ? select : '0;
   assign error_taken = take[ERROR_SOURCE];
 
   // join both chains and the error response at the centre
@@ -108,20 +109,29 @@ module msc_response_network
   assign picked = west_response | east_response | (error_response & {$bits(response_t){select[ERROR_SOURCE]}});
 
   // output register with skid buffer
+  // The clock gates load on any select, so their enables need only the OR of the selects. A load
+  // that turns out not to be a take leaves the valid low.
   assign output_free = !output_valid || host_rsp_ready;
-  assign load_output = output_free && (skid_valid || take_any);
-  assign load_skid = !output_free && take_any;
-  assign skid_valid_next = skid_valid ? !output_free : load_skid;
+  assign load_output = output_free && (skid_valid || select_any);
+  assign load_skid = !output_free && !skid_valid && select_any;
+  assign skid_valid_next = skid_valid ? !output_free : !output_free && take_any;
 
+  // hold the skid state three times
+  // skid_valid drives the 521-bit multiplexer, take_allowed the merge stages and the take, and
+  // skid_full the enable decision, so that no copy has to drive more than one of these loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_full <= 1'b0;
+      take_allowed <= 1'b1;
     end else begin
       if (output_free) begin
         output_valid <= skid_valid || take_any;
       end
       skid_valid <= skid_valid_next;
+      skid_full <= skid_valid_next;
+      take_allowed <= !skid_valid_next;
     end
   end
 
@@ -140,10 +150,10 @@ module msc_response_network
   );
 
   // load the skid register or the picked response
-  // Nothing is selected while the skid register is full, so the chains are 0 then and an OR
-  // replaces the multiplexer on the late path.
+  // The chains are not gated by the skid state, so a multiplexer picks the skid register. Its
+  // select is a register at the centre and arrives long before the chains.
   always_ff @(posedge output_clk) begin
-    output_response <= picked | (skid_response & {$bits(response_t){skid_valid}});
+    output_response <= skid_valid ? skid_response : picked;
   end
 
   always_ff @(posedge skid_clk) begin
@@ -159,38 +169,58 @@ module msc_response_network
   // decide the enables of the next cycle from registered state
   // A slice's valid is stale for two cycles after its response is taken, until the acknowledge has
   // reached the slice, and its received copy one cycle longer. A grant goes to a slice whose received
-  // valid is fresh and that cannot be taken now. Otherwise every source that was not selected now or
-  // taken in the last cycle is enabled, to catch a new response in its first cycle.
+  // valid is fresh and that cannot be taken now. Otherwise every source not taken in the last cycle
+  // is enabled, to catch a new response in its first cycle. A source that can be taken now is
+  // removed from the decided enables by its own stage, which sees its select first.
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = 0; j < SOURCES; j++) begin
-        if (4'(i) >= pointer) begin
-          earlier[i][j] = 4'(j) >= pointer && j < i;
+        if (after[i]) begin
+          earlier[i][j] = after[j] && j < i;
         end else begin
-          earlier[i][j] = 4'(j) >= pointer || j < i;
+          earlier[i][j] = after[j] || j < i;
         end
       end
     end
-    known = {error_valid, valid_received & ~taken_last & ~taken_before & ~taken_third} & ~select_allowed;
+    enable_allowed = enable & {SOURCES{!skid_full}};
+    known = {error_valid, valid_received & ~taken_last & ~taken_before & ~taken_third} & ~enable_allowed;
     grant = first_from(known, earlier);
-    catch_set = ~select & ~{1'b0, taken_last};
-    enable_next = (|known) ? grant : catch_set;
+    catch_set = ~{1'b0, taken_last};
+    enable_decided = (|known) ? grant : catch_set;
+  end
+
+  assign enable_next = enable_decided[SLICE_COUNT-1:0];
+
+  // keep the centre's copy of the enables, equal to those in the merge stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= '1;
+    end else begin
+      enable <= enable_decided & ~(select & {SOURCES{take_allowed}});
+    end
+  end
+
+  // restart the round robin after the source taken
+  // The pointer is held as the mask of sources at or after it, so the grant needs no comparator.
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      after_next[j] = take[SOURCES-1];
+      for (int i = 0; i < j; i++) begin
+        after_next[j] = after_next[j] || take[i];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable <= '1;
-      pointer <= '0;
+      after <= '1;
       valid_received <= '0;
       taken_last <= '0;
       taken_before <= '0;
       taken_third <= '0;
     end else begin
-      enable <= enable_next;
-      for (int i = 0; i < SOURCES; i++) begin
-        if (take[i]) begin
-          pointer <= (i == SOURCES - 1) ? 4'd0 : 4'(i + 1);
-        end
+      if (take_any) begin
+        after <= after_next;
       end
       valid_received <= slice_rsp_valid;
       taken_last <= take[SLICE_COUNT-1:0];

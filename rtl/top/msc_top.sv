@@ -94,7 +94,8 @@ module msc_top
   logic [SLICE_COUNT-1:0]                        response_error;
   logic [SLICE_COUNT-1:0][LINE_BITS-1:0]         response_data;
   logic [SLICE_COUNT-1:0]                        response_ack;
-  logic [SLICE_COUNT-1:0]                        response_select_enable;
+  logic [SLICE_COUNT-1:0]                        response_enable_next;
+  logic                                          response_take_allowed;
   logic [SLICE_COUNT-1:0]                        response_select;
   logic [SLICE_COUNT-1:0][RESPONSE_BITS-1:0]     response_chain;
   logic                                          network_empty;
@@ -105,6 +106,8 @@ module msc_top
   logic [SLICE_COUNT-1:0]                        far_grant;
   logic [SLICE_COUNT-1:0]                        far_beat_valid;
   logic [SLICE_COUNT-1:0][BEAT_BITS-1:0]         far_beat_data;
+  logic                                          far_owner_load;
+  logic [SLICE_COUNT-1:0]                        far_owner_next;
   logic [SLICE_COUNT-1:0]                        far_chain_valid;
   logic [SLICE_COUNT-1:0][BEAT_BITS-1:0]         far_chain_data;
   logic [SLICE_COUNT-1:0]                        far_return_valid;
@@ -192,7 +195,8 @@ module msc_top
     .scan_en(scan_en),
     .slice_rsp_valid(response_valid),
     .slice_rsp_ack(response_ack),
-    .select_enable(response_select_enable),
+    .enable_next(response_enable_next),
+    .take_allowed(response_take_allowed),
     .slice_select(response_select),
     .west_response(response_chain[3]),
     .east_response(response_chain[4]),
@@ -213,6 +217,8 @@ module msc_top
     .scan_en(scan_en),
     .slice_req_pending(far_pending),
     .slice_req_grant(far_grant),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next),
     .west_beat_valid(far_chain_valid[3]),
     .west_beat_data(far_chain_data[3]),
     .east_beat_valid(far_chain_valid[4]),
@@ -230,100 +236,130 @@ module msc_top
   );
 
   // response merge chain above the slices
-  // Each stage sits above its slice, so that one 521-bit partial result runs along the strip in
-  // each half. The west half chains eastward and the east half westward, into the output register.
+  // Each stage sits above its slice and holds its own enable, so that one 521-bit partial result
+  // runs along the strip in each half and crosses it once per cycle. The west half chains eastward
+  // and the east half westward, into the output register.
   msc_response_merge u_response_merge_0 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[0]),
     .slice_rsp_tag(response_tag[0]),
     .slice_rsp_error(response_error[0]),
     .slice_rsp_data(response_data[0]),
-    .select_enable(response_select_enable[0]),
+    .enable_next(response_enable_next[0]),
+    .take_allowed(response_take_allowed),
     .select(response_select[0]),
     .chain_in('0),
     .chain_out(response_chain[0])
   );
 
   msc_response_merge u_response_merge_1 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[1]),
     .slice_rsp_tag(response_tag[1]),
     .slice_rsp_error(response_error[1]),
     .slice_rsp_data(response_data[1]),
-    .select_enable(response_select_enable[1]),
+    .enable_next(response_enable_next[1]),
+    .take_allowed(response_take_allowed),
     .select(response_select[1]),
     .chain_in(response_chain[0]),
     .chain_out(response_chain[1])
   );
 
   msc_response_merge u_response_merge_2 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[2]),
     .slice_rsp_tag(response_tag[2]),
     .slice_rsp_error(response_error[2]),
     .slice_rsp_data(response_data[2]),
-    .select_enable(response_select_enable[2]),
+    .enable_next(response_enable_next[2]),
+    .take_allowed(response_take_allowed),
     .select(response_select[2]),
     .chain_in(response_chain[1]),
     .chain_out(response_chain[2])
   );
 
   msc_response_merge u_response_merge_3 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[3]),
     .slice_rsp_tag(response_tag[3]),
     .slice_rsp_error(response_error[3]),
     .slice_rsp_data(response_data[3]),
-    .select_enable(response_select_enable[3]),
+    .enable_next(response_enable_next[3]),
+    .take_allowed(response_take_allowed),
     .select(response_select[3]),
     .chain_in(response_chain[2]),
     .chain_out(response_chain[3])
   );
 
   msc_response_merge u_response_merge_4 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[4]),
     .slice_rsp_tag(response_tag[4]),
     .slice_rsp_error(response_error[4]),
     .slice_rsp_data(response_data[4]),
-    .select_enable(response_select_enable[4]),
+    .enable_next(response_enable_next[4]),
+    .take_allowed(response_take_allowed),
     .select(response_select[4]),
     .chain_in(response_chain[5]),
     .chain_out(response_chain[4])
   );
 
   msc_response_merge u_response_merge_5 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[5]),
     .slice_rsp_tag(response_tag[5]),
     .slice_rsp_error(response_error[5]),
     .slice_rsp_data(response_data[5]),
-    .select_enable(response_select_enable[5]),
+    .enable_next(response_enable_next[5]),
+    .take_allowed(response_take_allowed),
     .select(response_select[5]),
     .chain_in(response_chain[6]),
     .chain_out(response_chain[5])
   );
 
   msc_response_merge u_response_merge_6 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[6]),
     .slice_rsp_tag(response_tag[6]),
     .slice_rsp_error(response_error[6]),
     .slice_rsp_data(response_data[6]),
-    .select_enable(response_select_enable[6]),
+    .enable_next(response_enable_next[6]),
+    .take_allowed(response_take_allowed),
     .select(response_select[6]),
     .chain_in(response_chain[7]),
     .chain_out(response_chain[6])
   );
 
   msc_response_merge u_response_merge_7 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_rsp_valid(response_valid[7]),
     .slice_rsp_tag(response_tag[7]),
     .slice_rsp_error(response_error[7]),
     .slice_rsp_data(response_data[7]),
-    .select_enable(response_select_enable[7]),
+    .enable_next(response_enable_next[7]),
+    .take_allowed(response_take_allowed),
     .select(response_select[7]),
     .chain_in('0),
     .chain_out(response_chain[7])
   );
 
   // far-request merge chain above the slices
+  // Each stage holds its own copy of the grant, built like the response chain.
   msc_far_merge u_far_merge_0 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[0]),
     .slice_req_data(far_beat_data[0]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[0]),
     .chain_in_valid(1'b0),
     .chain_in_data('0),
     .chain_out_valid(far_chain_valid[0]),
@@ -331,8 +367,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_1 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[1]),
     .slice_req_data(far_beat_data[1]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[1]),
     .chain_in_valid(far_chain_valid[0]),
     .chain_in_data(far_chain_data[0]),
     .chain_out_valid(far_chain_valid[1]),
@@ -340,8 +380,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_2 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[2]),
     .slice_req_data(far_beat_data[2]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[2]),
     .chain_in_valid(far_chain_valid[1]),
     .chain_in_data(far_chain_data[1]),
     .chain_out_valid(far_chain_valid[2]),
@@ -349,8 +393,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_3 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[3]),
     .slice_req_data(far_beat_data[3]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[3]),
     .chain_in_valid(far_chain_valid[2]),
     .chain_in_data(far_chain_data[2]),
     .chain_out_valid(far_chain_valid[3]),
@@ -358,8 +406,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_4 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[4]),
     .slice_req_data(far_beat_data[4]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[4]),
     .chain_in_valid(far_chain_valid[5]),
     .chain_in_data(far_chain_data[5]),
     .chain_out_valid(far_chain_valid[4]),
@@ -367,8 +419,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_5 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[5]),
     .slice_req_data(far_beat_data[5]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[5]),
     .chain_in_valid(far_chain_valid[6]),
     .chain_in_data(far_chain_data[6]),
     .chain_out_valid(far_chain_valid[5]),
@@ -376,8 +432,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_6 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[6]),
     .slice_req_data(far_beat_data[6]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[6]),
     .chain_in_valid(far_chain_valid[7]),
     .chain_in_data(far_chain_data[7]),
     .chain_out_valid(far_chain_valid[6]),
@@ -385,8 +445,12 @@ module msc_top
   );
 
   msc_far_merge u_far_merge_7 (
+    .clk(clk),
+    .rst_n(core_rst_n),
     .slice_req_valid(far_beat_valid[7]),
     .slice_req_data(far_beat_data[7]),
+    .owner_load(far_owner_load),
+    .owner_next(far_owner_next[7]),
     .chain_in_valid(1'b0),
     .chain_in_data('0),
     .chain_out_valid(far_chain_valid[7]),
