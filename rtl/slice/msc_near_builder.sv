@@ -295,7 +295,13 @@ module msc_near_builder
       track_tag[track_tail] <= push_tag;
     end
     if (read_valid) begin
-      return_meta[return_beat * 4 +: 4] <= read_beat_meta;
+      // Write each beat through a constant part-select, because the simulator misreads the
+      // negative-offset select that a netlist writer emits for a variable one.
+      for (int beat = 0; beat < BEATS_PER_LINE - 1; beat++) begin
+        if (return_beat == 2'(beat)) begin
+          return_meta[beat * 4 +: 4] <= read_beat_meta;
+        end
+      end
     end
   end
 

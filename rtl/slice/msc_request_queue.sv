@@ -206,9 +206,11 @@ module msc_request_queue
       staging_be <= host_req_be;
       staging_data <= host_req_data;
     end else if (merge_beat_valid) begin
-      for (int b = 0; b < 16; b++) begin
-        if (!staging_be[merge_beat * 16 + b]) begin
-          staging_data[merge_beat * 128 + b * 8 +: 8] <= merge_data[b * 8 +: 8];
+      // Write each byte through a constant part-select, because the simulator misreads the
+      // negative-offset select that a netlist writer emits for a variable one.
+      for (int b = 0; b < LINE_BYTES; b++) begin
+        if (merge_beat == 2'(b / 16) && !staging_be[b]) begin
+          staging_data[b * 8 +: 8] <= merge_data[(b % 16) * 8 +: 8];
         end
       end
     end

@@ -169,13 +169,23 @@ module msc_response_port
     end
   end
 
+  // Write each beat through a constant part-select, because the simulator misreads the
+  // negative-offset select that a netlist writer emits for a variable one.
   always_ff @(posedge clk) begin
     if (status_now || (queued_status && register_free)) begin
       host_rsp_data <= '0;
     end else if (beat_kept) begin
-      host_rsp_data[returning_beat * BEAT_BITS +: BEAT_BITS] <= read_data;
+      for (int beat = 0; beat < BEATS_PER_LINE; beat++) begin
+        if (returning_beat == 2'(beat)) begin
+          host_rsp_data[beat * BEAT_BITS +: BEAT_BITS] <= read_data;
+        end
+      end
     end else if (bypass_beat_valid) begin
-      host_rsp_data[bypass_beat * BEAT_BITS +: BEAT_BITS] <= bypass_data;
+      for (int beat = 0; beat < BEATS_PER_LINE; beat++) begin
+        if (bypass_beat == 2'(beat)) begin
+          host_rsp_data[beat * BEAT_BITS +: BEAT_BITS] <= bypass_data;
+        end
+      end
     end
   end
 
