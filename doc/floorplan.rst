@@ -202,9 +202,9 @@ a channel, so the outer slices see the same keep-out and grid as the inner
 ones. Slice origins are placed on a grid of 0.144 um in x and 0.192 um in y,
 the least common multiples of the M3 and M5 pitches and of the M4 and M6
 pitches, so that every slice pin lies on a routing track of the top. With the
-abstract of run top-05 (108.702 x 150.930 um) the slice pitch is 116.784 um,
-each channel is 8.082 um and the die is 942.41 um wide, against about 975 um
-in the plan.
+routed slice's abstract of run top-25 (108.216 x 150.930 um) the slice pitch
+is 116.352 um, each channel is 8.136 um and the die is 938.84 um wide, against
+about 975 um in the plan.
 
 The die height stacks the gap under the slices, the slice, a gap of at least
 4 um (rounded up to the row grid), the strip and a margin for the north pins:
@@ -388,7 +388,27 @@ the slow corner and 115 ps at the fast one). The slices' pins are therefore
 clocked that much before the top's registers, so that the slices' own
 registers are clocked with the top's.
 
-ROUTED_CLOCK_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, mean (ps)
+     - Slice clock pins (ps)
+     - Slice registers against the top's mean (ps)
+   * - slow
+     - 629.9
+     - 434.3 to 444.0
+     - -10 to 0
+   * - fast
+     - 384.9
+     - 269.4 to 278.6
+     - -4 to +6
+
+The table gives run top-25 on extracted wires, with the view's insertion
+(about 186 and 112 ps) added at each slice pin. The global routes lead some
+clock nets round the crowded foot of the strip, which pulled the slices up to
+31 ps off the mean in run top-22, so ``flow/top/route.tcl`` evens out the
+routed tree with ``repair_clock_tree`` before the rows are filled.
 
 The constraints are read again once the tree is built, so that the port
 budgets count from the mean clock arrival, and setup and hold are repaired at

@@ -18,6 +18,15 @@ TOP_SDC := $(sort $(wildcard sdc/msc_top_*.sdc))
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_FLOORPLAN_SCRIPTS := $(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/pdn.tcl flow/slice/scan.tcl
 TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/top/picture.tcl
+TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl
+TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/merge_gds.py flow/top/layout_picture.py
+
+# Slice views: the routed slice's once they exist, else the floorplan abstract without timing
+TOP_SLICE_ABSTRACT := $(firstword $(wildcard $(SLICE_BUILD)/final/msc_slice.lef) $(SLICE_BUILD)/floorplan/msc_slice.lef)
+TOP_SLICE_VIEWS := $(TOP_SLICE_ABSTRACT) $(wildcard $(SLICE_BUILD)/final/msc_slice_slow.lib $(SLICE_BUILD)/final/msc_slice_fast.lib)
+TOP_SLICE_GDS := $(SLICE_BUILD)/final/msc_slice.gds
+TOP_LAYOUT_VERSION := $(firstword $(LAYOUT)) --version
 
 # Views for the checks and pictures
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -25,11 +34,16 @@ CELL_LEFS := $(addprefix $(KIT_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 SLICE_MACRO_LEFS := $(addprefix $(KIT_LEF)/,fakeram7_256x32.lef fakeram_256x128.lef fakeregfile_128x64.lef)
 TOP_SLICE_LEF := $(TOP_BUILD)/floorplan/msc_slice.lef
+TOP_PICTURE = PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_init -no_splash flow/top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top clean-top
 synth-top: $(TOP_BUILD)/synth/msc_top.v
 floorplan-top: $(TOP_BUILD)/floorplan/2_pdn.odb
 place-top: $(TOP_BUILD)/place/3_place.def
+cts-top: $(TOP_BUILD)/cts/4_cts.def
+route-top: $(TOP_BUILD)/route/5_route.def
+final-top: $(TOP_BUILD)/final/msc_top.gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)
@@ -40,27 +54,71 @@ $(TOP_BUILD)/synth/msc_top.v: $(TOP_RTL) $(TOP_SDC) $(wildcard tools/synth_top.t
 	@mkdir -p $(@D)
 	@echo "synth-top: $(words $(TOP_RTL)) sources"
 	rm -rf $(@D)/stages
-	$(PINNED) $(TOP_SYNTHESIS) $(@D) sdc/msc_top_func.sdc $(TOP_THREADS) $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
+	set -o pipefail; $(PINNED) $(TOP_SYNTHESIS) $(@D) sdc/msc_top_func.sdc $(TOP_THREADS) $(TOP_RTL) 2>&1 | tee $(@D)/synth.log
 	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/results.rpt
 
 # Floorplan, pins, scan flops, taps and power grid, on the slice's current abstract
-$(TOP_BUILD)/floorplan/2_pdn.odb: $(TOP_BUILD)/synth/msc_top.v $(SLICE_BUILD)/floorplan/msc_slice.odb \
-		$(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS)
-	@mkdir -p $(@D)
-	$(PINNED) $(LAYOUT) flow/top/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
-	$(PINNED) $(LAYOUT) flow/top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+$(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/msc_top.v FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION),$< $(TOP_SLICE_ABSTRACT) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS))
 
-# Placement, repair and the slow-corner report, failing on a constraint that matches nothing
-$(TOP_BUILD)/place/3_place.def: $(TOP_BUILD)/floorplan/2_pdn.odb $(TOP_SDC) $(TOP_PLACE_SCRIPTS)
-	@mkdir -p $(@D)
-	$(PINNED) $(LAYOUT) flow/top/place.tcl 2>&1 | tee $(@D)/place.log
+$(TOP_BUILD)/floorplan/2_pdn.odb: $(TOP_BUILD)/floorplan/inputs.sha256
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+# Placement inside the merge fences, repair and the slow-corner report, failing on a constraint that
+# matches nothing
+$(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/floorplan/2_pdn.odb FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION),$< $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS))
+
+$(TOP_BUILD)/place/3_place.def: $(TOP_BUILD)/place/inputs.sha256
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/place.tcl 2>&1 | tee $(@D)/place.log
 	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing|is dropped)' $(@D)/place.log; then \
 		echo "place-top: a constraint matches nothing"; rm -f $@; exit 1; fi
-	PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_top.png \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl > $(@D)/picture.log 2>&1
-	PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_top_middle.png \
+	PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_top.png $(TOP_PICTURE) > $(@D)/picture.log 2>&1
+	PICTURE_DEF=$@ PICTURE_PNG=$(@D)/msc_top_middle.png \
 		PICTURE_AREA="$$(awk '/^DIEAREA/ {print $$7 * 0.3 / 1000, $$8 * 0.6 / 1000, $$7 * 0.7 / 1000, $$8 / 1000}' $@)" \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/top/picture.tcl >> $(@D)/picture.log 2>&1
+		$(TOP_PICTURE) >> $(@D)/picture.log 2>&1
+	cat $(@D)/reports/summary.rpt
+
+# Clock tree, setup and hold repair at both corners
+$(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/3_place.def FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION),$(TOP_BUILD)/place/3_place.odb $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_CTS_SCRIPTS))
+
+$(TOP_BUILD)/cts/4_cts.def: $(TOP_BUILD)/cts/inputs.sha256
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
+	cat $(@D)/reports/summary.rpt $(@D)/reports/slice_clocks.rpt
+
+# Global route with repair, detailed route and fill, stopping on any global-route overflow
+$(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/4_cts.def FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION),$(TOP_BUILD)/cts/4_cts.odb $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_ROUTE_SCRIPTS))
+
+$(TOP_BUILD)/route/5_route.def: $(TOP_BUILD)/route/inputs.sha256
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/route.tcl 2>&1 | tee $(@D)/route.log
+	cat $(@D)/reports/summary.rpt
+
+# Final DEF and netlist, GDS with the slice's own GDS in place of its abstract, and a picture
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_CELL_GDS := $(addprefix $(TOP_KIT)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+
+# GDS layers left out of the picture: wells, implants, threshold marks, boundary and the supply mesh
+TOP_PICTURE_HIDDEN := 1 2 7 8 10 11 12 13 16 17 18 88 97 98 99 100 110 235 75 80 85 90 95
+
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/5_route.def FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION); klayout -v,$(TOP_BUILD)/route/5_route.odb $(TOP_SLICE_VIEWS) $(TOP_SLICE_GDS) \
+		$(TOP_SDC) $(TOP_FINAL_SCRIPTS))
+
+$(TOP_BUILD)/final/msc_top.gds: $(TOP_BUILD)/final/inputs.sha256
+	rm -f $@
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/finish.tcl 2>&1 | tee $(@D)/finish.log
+	set -o pipefail; klayout -zz -rd def_file=$(@D)/msc_top.def -rd gds_out=$@.new \
+		-rd tech_file=$(TOP_KIT)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS) $(TOP_SLICE_LEF)" \
+		-rd gds_files="$(TOP_CELL_GDS) $(TOP_SLICE_GDS)" -rd allow_empty='fake.*' \
+		-r flow/top/merge_gds.py 2>&1 | tee $(@D)/gds.log
+	mv -f $@.new $@
+	klayout -zz -rd gds_file=$@ -rd layer_properties=$(TOP_KIT)/KLayout/asap7.lyp -rd picture_width=1600 \
+		-rd hide_layers="$(TOP_PICTURE_HIDDEN)" -rd picture_png=$(@D)/msc_top.png \
+		-r flow/top/layout_picture.py > $(@D)/picture.log 2>&1
 	cat $(@D)/reports/summary.rpt
 
 # Floorplan, scan, SLVT and channel checks on the placed levels

@@ -39,3 +39,7 @@ top-20,2026-12-23,msc_top,route,-833.1,-1228181.9,-40.7,5816,,6905.3,55935,trial
 top-21,2026-12-23,msc_top,route,-505.1,-806244.3,-44.5,85,2,4918.6,41426,no repair on global routes; router left 2 violations at the clk pin (M5 width table and minimum area); GDS written; SLVT 22.7%
 slice-18,2026-12-23,msc_slice,final,5.8,0.0,6.3,0,0,5018.6,33530,line buffer seam moved 4 sites east to 54.324 um so the nearest M5 track lies 16 nm outside both pin edges; router clean; 2 gcell edges over the adjusted capacity with free tracks; ECO found no miss; views and GDS written; sign-off setup 27.9 ps hold 7.5 ps drop 0.52% skew 9.3 ps power 61.0 mW; 15 checks pass and antenna is not applicable; a repeat gave the same DEF and netlist
 slice-19,2026-12-23,msc_slice,final,18.9,0.0,4.8,0,0,5108.1,35392,trial: make final-slice picked up uncommitted RTL edits in rtl/slice (30667 cells and 6375 flops from synthesis; 2005 sites); seam moved 1 site; router clean; not signed off; build folder rebuilt from the committed RTL afterwards
+top-22,2026-12-23,msc_top,route,-502.5,-803603.7,-46.9,85,0,4918.6,41426,clk pin 24 nm wide; router clean; routed slice registers up to 31 ps after the top's mean
+top-23,2026-12-23,msc_top,route,-500.3,-708135.0,-84.4,13,0,5043.6,41819,slice views read while the slice flow rewrote them; routed offsets -52 to +71 ps; not kept
+top-24,2026-12-23,msc_top,route,-487.4,-797068.6,-34.2,85,0,4907.8,41426,routed clock tree evened out (repair_clock_tree); slice registers -10 to +21 ps from the top's mean at both corners
+top-25,2026-12-23,msc_top,final,-646.7,-1081874.4,-19.7,1245,0,4863.1,41745,hand-off run on the RTL of 07:04 (18588 cells from synthesis); untimed global route 1245 edges over the adjusted capacity with free tracks, router clean; placement -150.1 ps with SLVT 28.3%; routed slice registers -10 to +6 ps from the top's mean; 2.4 million fillers; GDS with the slice's own

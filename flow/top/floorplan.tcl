@@ -46,7 +46,7 @@ set die_width [snap_up [expr {$row_right + $slice_left}] [expr {2 * $site_width}
 
 set core_inset [expr {4 * $row_height}]
 set slice_top [expr {$slice_bottom + $slice_height}]
-set strip_bottom [expr {$core_inset + [snap_up [expr {$slice_top + $slice_halo - $core_inset}] $row_height]}]
+set strip_bottom [expr {$core_inset + [snap_up [expr {$slice_top + $strip_gap - $core_inset}] $row_height]}]
 set strip_rows [expr {int(round($strip_height / $row_height))}]
 set strip_top [expr {$strip_bottom + $strip_rows * $row_height}]
 set die_height [expr {$strip_top + $north_margin}]
@@ -123,10 +123,11 @@ foreach inst $slices {
 puts "Pins near: $near_count under the slices"
 
 # Bring the clock in on the south edge, in the channel between slices 3 and 4, on an M5 track
+# The pin is 24 nm wide: at 48 nm the router flagged M5's width table and minimum area there.
 set channel_west [um [[[lindex $slices 3] getBBox] xMax]]
 set channel_east [um [[[lindex $slices 4] getBBox] xMin]]
 set clock_x [expr {0.012 + round((($channel_west + $channel_east) / 2 - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
 puts [format "Pin clk at x = %.3f, in the channel %.3f to %.3f" $clock_x $channel_west $channel_east]
 
 # Group the host and far-memory pins at the middle of the north edge

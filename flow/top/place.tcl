@@ -17,9 +17,40 @@ set near_nets [get_nets {near_*}]
 set_dont_touch $near_nets
 puts "Held [llength $near_nets] near-memory nets as they are"
 
-# Place by timing at the slow corner, in the strip
+# Fence each merge stage over its own slice's pins, in the middle of the strip
+# The fences hold the chains' wires off the lowest rows, which the broadcasts to the slices fill.
+# Repair and clock buffers join no group, so the fences leave rows below, above and between them.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip_bottom [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] yMin }]] 0]
+foreach {module x_from x_to y_from y_to} $merge_fences {
+    for {set index 0} {$index < 8} {incr index} {
+        set stage u_${module}_$index
+        set origin [[[$block findInst u_slice_$index] getBBox] xMin]
+        set region [odb::dbRegion_create $block ${stage}_fence]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region [expr {$origin + int($x_from * $units)}] [expr {$strip_bottom + int($y_from * $units)}] \
+            [expr {$origin + int($x_to * $units)}] [expr {$strip_bottom + int($y_to * $units)}]
+        set group [odb::dbGroup_create $region $stage]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match $stage/* [$inst getName]]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        if {$members == 0} { error "fence: no cells of $stage" }
+        puts [format "Fence %-20s %4d cells, x %.1f to %.1f um" $stage $members \
+            [expr {double($origin) / $units + $x_from}] [expr {double($origin) / $units + $x_to}]]
+    }
+}
+
+# Place for routes, not timing
+# Thousands of ends miss on the RTL's round trips across the strip, and placed by timing the
+# broadcasts' buffers lined up along the foot of the strip, where global routing overflowed by
+# 9,043 tracks. Placed for routes alone it overflowed by 142, at about the same slack.
 set_dont_use $slvt_cells
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -routability_driven -density $place_density -random_seed $place_seed
 
 # Stitch the chains now that every flop has a place, and time the new scan paths
 stitch_top_chains $scan_chains $scan_chains_per_slice $scan_lockup_cell
@@ -30,11 +61,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Repair setup, where SLVT cells may be used
-unset_dont_use $slvt_cells
+# Repair setup, SLVT last
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_setup
 detailed_placement
 check_placement -verbose
 optimize_mirroring
@@ -77,6 +107,6 @@ puts $summary [format "hold_ps %.1f" [sta::worst_slack -min]]
 close $summary
 
 # Route globally for the congestion figures only
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+set_route_adjustments
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 puts "Placement reports written to $report_dir"

@@ -19,7 +19,9 @@ set cell_lefs [list \
 
 # Slice abstract and its timing views, one a corner
 set slice_master msc_slice
-set slice_abstract $slice_build_dir/floorplan/msc_slice.lef
+# Take the routed slice's abstract once it exists, the floorplan's until then
+set slice_abstract $slice_build_dir/final/msc_slice.lef
+if {![file exists $slice_abstract]} { set slice_abstract $slice_build_dir/floorplan/msc_slice.lef }
 set slice_lef $build_dir/floorplan/msc_slice.lef
 set slice_views [dict create \
     WC $slice_build_dir/final/msc_slice_slow.lib \
@@ -56,6 +58,9 @@ set south_gap 2.0
 set strip_height 80.0
 set north_margin 2.16
 set slice_halo 2.0
+# The gap between the slices and the strip has no rows, so the wires to the slice pins turn there
+# clear of cell pins and rails.
+set strip_gap 4.0
 set slice_grid_x 0.144
 set slice_grid_y 0.192
 set min_routing_layer M2
@@ -80,6 +85,34 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set place_density 0.30
 set place_seed 1
 
+# Merge fences: module, x from and to the slice origin, y from and to the foot of the strip (um)
+set merge_fences {
+    response_merge 46.0 88.5 12.0 52.0
+    far_merge 88.5 114.0 12.0 52.0
+}
+
+# Clock tree, limits in ps at the slow corner
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 60
+
+# SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
+set slvt_target_pct 20
+set slvt_margin 10
+set slvt_batch 250
+
+# Hold repair, margin in ps
+set hold_margin 10
+set hold_buffer_percent 30
+
+# Routing, and the share of each layer that global routing leaves to detailed routing
+# M4 to M7 carry no cell pins in the strip, so they keep less in hand than M2 and M3.
+set route_adjustments {M2-M3 0.3 M4-M7 0.15}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Timing views and wire values, read by every stage
 proc read_timing_views {} {
     global corners corner_process slice_views
@@ -94,6 +127,71 @@ proc read_timing_views {} {
         } else {
             puts "Warning: no slice timing view $view, so paths into the slices are not timed"
         }
+    }
+}
+
+# Repair setup, then give back SLVT where the slack allows
+# A first pass without SLVT leaves the second less to do, and ended 110 ps better than one pass.
+proc repair_setup {} {
+    global slvt_cells
+    set_dont_use $slvt_cells
+    repair_timing -setup -skip_pin_swap
+    unset_dont_use $slvt_cells
+    repair_timing -setup -skip_pin_swap
+    set_dont_use $slvt_cells
+    recover_slvt
+    repair_timing -setup -skip_pin_swap
+}
+
+# Swap SLVT cells for their LVT twins, those with the most setup slack first
+# Setup repair spends SLVT freely: left alone it turned 42% of the top's cells to SLVT, against
+# the limit of 28%, while RVT and LVT alone missed by 210 ps more. The swaps go in batches, each
+# timed before the next, and stop at the target share or when no cell has the margin left.
+proc recover_slvt {} {
+    global slvt_target_pct slvt_margin slvt_batch
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    for {set round 1} {1} {incr round} {
+        set cells 0
+        set slvt 0
+        set candidates {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE"} continue
+            incr cells
+            if {![string match *_SL [$master getName]]} continue
+            incr slvt
+            set worst 1e30
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} continue
+                set slack [get_property $pin slack_max]
+                if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+            }
+            if {$worst > $slvt_margin} { lappend candidates [list $worst $inst] }
+        }
+        set excess [expr {$slvt - int($cells * $slvt_target_pct / 100.0)}]
+        puts [format "SLVT recovery %d: %d of %d cells SLVT, %d with over %.0f ps" $round $slvt $cells \
+            [llength $candidates] $slvt_margin]
+        if {$excess <= 0 || ![llength $candidates]} break
+        set count 0
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            set inst [lindex $candidate 1]
+            set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr count
+            if {$count >= min($slvt_batch, $excess)} break
+        }
+        if {$count == 0} break
+    }
+}
+
+proc set_route_adjustments {} {
+    global route_adjustments
+    foreach {layers share} $route_adjustments {
+        set_global_routing_layer_adjustment $layers $share
     }
 }
 
