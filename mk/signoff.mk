@@ -1,0 +1,13 @@
+# Whole sign-off of every level, from a clean checkout
+
+.PHONY: signoff
+signoff:
+	scripts/run_steps.sh \
+	  layout-slice "$(MAKE) final-slice eqcheck-slice" \
+	  signoff-slice "signoff run signoff/msc_slice.toml -j 8 --out build/signoff/msc_slice" \
+	  layout-top "$(MAKE) final-top" \
+	  signoff-top "signoff run signoff/msc_top.toml -j 8 --out build/signoff/msc_top" \
+	  flat-timing "$(MAKE) flat-timing" \
+	  xcheck "$(MAKE) xcheck" \
+	  scan-sim-slice "$(MAKE) scan-sim-slice NETLIST=$(SLICE_BUILD)/final/msc_slice.v" \
+	  floorplan-check "$(MAKE) check-floorplan check-channels check-slvt"
