@@ -78,7 +78,7 @@
       "+test=far_error",
       "+test=disabled",
       "+test=mbist",
-      "+test=mbist_fail +mbist_stuck=u_slice_5.u_pipeline.u_sector_way1 +mbist_expect=33",
+      "+test=mbist_fail +mbist_stuck=u_slice_5.,u_sector_way1 +mbist_expect=33",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -17,6 +17,8 @@ module fakeram_256x128 (
     string target;
     string path;
     string raw_path;
+    string part;
+    bit found;
     read_mask = '1;
     raw_path = $sformatf("%m");
     path = "";
@@ -26,11 +28,29 @@ module fakeram_256x128 (
         path = {path, raw_path.substr(i, i)};
       end
     end
+    // TEXT may hold several parts separated by commas, each of which the path must contain
     if ($value$plusargs("mbist_stuck=%s", target) && target.len() > 0) begin
-      for (int i = 0; i + target.len() <= path.len(); i++) begin
-        if (path.substr(i, i + target.len() - 1) == target) begin
-          read_mask[0] = 1'b0;
+      int part_start;
+      bit every_part;
+      part_start = 0;
+      every_part = 1'b1;
+      for (int cut = 0; cut <= target.len(); cut++) begin
+        if (cut == target.len() || target[cut] == ",") begin
+          if (cut > part_start) begin
+            part = target.substr(part_start, cut - 1);
+            found = 1'b0;
+            for (int i = 0; i + part.len() <= path.len(); i++) begin
+              if (path.substr(i, i + part.len() - 1) == part) begin
+                found = 1'b1;
+              end
+            end
+            every_part = every_part && found;
+          end
+          part_start = cut + 1;
         end
+      end
+      if (every_part) begin
+        read_mask[0] = 1'b0;
       end
       if (read_mask[0] == 1'b0) begin
         $display("%s: read bit 0 stuck at 0", path);
