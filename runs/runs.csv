@@ -44,3 +44,4 @@ top-23,2026-12-23,msc_top,route,-500.3,-708135.0,-84.4,13,0,5043.6,41819,slice v
 top-24,2026-12-23,msc_top,route,-487.4,-797068.6,-34.2,85,0,4907.8,41426,routed clock tree evened out (repair_clock_tree); slice registers -10 to +21 ps from the top's mean at both corners
 top-25,2026-12-23,msc_top,final,-646.7,-1081874.4,-19.7,1245,0,4863.1,41745,hand-off run on the RTL of 07:04 (18588 cells from synthesis); untimed global route 1245 edges over the adjusted capacity with free tracks, router clean; placement -150.1 ps with SLVT 28.3%; routed slice registers -10 to +6 ps from the top's mean; 2.4 million fillers; GDS with the slice's own
 top-26,2026-12-23,msc_top,place,-72.0,-33513.9,-9.6,109,,4311.1,33829,RTL with each merge stage's select registered beside its slice (commit of 07:40); worst paths now slice 0 and 7 to the output register across half the strip and the broadcast into slice 0; SLVT 15.3%; 109 tracks over at global route with free tracks
+slice-20,2026-12-23,msc_slice,signoff,26.7,0.0,6.9,0,0,5099.7,35093,whole sign-off of the RTL with constant part-selects (30124 cells from synthesis); 25 checks pass; drop 0.53% skew 8.9 ps power 61.5 mW utilization 57.2%; gatesim fails only the failing-macro run on flattened names (fixed after the run); mutants open 23/30 and 10/20; figures recorded in runs/signoff.csv
