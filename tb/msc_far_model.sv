@@ -29,7 +29,9 @@ module msc_far_model (
   int delay_min = 20;
   int delay_max = 80;
   int gap_percent = 10;
+  int write_delay_extra = 0;
   bit in_order = 1'b0;
+  bit held_lines[line_t];
 
   // counts
   int reads;
@@ -71,6 +73,24 @@ module msc_far_model (
 
   function automatic int outstanding();
     return pending.size() + (send_open ? 1 : 0);
+  endfunction
+
+  function automatic int held_reads();
+    int count;
+    count = 0;
+    foreach (pending[i]) begin
+      count += (!pending[i].write && held_lines.exists(pending[i].line)) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  function automatic int writes_owed();
+    int count;
+    count = (send_open && sending.write) ? 1 : 0;
+    foreach (pending[i]) begin
+      count += pending[i].write ? 1 : 0;
+    end
+    return count;
   endfunction
 
   // check a request header and queue its answer
@@ -119,6 +139,9 @@ module msc_far_model (
   function automatic int choose();
     int due[$];
     foreach (pending[i]) begin
+      if (!pending[i].write && held_lines.exists(pending[i].line)) begin
+        continue;
+      end
       if (pending[i].due <= now) begin
         if (in_order) begin
           return (i == 0) ? 0 : -1;
@@ -181,7 +204,7 @@ module msc_far_model (
             entry.data = request_data;
             entry.write = 1'b1;
             entry.line = line_of_header(request_header);
-            entry.due = now + pick(delay_min, delay_max);
+            entry.due = now + pick(delay_min, delay_max) + write_delay_extra;
             pending.push_back(entry);
             request_open = 1'b0;
             writes++;

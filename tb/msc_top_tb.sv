@@ -35,6 +35,11 @@ module msc_top_tb;
   localparam int FILL_RSP_LIMIT = 10;
   localparam int MBIST_CYCLE_LIMIT = 16000;
 
+  // cycles of the pipeline tables, and 99% of one hit response a cycle
+  localparam int HIT_CMD_CYCLES = 6;
+  localparam int FILL_RSP_CYCLES = 8;
+  localparam real HIT_GBPS_FLOOR = 76.03;
+
   // clocks and resets
   real clk_period_ns = 0.833;
   real clk_high_ns;
@@ -455,6 +460,10 @@ module msc_top_tb;
     end
     if (mbist_window && (|near_cmd_valid || far_req_valid)) begin
       fail("near or far traffic during an MBIST run");
+    end
+    if (mbist_window && !u_far.idle()) begin
+      fail($sformatf("MBIST test running while far memory still owes %0d answers",
+                     u_far.outstanding()));
     end
   end
 
@@ -969,6 +978,12 @@ module msc_top_tb;
       $display("workload: hit bandwidth below the 76.8 GB/s target");
     end
 
+    // Fail below 99% of one response a cycle. Each slice must return a hit every 8 cycles,
+    // so one slow slice holds up the host port for all of them.
+    if (gbps < HIT_GBPS_FLOOR) begin
+      fail($sformatf("hit bandwidth %0.2f GB/s, below %0.2f", gbps, HIT_GBPS_FLOOR));
+    end
+
     // every read was a hit and none touched far memory
     expect_equal("far requests during the workload", far_activity(), 0);
     snapshot(hits, misses);
@@ -983,8 +998,11 @@ module msc_top_tb;
     int slices[4];
     int hit_worst;
     int fill_worst;
+    int hit_best;
+    int fill_best;
     int cycles;
     bit [45:0] address;
+    bit [45:0] blocker;
 
     slices = '{0, 3, 6, 5};
     u_far.in_order = 1'b1;
@@ -998,6 +1016,7 @@ module msc_top_tb;
 
     // metadata hit to the near read command
     hit_worst = 0;
+    hit_best = 1000;
     foreach (slices[k]) begin
       bit [20:0] index;
       index = 21'(200 + k);
@@ -1016,12 +1035,14 @@ module msc_top_tb;
         cycles = int'(near_watch_cycle - last_accept);
         $display("latency: slice %0d hit, near command in cycle %0d", slices[k], cycles);
         hit_worst = (cycles > hit_worst) ? cycles : hit_worst;
+        hit_best = (cycles < hit_best) ? cycles : hit_best;
       end
       settle(20);
     end
 
     // critical far sector to the host response
     fill_worst = 0;
+    fill_best = 1000;
     foreach (slices[k]) begin
       address = address_of(slices[k], 21'(300 + k), 4'd9, 6'd13);
       far_watch_page = address[39:12];
@@ -1037,9 +1058,92 @@ module msc_top_tb;
         cycles = int'(answer_first_valid[last_tag] - far_watch_cycle);
         $display("latency: slice %0d fill, response in cycle %0d", slices[k], cycles);
         fill_worst = (cycles > fill_worst) ? cycles : fill_worst;
+        fill_best = (cycles < fill_best) ? cycles : fill_best;
       end
       settle(50);
     end
+
+    // Repeat both in every request slot of slice 0. The lower slots hold reads of one line
+    // whose critical sector far memory keeps back, because a new request takes the lowest
+    // free slot.
+    u_far.in_order = 1'b0;
+    blocker = address_of(0, 21'd400, 4'd3, 6'd20);
+    u_far.held_lines[blocker[39:6]] = 1'b1;
+    for (int slot = 0; slot < 8; slot++) begin
+      bit [20:0] index;
+      int tag;
+      int accepted;
+      int hit_cycles;
+
+      // warm one page, then time a hit on it
+      index = 21'(410 + slot);
+      preload_page(0, index, 4'd6, '1, '0);
+      read_line(address_of(0, index, 4'd6, 6'd0));
+      quiet_with_held(slot);
+      near_watch_addr = {1'b0, index, 6'd7, 6'd0};
+      near_watch_cycle = -1;
+      near_watch_slice = 0;
+      read_line(address_of(0, index, 4'd6, 6'd7));
+      quiet_with_held(slot);
+      near_watch_slice = -1;
+      if (near_watch_cycle < 0) begin
+        fail($sformatf("latency: no near read seen for the hit in slot %0d of slice 0", slot));
+      end else begin
+        hit_cycles = int'(near_watch_cycle - last_accept);
+        hit_worst = (hit_cycles > hit_worst) ? hit_cycles : hit_worst;
+        hit_best = (hit_cycles < hit_best) ? hit_cycles : hit_best;
+      end
+
+      // time the critical sector of a page miss
+      address = address_of(0, 21'(430 + slot), 4'd9, 6'd13);
+      far_watch_page = address[39:12];
+      far_watch_sector = 6'd13;
+      far_watch_cycle = -1;
+      far_watch_armed = 1'b1;
+      accepted = accepted_count;
+      read_line(address);
+      wait (accepted_count > accepted);
+      tag = last_tag;
+      quiet_with_held(slot);
+      far_watch_armed = 1'b0;
+      if (far_watch_cycle < 0 || !answer_first_valid.exists(tag) || answer_first_valid[tag] < 0) begin
+        fail($sformatf("latency: critical sector in slot %0d of slice 0 not seen", slot));
+      end else begin
+        cycles = int'(answer_first_valid[tag] - far_watch_cycle);
+        fill_worst = (cycles > fill_worst) ? cycles : fill_worst;
+        fill_best = (cycles < fill_best) ? cycles : fill_best;
+      end
+      $display("latency: slice 0 slot %0d, hit command in cycle %0d, fill response in cycle %0d",
+               slot, hit_cycles, cycles);
+
+      // hold one more slot
+      read_line(blocker);
+      quiet_with_held(slot + 1);
+    end
+    u_far.held_lines.delete();
+    settle(20);
+
+    // Miss on eight pages of slice 0 at once, their critical sectors kept back. Every one
+    // must reach far memory before any is answered, one per in-flight entry.
+    for (int page = 0; page < 8; page++) begin
+      address = address_of(0, 21'(450 + page), 4'd4, 6'(page * 7));
+      u_far.held_lines[address[39:6]] = 1'b1;
+      read_line(address);
+    end
+    begin
+      longint start;
+      start = now;
+      while (u_far.held_reads() < 8 && now - start < 4000) begin
+        @(negedge clk);
+      end
+      $display("latency: slice 0 has %0d page misses at far memory together", u_far.held_reads());
+      if (u_far.held_reads() < 8) begin
+        fail($sformatf("latency: only %0d of 8 page misses of slice 0 reached far memory",
+                       u_far.held_reads()));
+      end
+    end
+    u_far.held_lines.delete();
+    settle(20);
 
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
     $display("FIGURE fill_rsp_cycles %0d", fill_worst);
@@ -1049,6 +1153,39 @@ module msc_top_tb;
     if (fill_worst > FILL_RSP_LIMIT) begin
       fail($sformatf("critical sector to response takes %0d cycles, limit %0d", fill_worst,
                      FILL_RSP_LIMIT));
+    end
+
+    // the pipeline tables fix both paths to the cycle
+    if (hit_best != HIT_CMD_CYCLES || hit_worst != HIT_CMD_CYCLES) begin
+      fail($sformatf("hit to near command takes %0d to %0d cycles, specified %0d", hit_best,
+                     hit_worst, HIT_CMD_CYCLES));
+    end
+    if (fill_best != FILL_RSP_CYCLES || fill_worst != FILL_RSP_CYCLES) begin
+      fail($sformatf("critical sector to response takes %0d to %0d cycles, specified %0d",
+                     fill_best, fill_worst, FILL_RSP_CYCLES));
+    end
+  endtask
+
+  // wait until only the held reads of the blocking line are open, and all else is quiet
+  task automatic quiet_with_held(int held);
+    longint start;
+    int calm;
+    start = now;
+    calm = 0;
+    while (calm < 30) begin
+      @(negedge clk);
+      if (pending_requests.size() == 0 && !host_req_valid && records.size() == held
+          && u_far.outstanding() == ((held > 0) ? 1 : 0) && near_idle() && !far_req_valid
+          && !(|near_cmd_valid)) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (now - start > 5000) begin
+        fail($sformatf("latency: slice 0 not quiet with %0d slots held", held));
+        list_outstanding();
+        finish_run();
+      end
     end
   endtask
 
@@ -1177,6 +1314,41 @@ module msc_top_tb;
     near_read_latency_min = 12;
     near_read_latency_max = 24;
     $display("collisions: case (a) done");
+
+    // Case (a) again in slice 0, with one to six older requests ahead of the page miss, so
+    // the requests it must wait for sit in different slots. Reading the written lines back
+    // afterwards refills the old page from far memory.
+    for (int round = 0; round < 6; round++) begin
+      bit [20:0] index;
+      index = 21'(560 + round);
+      preload_page(0, index, 4'd7, '1, 64'h0F0F);
+      read_line(address_of(0, index, 4'd7, 6'd0));
+      settle(20);
+      near_credit_delay_min = 30;
+      near_credit_delay_max = 40;
+      near_read_latency_min = 30;
+      near_read_latency_max = 40;
+      for (int i = 0; i <= round; i++) begin
+        if (i % 2 == 0) begin
+          write_part(address_of(0, index, 4'd7, 6'(10 + i)));
+        end else begin
+          read_line(address_of(0, index, 4'd7, 6'(3 + i)));
+        end
+      end
+      read_line(address_of(0, index, 4'd8, 6'd3));
+      write_part(address_of(0, index, 4'd7, 6'd20));
+      drain();
+      near_credit_delay_min = 1;
+      near_credit_delay_max = 4;
+      near_read_latency_min = 12;
+      near_read_latency_max = 24;
+      for (int i = 0; i <= round; i++) begin
+        read_line(address_of(0, index, 4'd7, 6'(10 + i)));
+      end
+      read_line(address_of(0, index, 4'd7, 6'd20));
+      drain();
+    end
+    $display("collisions: case (a) in slice 0 done");
 
     // Case (b): requests to the old and the new page while the new page fills.
     u_far.delay_min = 150;
@@ -1453,6 +1625,7 @@ module msc_top_tb;
     end
     check_mbist_result('0);
     wait_core_ready();
+    drain_with_writebacks_owed();
 
     // near memory still holds its lines afterwards
     for (int i = 0; i < 200; i++) begin
@@ -1460,6 +1633,58 @@ module msc_top_tb;
     end
     drain();
     flush_and_check_far();
+  endtask
+
+  // Start from the pin while slice 0 waits for writeback acknowledgements. The slice is not
+  // idle until they arrive, so the test must not start and far_rsp_ready must stay high.
+  task automatic drain_with_writebacks_owed();
+    longint start;
+    int calm;
+    int owed;
+    u_far.write_delay_extra = 2500;
+    read_line(address_of(0, 21'd700, 4'd5, 6'd3));
+    drain();
+
+    // wait for the fill to end with only writes owed
+    start = now;
+    calm = 0;
+    while (calm < 40 && now - start < 4000) begin
+      @(negedge clk);
+      if (u_far.outstanding() == u_far.writes_owed() && u_far.writes_owed() > 0 && near_idle()
+          && !far_req_valid && !(|near_cmd_valid)) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+    end
+    owed = u_far.writes_owed();
+    if (owed == 0) begin
+      fail("mbist: no writeback left unacknowledged before the start from the pin");
+    end
+    $display("mbist: start from the pin with %0d writebacks unacknowledged", owed);
+
+    // pulse the pin and watch the test part of the run
+    expect_far_ready = 1'b0;
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    mbist_start = 1'b1;
+    start = now;
+    wait (mbist_done === 1'b0 || now - start > 2 * MBIST_CYCLE_LIMIT);
+    mbist_window = 1'b1;
+    if (u_far.writes_owed() > 0) begin
+      fail($sformatf("mbist: test started %0d cycles after the pin with %0d writebacks unacknowledged",
+                     now - start, u_far.writes_owed()));
+    end
+    wait (mbist_done === 1'b1 || now - start > 3 * MBIST_CYCLE_LIMIT);
+    mbist_window = 1'b0;
+    mbist_start = 1'b0;
+    u_far.write_delay_extra = 0;
+    if (mbist_done !== 1'b1) begin
+      fail("mbist: no mbist_done after the start behind writebacks");
+    end
+    $display("mbist: second run from the pin done %0d cycles after it", now - start);
+    check_mbist_result('0);
+    wait_core_ready();
   endtask
 
   // one macro made to fail
@@ -1716,7 +1941,47 @@ module msc_top_tb;
       random_access(pick_hot());
     end
     drain();
+    same_set_bursts();
     flush_and_check_far();
+  endtask
+
+  // Send bursts without gaps to slice 0, on two frames in each of four neighbouring sets,
+  // so lookups meet the metadata writes of the requests just ahead (same-set bypass) and of
+  // the neighbouring set. One access in eight goes to a third frame or another page tag, to
+  // mix in evictions while the other way is held.
+  task automatic same_set_bursts();
+    bit [45:0] lines[$];
+    bit [45:0] others[$];
+    int saved_gap;
+    saved_gap = gap_percent;
+    for (int set = 0; set < 4; set++) begin
+      for (int frame = 0; frame < 3; frame++) begin
+        bit [20:0] index;
+        index = 21'((8 + frame) * 256 + 80 + set);
+        preload_page(0, index, 4'd1, '1, {$urandom, $urandom} & {$urandom, $urandom});
+        for (int sector = 0; sector < 6; sector++) begin
+          if (frame < 2) begin
+            lines.push_back(address_of(0, index, 4'd1, 6'(sector * 11)));
+          end else begin
+            others.push_back(address_of(0, index, 4'd1, 6'(sector * 11)));
+          end
+          others.push_back(address_of(0, index, 4'd2, 6'(sector * 11)));
+        end
+      end
+    end
+    $display("random: same-set bursts on %0d lines of slice 0", lines.size() + others.size());
+    gap_percent = 0;
+    for (int burst = 0; burst < 6; burst++) begin
+      for (int i = 0; i < 24; i++) begin
+        if ($urandom_range(7) == 0) begin
+          random_access(others[$urandom_range(others.size() - 1)]);
+        end else begin
+          random_access(lines[$urandom_range(lines.size() - 1)]);
+        end
+      end
+      drain();
+    end
+    gap_percent = saved_gap;
   endtask
 
   // Start each run in a process of its own. Called from one process, every task was
