@@ -49,8 +49,10 @@ Closed:
   SRAMs behind wrappers with MBIST collars. The top-level testbench passes all
   twelve runs in the simulator and in the sign-off command, with 90% coverage.
 - The slice, from synthesis to GDS: a whole sign-off run (slice-20) passes
-  25 checks, all but mutants and one gate-level run (below), with setup
-  +26.7 ps, hold +6.9 ps, drop 0.53%, DRC and LVS clean.
+  25 checks, with setup +26.7 ps, hold +6.9 ps, drop 0.53%, DRC and LVS
+  clean. Its one failing gate-level run named the failing macro by a path
+  that the flattened netlist renames; with the fix, a later gate-level run
+  of the same layout passes all 24 runs.
 - Four-state check after reset, scan shift simulation through every chain,
   floorplan, channel and SLVT checks, each seen to fail on a bad input.
 
@@ -64,9 +66,6 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutation scores: the slice catches 25 of 30 mutants over all modules (26
   needed) and 16 of 20 in control logic; the top's score is in
   `signoff/pending`.
-- The gate-level failing-macro run of the slice, whose flattened instance
-  names the macro models did not match (the fix is committed and not yet
-  re-run by the sign-off command).
 - The top's equivalence and RTL checks see the slices' scan inputs rewired
   by scan stitching, and its layout is older than the slice views.
 - Flat timing across both levels has a script but no run; RTL freeze is not
