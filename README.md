@@ -64,8 +64,8 @@ Open (each stands in `signoff/pending` with its figure):
   that RTL.
 - Read-hit bandwidth 76.6 to 76.77 GB/s against 76.8.
 - Mutation scores: the slice catches 25 of 30 mutants over all modules (26
-  needed) and 16 of 20 in control logic; the top's score is in
-  `signoff/pending`.
+  needed) and 16 of 20 in control logic; the top catches 22 of 30 and 12 of
+  20 (26 and 14 needed).
 - The top's equivalence and RTL checks see the slices' scan inputs rewired
   by scan stitching, and its layout is older than the slice views.
 - Flat timing across both levels has a script but no run; RTL freeze is not
