@@ -8,6 +8,10 @@ TOP_SYNTHESIS := gatesyn tools/synth_top.tcl
 # simulator for the project's own four-state checks
 SIM := poppy sim --seed 1 --threads 2 --build-threads 2
 
+# Settings of the layout tool that the stage scripts source by name
+LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+export LAYOUT_HOOKS
+
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Slow-corner views that synthesis maps to, as eqcheck reads them
