@@ -18,6 +18,7 @@
     "rtl/slice/msc_response_port.sv",
     "rtl/slice/msc_slice.sv",
     "rtl/top/msc_apb_registers.sv",
+    "rtl/top/msc_event_counter.sv",
     "rtl/top/msc_far_arbiter.sv",
     "rtl/top/msc_far_merge.sv",
     "rtl/top/msc_host_port.sv",

@@ -6,7 +6,8 @@ CASES := tests/cases
 # Simulator command from the tool include
 XCHECK_SIMULATOR = $(SIM)
 
-.PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing
+.PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing counter-test \
+	counter-test-selftest
 
 # Four-state run of the top, RTL or the netlists in XCHECK_NETLISTS
 xcheck:
@@ -77,5 +78,22 @@ scan-sim-selftest:
 		--out $(CHECKS_BUILD)/scan/selftest_enable $(CASES)/scan_no_enable/scan_small.v; \
 	expect long-chain 1 "over the limit of 2" scripts/scan_shift.sh --top scan_small --limit 2 \
 		--out $(CHECKS_BUILD)/scan/selftest_limit $(CASES)/scan_small/scan_small.v; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Event counter against a plain count, past the carries into bits 8 and 16
+COUNTER_TEST = $(SIM) --top msc_event_counter_tb
+counter-test:
+	@mkdir -p $(CHECKS_BUILD)/counter
+	cd $(CHECKS_BUILD)/counter && $(COUNTER_TEST) $(CURDIR)/rtl/top/msc_event_counter.sv \
+		$(CURDIR)/tests/unit/msc_event_counter_tb.sv
+
+counter-test-selftest:
+	@mkdir -p $(CHECKS_BUILD)/counter_selftest
+	@passed=0; failed=0; \
+	expect() { $(expect_check); }; \
+	expect good-counter 0 "counter: PASS" $(MAKE) -s counter-test; \
+	expect broken-carry 1 "expected 00000100" sh -c "cd $(CHECKS_BUILD)/counter_selftest && \
+		$(COUNTER_TEST) $(CURDIR)/$(CASES)/bad_event_counter.sv $(CURDIR)/tests/unit/msc_event_counter_tb.sv"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

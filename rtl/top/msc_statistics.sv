@@ -27,16 +27,26 @@ module msc_statistics
     if (!rst_n) begin
       hit_received <= '0;
       miss_received <= '0;
-      hits <= '0;
-      misses <= '0;
     end else begin
       hit_received <= slice_hit;
       miss_received <= slice_miss;
-      for (int s = 0; s < SLICE_COUNT; s++) begin
-        hits[s] <= hits[s] + 32'(hit_received[s]);
-        misses[s] <= misses[s] + 32'(miss_received[s]);
-      end
     end
+  end
+
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_counter
+    msc_event_counter u_hits (
+      .clk(clk),
+      .rst_n(rst_n),
+      .event_seen(hit_received[s]),
+      .count(hits[s])
+    );
+
+    msc_event_counter u_misses (
+      .clk(clk),
+      .rst_n(rst_n),
+      .event_seen(miss_received[s]),
+      .count(misses[s])
+    );
   end
 
   // copy the counters when the request rises, then acknowledge
