@@ -38,8 +38,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 repair_clock_nets
 
-# Buffer scan_en and the case-analysis ports
-repair_design -case_ports
+# Buffer scan_en and test_mode along the row
+free_test_ports
+repair_design
 
 # Read the constraints again, with port budgets against the built tree
 # The budgets take their reference register when the constraints are read, so the wires are

@@ -56,6 +56,14 @@ global_placement -routability_driven -density $place_density -random_seed $place
 stitch_top_chains $scan_chains $scan_chains_per_slice $scan_lockup_cell
 read_constraints
 
+# Settings of the layout tool for the repairs
+layout_hook top_place
+
+# Buffer every port that switches, scan_en and test_mode too
+# The near-memory feedthroughs stay as they are, held above.
+free_test_ports
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, without SLVT
 estimate_parasitics -placement
 repair_design

@@ -67,7 +67,7 @@ puts "Route: $violations violations left by the router"
 # Even out the routed clock tree
 # Global routing leads some clock nets round the crowded foot of the strip. Balanced within 20 ps
 # at the tree stage, the slices' registers then came out up to 31 ps after the top's mean.
-repair_clock_tree -max_skew $clock_max_skew -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+layout_hook top_route_clock
 
 # Fill every row, keeping the taps
 # Plain fillers only: the decap cells carry M1 shapes that routed wires may already cross.

@@ -99,7 +99,8 @@ set clock_max_skew 30
 set clock_max_sink_slew 60
 
 # SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
-set slvt_target_pct 20
+# The limit is 28% of cells; 24% at placement leaves four points for the tree, hold and ECO cells.
+set slvt_target_pct 24
 set slvt_margin 10
 set slvt_batch 250
 
@@ -112,6 +113,22 @@ set hold_buffer_percent 30
 set route_adjustments {M2-M3 0.3 M4-M7 0.15}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Source a stage's settings for the layout tool, kept with the tool's other files
+# The tool's own commands and options stay out of these scripts; the make include names the folder.
+proc layout_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        puts "Hook $name: no hook folder given"
+        return
+    }
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {![file exists $file]} {
+        puts "Hook $name: none"
+        return
+    }
+    puts "Hook $name: $file"
+    uplevel #0 [list source $file]
+}
 
 # Timing views and wire values, read by every stage
 proc read_timing_views {} {
@@ -186,6 +203,13 @@ proc recover_slvt {} {
         }
         if {$count == 0} break
     }
+}
+
+# Let scan_en and test_mode switch, so that repairs buffer them
+# The functional constraints hold both by case analysis, and a constant net keeps all its loads:
+# test_mode reached the slices at 3.99 ns of slew in run top-25.
+proc free_test_ports {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 proc set_route_adjustments {} {

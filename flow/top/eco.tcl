@@ -1,0 +1,64 @@
+# Top timing ECO on the routed design
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/reports.tcl
+set stage_dir $build_dir/eco
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set_thread_count $thread_count
+
+# Read the routed design with its extracted wires
+read_db $build_dir/route/5_route.odb
+read_timing_views
+set ::clock_tree_built 1
+read_spef $build_dir/route/5_route.spef
+read_constraints
+read_spef $build_dir/route/5_route.spef
+report_stage $report_dir/before.rpt
+
+# Repair on the extracted wires
+# The buses along the strip carry up to twice the capacitance that placement estimated, so the
+# merge chains and broadcasts that met after the tree miss once routed. The layout tool's own
+# routed repair runs from the hook when there is one, else setup and hold repair with a reroute.
+set ::eco_done 0
+layout_hook top_eco
+if {!$::eco_done} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 3
+    repair_timing -setup
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $filler_cells
+    global_connect
+}
+check_placement -verbose
+
+# Count what the router left, where it wrote a report
+set violations "not measured"
+if {[file exists $report_dir/route_drc.rpt]} {
+    set file [open $report_dir/route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "ECO: $violations violations left by the router"
+
+# Write the design before any extraction
+write_db $stage_dir/5_eco.odb
+write_def $stage_dir/5_eco.def
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/5_eco.spef
+read_spef $stage_dir/5_eco.spef
+read_constraints
+read_spef $stage_dir/5_eco.spef
+report_stage $report_dir/summary.rpt $violations
+report_slice_clocks $report_dir/slice_clocks.rpt
+foreach corner $corners {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+puts "ECO design written to $stage_dir"
