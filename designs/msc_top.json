@@ -21,12 +21,14 @@
     "rtl/top/msc_event_counter.sv",
     "rtl/top/msc_far_arbiter.sv",
     "rtl/top/msc_far_merge.sv",
+    "rtl/top/msc_far_relay.sv",
     "rtl/top/msc_host_port.sv",
     "rtl/top/msc_mbist_control.sv",
     "rtl/top/msc_mbist_sequencer.sv",
     "rtl/top/msc_reset_control.sv",
     "rtl/top/msc_response_merge.sv",
     "rtl/top/msc_response_network.sv",
+    "rtl/top/msc_response_relay.sv",
     "rtl/top/msc_statistics.sv",
     "rtl/top/msc_top.sv"
   ],

@@ -227,7 +227,8 @@ sign-off check or project script that fails if the fault comes back.
      - Pipeline model variant 4; slice smoke test; ``test=far_error``
 
 The review also recomputed the following and found them sound: the hit
-latency (6 cycles) and fill latency (8), the MBIST cycle count, the metadata
+latency (6 cycles then, 7 since the request broadcast register) and fill
+latency (8 then, 9 since the response relay registers), the MBIST cycle count, the metadata
 read, compare and register path (about 600 ps of 833 with the scan flip-flop
 and variation), the strip's horizontal wiring and the pins on each slice's
 north edge. The specification derives each of these again.

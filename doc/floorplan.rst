@@ -320,12 +320,13 @@ before any drop analysis.
 Merge fences
 ~~~~~~~~~~~~
 
-The response merge and the far-request merge are built as one stage above
-each slice, chained eastward from slice 0 and westward from slice 7 into the
-output registers at the middle of the strip. Synthesis keeps each stage as a
-block, and ``flow/top/place.tcl`` fences it in an exclusive region over its
-own slice's pins, found by its instance name. Only one partial response (521
-wires) and one partial far request (129 wires) then run along each half of
+The response merge and the far-request merge are built as one stage above each
+slice, chained eastward from slice 0 and westward from slice 7 into the output
+registers at the middle of the strip. Each chain passes a relay register
+between stages 1 and 2 and between stages 6 and 5. Synthesis keeps each stage
+as a block, and ``flow/top/place.tcl`` fences it in an exclusive region over
+its own slice's pins, found by its instance name. Only one partial response
+(521 wires) and one partial far request (129 wires) then run along each half of
 the strip.
 
 .. list-table::
@@ -363,12 +364,13 @@ buffers lined up along the foot of the strip and global routing overflowed by
 9,043 tracks, at about the same slack.
 
 After global placement ``flow/top/scan.tcl`` puts the top's scan flip-flops
-(4,780 in run top-05) at the heads of the 32 chains, 150 on each, west to east, so
-that chain *c* feeds ``scan_in[c mod 4]`` of slice *c* / 4. The pclk
-flip-flops come first, and a lock-up latch (``DLLx1``) on pclk follows the last
-of them. A synchronizer's first stage is always followed by its own second
-stage. Each top chain then holds at most 150 + 1,600 = 1,750 flip-flops, within
-the 2,000 of the specification, as long as each slice chain stays within 1,600.
+(4,780 in run top-05, 8,066 counted from the current RTL) at the heads of the
+32 chains, about the same count on each, west to east, so that chain *c* feeds
+``scan_in[c mod 4]`` of slice *c* / 4. The pclk flip-flops come first, and a
+lock-up latch (``DLLx1``) on pclk follows the last of them. A synchronizer's
+first stage is always followed by its own second stage. With the current RTL
+each top chain then holds at most 253 + 1,600 = 1,853 flip-flops, within the
+2,000 of the specification, as long as each slice chain stays within 1,600.
 
 Setup is repaired in three passes: RVT and LVT, then SLVT, then RVT and LVT
 again. Between the last two the flow swaps SLVT cells back to LVT, those with

@@ -629,10 +629,10 @@ Both figures count the cycle in which the first transfer is accepted as cycle
      - Design (cycles)
      - Limit (cycles)
    * - Host read accepted, metadata hit, to ``near_cmd_valid``
-     - 6
+     - 7
      - 8
    * - Far header of the critical sector accepted to ``host_rsp_valid``
-     - 8
+     - 9
      - 10
 
 Each slice returns one 64-byte read hit every 8 cycles, so with all eight
@@ -754,7 +754,11 @@ Top to slice link
 
 Every signal between the top and a slice is registered in the sender and in
 the receiver, so no path crosses the strip combinationally. A signal therefore
-reaches the other side two edges after its sender's register is loaded.
+reaches the other side two edges after its sender's register is loaded. The
+host response is read differently. The top's take decision uses the slice's
+``host_rsp_valid`` in the cycle in which it arrives, and the response passes a
+relay register in the middle of each half of the strip and reaches the top's
+output register at the end of the cycle after the take.
 
 .. list-table::
    :header-rows: 1
@@ -783,11 +787,11 @@ reaches the other side two edges after its sender's register is loaded.
    * - ``host_req_be``
      - in
      - 64
-     - Shared by all slices.
+     - Shared by the four slices of each half of the strip.
    * - ``host_req_data``
      - in
      - 512
-     - Shared by all slices.
+     - Shared by the four slices of each half of the strip.
    * - ``host_req_credit``
      - out
      - 1
@@ -817,12 +821,13 @@ reaches the other side two edges after its sender's register is loaded.
    * - ``host_rsp_ack``
      - in
      - 1
-     - One pulse: the top has taken the response held in the slice's
-       response port register. The top reads that register across the strip
-       straight into its output register, and ignores the slice's
-       ``host_rsp_valid`` for the two cycles after it took a response, until
-       the pulse has reached the slice and the register has been reloaded or
-       cleared.
+     - One pulse: the top has taken the response held in the slice's response
+       port register. The top reads that register in the cycle of the take
+       (slices 0, 1, 6 and 7) or in the cycle after it (slices 2 to 5), so the
+       register must hold the response until its port register holds the pulse.
+       The top ignores the slice's ``host_rsp_valid`` for the two cycles after
+       it took a response, until the pulse has reached the slice and the
+       register has been reloaded or cleared.
    * - ``far_req_pending``
      - out
      - 1

@@ -276,20 +276,23 @@ without contention, states, with cycle 0 the accepting cycle.
    * - Cycle
      - Work, ending in a register
    * - 0
-     - ``host_req`` accepted into the top's input register.
+     - Range check and interleave, ``host_req`` accepted into the top's input
+       register.
    * - 1
-     - Range check, interleave and broadcast along the strip into the slice's
-       port register.
+     - Credit check and send into the broadcast register of the slice's half
+       of the strip.
    * - 2
-     - Queue bypass, macro addresses through the test multiplexers.
+     - Broadcast along that half into the slice's port register.
    * - 3
+     - Queue bypass, macro addresses through the test multiplexers.
+   * - 4
      - Macro read, compare, registered hit. In-flight and pending-line
        tables searched in parallel.
-   * - 4
-     - Decision and near command built.
    * - 5
+     - Decision and near command built.
+   * - 6
      - Near command port register loaded, so ``near_cmd_valid`` is high in
-       cycle 6.
+       cycle 7.
 
 .. list-table:: Far critical sector to host response (limit 10)
    :header-rows: 1
@@ -300,18 +303,22 @@ without contention, states, with cycle 0 the accepting cycle.
    * - 0
      - Response header accepted on ``far_rsp``.
    * - 1 to 4
-     - Data beats 0 to 3 accepted into the top's far-memory input register,
-       one a cycle.
+     - Data beats 0 to 3 accepted into the top's far-memory forwarding
+       registers, one copy for each half of the strip, one a cycle.
    * - 2 to 5
-     - Each beat crosses the strip into the slice's port register.
+     - Each beat crosses that half of the strip into the slice's port
+       register.
    * - 3 to 6
      - Each beat is written straight into the slice's response port
        register, which holds the whole line at the end of cycle 6.
    * - 7
-     - The top's arbiter loads ``host_rsp`` from that register across the
-       strip, so ``host_rsp_valid`` is high in cycle 8.
+     - The top's response network takes the response. An outer slice's data
+       reach the relay register in the middle of its half of the strip.
+   * - 8
+     - The response passes the rest of the merge chain into the output
+       register, so ``host_rsp_valid`` is high in cycle 9.
 
-Both paths keep two cycles of margin on their limits.
+Both paths keep one cycle of margin on their limits.
 
 Throughput
 ~~~~~~~~~~
@@ -342,15 +349,17 @@ Top
    * - Host port
      - Input register with a skid buffer, so ``host_req_ready`` is
        registered. Range and enable check, interleave, request and
-       write-data credits per slice, 512-bit broadcast along the strip.
+       write-data credits per slice, a registered copy of the 512-bit
+       broadcast for each half of the strip.
    * - Response network
      - Round-robin over the eight slices and the top's own error responses,
-       512-bit multiplexer tree along the strip, output register with skid
-       buffer.
+       512-bit merge chain along each half of the strip with a relay register
+       in its middle, output register with a two-entry queue.
    * - Far-memory arbiter
-     - Round-robin over the slices at packet boundaries, a buffer for one
-       whole packet, and the response demultiplexer by the slice field of
-       each header.
+     - Round-robin over the slices at packet boundaries, a merge chain with
+       a relay register in each half of the strip, a buffer for one whole
+       packet, and the response demultiplexer by the slice field of each
+       header, with a forwarding register for each half.
    * - APB registers
      - Identification, control, status, MBIST results, counter snapshot
        handshake.
@@ -458,12 +467,12 @@ Resets
 
 Every flip-flop outside the synchronizers has a synchronous reset or none,
 because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` is
-synchronized at the top and reaches the top's logic and each slice's
-``rst_n`` port through two further registers, so the top and the slices leave
-reset on the same edge. The slice registers its ``rst_n`` at the pin like
-every other port. ``presetn`` is synchronized in ``pclk``. Under
-``test_mode`` both synchronizers are bypassed so that scan controls the
-resets.
+synchronized at the top and reaches the top's logic, the merge stages of each
+half of the strip and each slice's ``rst_n`` port through two further
+registers, so the top and the slices leave reset on the same edge. The slice
+registers its ``rst_n`` at the pin like every other port. ``presetn`` is
+synchronized in ``pclk``. Under ``test_mode`` both synchronizers are bypassed
+so that scan controls the resets.
 
 What each reset clears alone and together, the state of each port during and
 after it, and the minimum lengths are given in the Interface document, section
@@ -535,9 +544,9 @@ slice c/4. The top puts its own flip-flops of both clocks on the heads of the
 passes from ``pclk`` to ``clk``. Clock gates take their test enable from
 ``scan_en``, and ``scan_en`` is buffered as a tree along the strip.
 
-The top may put up to 400 flip-flops on each chain, 12,800 in all, against an
-estimate of about 4,800 (150 a chain). A top-level chain is then about 1,750
-flip-flops long, and one load shifts in about 17.5 us at 100 MHz.
+The top may put up to 400 flip-flops on each chain, 12,800 in all, against
+8,066 counted from the RTL (at most 253 a chain). A top-level chain is then at
+most 1,853 flip-flops long, and one load shifts in about 18.5 us at 100 MHz.
 
 Floorplan and clocking
 ----------------------
@@ -781,7 +790,7 @@ filled or written back at once.
      - 6,343 (first synthesis)
      - 6,400
    * - Top-level chain length
-     - about 1,750
+     - at most 1,853
      - 2,000
 
 Verification

@@ -36,8 +36,8 @@ module msc_top_tb;
   localparam int MBIST_CYCLE_LIMIT = 16000;
 
   // cycles of the pipeline tables, and 99% of one hit response a cycle
-  localparam int HIT_CMD_CYCLES = 6;
-  localparam int FILL_RSP_CYCLES = 8;
+  localparam int HIT_CMD_CYCLES = 7;
+  localparam int FILL_RSP_CYCLES = 9;
   localparam real HIT_GBPS_FLOOR = 76.03;
 
   // clocks and resets

@@ -31,7 +31,7 @@ module msc_far_arbiter
 
   // slice response side
   output logic [SLICE_COUNT-1:0]              slice_rsp_valid,
-  output logic [BEAT_BITS-1:0]                slice_rsp_data,
+  output logic [1:0][BEAT_BITS-1:0]           slice_rsp_data,
 
   input  logic                                response_enable,
   output logic                                arbiter_empty
@@ -84,7 +84,7 @@ module msc_far_arbiter
   logic [2:0]                 response_beats_left;
   logic [SLICE_ID_BITS-1:0]   response_slice;
   logic [SLICE_ID_BITS-1:0]   header_slice;
-  logic                       response_clk;
+  logic [1:0]                 response_clk;
 
   // receive slice beats
   // Only the granted slice's stage passes its data, so the two chains are joined by OR. The data
@@ -94,12 +94,15 @@ module msc_far_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
       receive_valid <= 1'b0;
     end else begin
-      pending <= slice_req_pending;
       receive_valid <= merged_valid;
     end
+  end
+
+  // The pending flags follow the slices' own reset, like the other receive registers.
+  always_ff @(posedge clk) begin
+    pending <= slice_req_pending;
   end
 
   always_ff @(posedge clk) begin
@@ -274,15 +277,23 @@ module msc_far_arbiter
     end
   end
 
-  msc_clock_gate u_response_gate (
-    .clk(clk),
-    .enable(response_accept),
-    .test_enable(scan_en),
-    .gated_clk(response_clk)
-  );
+  // hold the response beat once for each half of the strip, each copy behind its own clock gate
+  // Each copy drives only its own four slices.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [BEAT_BITS-1:0] beat;
 
-  always_ff @(posedge response_clk) begin
-    slice_rsp_data <= far_rsp_data;
+    msc_clock_gate u_response_gate (
+      .clk(clk),
+      .enable(response_accept),
+      .test_enable(scan_en),
+      .gated_clk(response_clk[h])
+    );
+
+    always_ff @(posedge response_clk[h]) begin
+      beat <= far_rsp_data;
+    end
+
+    assign slice_rsp_data[h] = beat;
   end
 
   assign arbiter_empty = !packet_busy && !receive_valid && (held == '0) && (response_beats_left == 3'd0);

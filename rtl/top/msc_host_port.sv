@@ -23,13 +23,13 @@ module msc_host_port
   input  logic                       core_enable,
   input  logic                       accept_enable,
 
-  // broadcast to the slices
-  output logic [SLICE_COUNT-1:0]     slice_req_valid,
-  output logic                       slice_req_write,
-  output logic [HOST_TAG_BITS-1:0]   slice_req_tag,
-  output logic [SLICE_ADDR_BITS-1:0] slice_req_addr,
-  output logic [LINE_BITS-1:0]       slice_req_data,
-  output logic [LINE_BYTES-1:0]      slice_req_be,
+  // broadcast to the slices, one copy of the request for each half of the strip
+  output logic [SLICE_COUNT-1:0]           slice_req_valid,
+  output logic [1:0]                       slice_req_write,
+  output logic [1:0][HOST_TAG_BITS-1:0]    slice_req_tag,
+  output logic [1:0][SLICE_ADDR_BITS-1:0]  slice_req_addr,
+  output logic [1:0][LINE_BITS-1:0]        slice_req_data,
+  output logic [1:0][LINE_BYTES-1:0]       slice_req_be,
   input  logic [SLICE_COUNT-1:0]     slice_req_credit,
   input  logic [SLICE_COUNT-1:0]     slice_req_wdata_credit,
 
@@ -53,6 +53,14 @@ module msc_host_port
     logic [SLICE_COUNT-1:0]     target;
   } request_t;
 
+  typedef struct packed {
+    logic                       write;
+    logic [HOST_TAG_BITS-1:0]   tag;
+    logic [SLICE_ADDR_BITS-1:0] addr;
+    logic [LINE_BITS-1:0]       data;
+    logic [LINE_BYTES-1:0]      be;
+  } payload_t;
+
   request_t                   incoming;
   request_t                   main_request;
   request_t                   skid_request;
@@ -64,6 +72,8 @@ module msc_host_port
   logic                       load_skid;
   logic                       skid_valid_next;
   logic                       main_clk;
+  logic [1:0]                 payload_clk;
+  logic [1:0]                 send_half;
   logic                       skid_clk;
   logic [FRAME_BITS-1:0]      frame;
   logic [SLICE_ID_BITS-1:0]   slice;
@@ -151,23 +161,51 @@ module msc_host_port
     skid_request <= incoming;
   end
 
-  // broadcast straight from the input register
-  assign slice_req_valid = send;
-  assign slice_req_write = main_request.write;
-  assign slice_req_tag = main_request.tag;
-  assign slice_req_addr = main_request.addr;
-  assign slice_req_data = main_request.data;
-  assign slice_req_be = main_request.be;
+  // register the broadcast once for each half of the strip
+  // Each half's copy is loaded in the cycle of a send to one of its slices and drives only those
+  // four slices, so no path crosses more than half of the strip. The slices see the request one
+  // cycle after the send.
+  assign send_half = {|send[SLICE_COUNT-1:SLICE_COUNT/2], |send[SLICE_COUNT/2-1:0]};
 
-  // receive credit returns
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_return <= '0;
-      wdata_credit_return <= '0;
+      slice_req_valid <= '0;
     end else begin
-      credit_return <= slice_req_credit;
-      wdata_credit_return <= slice_req_wdata_credit;
+      slice_req_valid <= send;
     end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    payload_t main_payload;
+
+    msc_clock_gate u_payload_gate (
+      .clk(clk),
+      .enable(send_half[h]),
+      .test_enable(scan_en),
+      .gated_clk(payload_clk[h])
+    );
+
+    always_ff @(posedge payload_clk[h]) begin
+      main_payload.write <= main_request.write;
+      main_payload.tag <= main_request.tag;
+      main_payload.addr <= main_request.addr;
+      main_payload.data <= main_request.data;
+      main_payload.be <= main_request.be;
+    end
+
+    assign slice_req_write[h] = main_payload.write;
+    assign slice_req_tag[h] = main_payload.tag;
+    assign slice_req_addr[h] = main_payload.addr;
+    assign slice_req_data[h] = main_payload.data;
+    assign slice_req_be[h] = main_payload.be;
+  end
+
+  // receive credit returns
+  // The receive registers follow the slices' own reset, which clears the credit outputs within two
+  // cycles of the start of the core reset.
+  always_ff @(posedge clk) begin
+    credit_return <= slice_req_credit;
+    wdata_credit_return <= slice_req_wdata_credit;
   end
 
   // count credits per slice
@@ -210,6 +248,6 @@ module msc_host_port
     end
   end
 
-  assign port_empty = !main_valid && !skid_valid && !error_valid;
+  assign port_empty = !main_valid && !skid_valid && !error_valid && !(|slice_req_valid);
 
 endmodule

@@ -20,14 +20,14 @@ module msc_mbist_control
   output logic                                        accept_enable,
   output logic                                        response_enable,
 
-  // slice MBIST controls
-  output logic                                        slice_mbist_enable,
-  output logic                                        slice_mbist_clear,
-  output logic                                        slice_mbist_write,
-  output logic                                        slice_mbist_read,
-  output logic [7:0]                                  slice_mbist_addr,
-  output logic                                        slice_mbist_value,
-  output logic                                        slice_mbist_background,
+  // slice MBIST controls, one copy for each half of the strip
+  output logic [1:0]                                  slice_mbist_enable,
+  output logic [1:0]                                  slice_mbist_clear,
+  output logic [1:0]                                  slice_mbist_write,
+  output logic [1:0]                                  slice_mbist_read,
+  output logic [1:0][7:0]                             slice_mbist_addr,
+  output logic [1:0]                                  slice_mbist_value,
+  output logic [1:0]                                  slice_mbist_background,
   input  logic [SLICE_COUNT-1:0][MACROS_PER_SLICE-1:0] slice_mbist_fail,
 
   // results
@@ -58,8 +58,7 @@ module msc_mbist_control
   logic                                         run_last;
   logic                                         pin_last;
   logic                                         start_edge;
-  logic [SLICE_COUNT-1:0]                       ready_received;
-  logic [SLICE_COUNT-1:0]                       idle_received;
+  logic                                         all_idle;
   logic [SLICE_COUNT*MACROS_PER_SLICE-1:0]      fail_received;
   logic                                         all_ready;
   logic                                         quiet;
@@ -102,20 +101,15 @@ module msc_mbist_control
   assign start_edge = (run_synced && !run_last) || (pin_synced && !pin_last);
 
   // receive slice state
+  // The receive registers have no reset of their own, because the slices clear these outputs within
+  // two cycles of the start of the core reset, which lasts far longer.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_received <= '0;
-      idle_received <= '0;
-      fail_received <= '0;
-    end else begin
-      ready_received <= slice_ready;
-      idle_received <= slice_idle;
-      fail_received <= slice_mbist_fail;
-    end
+    all_ready <= &slice_ready;
+    all_idle <= &slice_idle;
+    fail_received <= slice_mbist_fail;
   end
 
-  assign all_ready = &ready_received;
-  assign quiet = all_ready && (&idle_received) && host_port_empty && network_empty && arbiter_empty;
+  assign quiet = all_ready && all_idle && host_port_empty && network_empty && arbiter_empty;
 
   // run the block through drain, test and sweep
   // The drain and the sweep wait a few cycles before trusting cfg_idle and cfg_ready,
@@ -204,24 +198,25 @@ module msc_mbist_control
     .mbist_background(sequencer_background)
   );
 
-  // register the controls once before the strip
+  // register the controls once before the strip, once for each half
+  // Each copy drives only the 24 macros of its own four slices.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_mbist_enable <= 1'b0;
-      slice_mbist_clear <= 1'b0;
-      slice_mbist_write <= 1'b0;
-      slice_mbist_read <= 1'b0;
+      slice_mbist_enable <= '0;
+      slice_mbist_clear <= '0;
+      slice_mbist_write <= '0;
+      slice_mbist_read <= '0;
       slice_mbist_addr <= '0;
-      slice_mbist_value <= 1'b0;
-      slice_mbist_background <= 1'b0;
+      slice_mbist_value <= '0;
+      slice_mbist_background <= '0;
     end else begin
-      slice_mbist_enable <= sequencer_enable;
-      slice_mbist_clear <= sequencer_clear;
-      slice_mbist_write <= sequencer_write;
-      slice_mbist_read <= sequencer_read;
-      slice_mbist_addr <= sequencer_addr;
-      slice_mbist_value <= sequencer_value;
-      slice_mbist_background <= sequencer_background;
+      slice_mbist_enable <= {2{sequencer_enable}};
+      slice_mbist_clear <= {2{sequencer_clear}};
+      slice_mbist_write <= {2{sequencer_write}};
+      slice_mbist_read <= {2{sequencer_read}};
+      slice_mbist_addr <= {2{sequencer_addr}};
+      slice_mbist_value <= {2{sequencer_value}};
+      slice_mbist_background <= {2{sequencer_background}};
     end
   end
 

@@ -35,6 +35,12 @@ module msc_response_network
   localparam int SOURCES = SLICE_COUNT + 1;
   localparam int ERROR_SOURCE = SLICE_COUNT;
 
+  // A response is taken one cycle before it lands at the centre, so the output register and a
+  // queue of two hold every response taken while host_rsp_ready is low: one in the output
+  // register, one landing and one taken in the cycle that sees the stall.
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS = 2;
+
   typedef struct packed {
     logic                     error;
     logic [HOST_TAG_BITS-1:0] tag;
@@ -44,10 +50,21 @@ module msc_response_network
   response_t                  error_response;
   response_t                  picked;
   response_t                  output_response;
-  response_t                  skid_response;
+  response_t                  queue_response [QUEUE_DEPTH];
   logic                       output_valid;
-  logic                       skid_valid;
-  logic                       skid_full;
+  logic                       landing;
+  logic                       error_landing;
+  logic [HOST_TAG_BITS-1:0]   error_landing_tag;
+  logic [QUEUE_BITS-1:0]      queued;
+  logic [QUEUE_BITS-1:0]      queued_next;
+  logic                       queue_read;
+  logic                       queue_write;
+  logic                       queue_read_pointer;
+  logic                       queue_write_pointer;
+  logic [QUEUE_DEPTH-1:0]     queue_clk;
+  logic                       output_valid_next;
+  logic [QUEUE_BITS:0]        held_next;
+  logic                       full;
   logic [SOURCES-1:0]         enable;
   logic [SOURCES-1:0]         enable_allowed;
   logic [SOURCES-1:0]         select;
@@ -67,10 +84,7 @@ module msc_response_network
   logic [SOURCES-1:0]         after_next;
   logic                       output_free;
   logic                       load_output;
-  logic                       load_skid;
-  logic                       skid_valid_next;
   logic                       output_clk;
-  logic                       skid_clk;
 
   // grant the first candidate at or after the pointer
   function automatic logic [SOURCES-1:0] first_from(input logic [SOURCES-1:0] candidates,
@@ -95,43 +109,76 @@ module msc_response_network
   // Each merge stage keeps its own copy of its enable, so a slice's valid meets only registered
   // state next to the slice. A single enable grants a source known to be waiting. Several enables
   // catch a response that appears in an idle cycle, which is taken only when exactly one appears.
-  // Nothing is taken while the skid register is full.
+  // Nothing is taken while the output register and the queue could not hold it.
   assign select = {error_valid && enable[ERROR_SOURCE], slice_select};
   assign select_any = |select;
   assign take_any = take_allowed && select_any && !more_than_one(select);
   assign take = take_any ? select : '0;
   assign error_taken = take[ERROR_SOURCE];
 
-  // join both chains and the error response at the centre
+  // land the taken response at the centre one cycle after the take
+  // The outer stages of each half pass the relay register, and the inner stages gate with their
+  // select of the cycle before, so both chains carry the response taken in the cycle before. An
+  // error response is held for that cycle here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing <= 1'b0;
+      error_landing <= 1'b0;
+    end else begin
+      landing <= take_any;
+      error_landing <= select[ERROR_SOURCE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select[ERROR_SOURCE]) begin
+      error_landing_tag <= error_tag;
+    end
+  end
+
   assign error_response.error = 1'b1;
-  assign error_response.tag = error_tag;
+  assign error_response.tag = error_landing_tag;
   assign error_response.data = '0;
-  assign picked = west_response | east_response | (error_response & {$bits(response_t){select[ERROR_SOURCE]}});
+  assign picked = west_response | east_response | (error_response & {$bits(response_t){error_landing}});
 
-  // output register with skid buffer
-  // The clock gates load on any select, so their enables need only the OR of the selects. A load
-  // that turns out not to be a take leaves the valid low.
+  // output register with a queue of two behind it
+  // A landing response goes straight to the output register when the register is free and the
+  // queue is empty, and into the queue otherwise.
   assign output_free = !output_valid || host_rsp_ready;
-  assign load_output = output_free && (skid_valid || select_any);
-  assign load_skid = !output_free && !skid_valid && select_any;
-  assign skid_valid_next = skid_valid ? !output_free : !output_free && take_any;
+  assign queue_read = output_free && (queued != '0);
+  assign queue_write = landing && !(output_free && (queued == '0));
+  assign load_output = output_free && ((queued != '0) || landing);
+  assign output_valid_next = output_free ? ((queued != '0) || landing) : 1'b1;
+  assign queued_next = queued + QUEUE_BITS'(queue_write) - QUEUE_BITS'(queue_read);
 
-  // hold the skid state three times
-  // skid_valid drives the 521-bit multiplexer, take_allowed the merge stages and the take, and
-  // skid_full the enable decision, so that no copy has to drive more than one of these loads.
+  // allow a take while every response taken could still be held
+  // The output register, the queue and the response in flight hold at most three, so a take is
+  // allowed in the next cycle only while fewer than three are held or in flight.
+  assign held_next = (QUEUE_BITS + 1)'(output_valid_next) + (QUEUE_BITS + 1)'(queued_next)
+                     + (QUEUE_BITS + 1)'(take_any);
+
+  // hold the allowance twice
+  // take_allowed drives the merge stages and the take, and full the enable decision, so that no
+  // copy has to drive both loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_full <= 1'b0;
+      queued <= '0;
+      queue_read_pointer <= 1'b0;
+      queue_write_pointer <= 1'b0;
+      full <= 1'b0;
       take_allowed <= 1'b1;
     end else begin
-      if (output_free) begin
-        output_valid <= skid_valid || take_any;
+      output_valid <= output_valid_next;
+      queued <= queued_next;
+      if (queue_read) begin
+        queue_read_pointer <= !queue_read_pointer;
       end
-      skid_valid <= skid_valid_next;
-      skid_full <= skid_valid_next;
-      take_allowed <= !skid_valid_next;
+      if (queue_write) begin
+        queue_write_pointer <= !queue_write_pointer;
+      end
+      full <= held_next >= (QUEUE_BITS + 1)'(3);
+      take_allowed <= held_next < (QUEUE_BITS + 1)'(3);
     end
   end
 
@@ -142,22 +189,26 @@ module msc_response_network
     .gated_clk(output_clk)
   );
 
-  msc_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(load_skid),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    response_t entry;
 
-  // load the skid register or the picked response
-  // The chains are not gated by the skid state, so a multiplexer picks the skid register. Its
-  // select is a register at the centre and arrives long before the chains.
-  always_ff @(posedge output_clk) begin
-    output_response <= skid_valid ? skid_response : picked;
+    msc_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(queue_write && queue_write_pointer == 1'(i)),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      entry <= picked;
+    end
+
+    assign queue_response[i] = entry;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_response <= picked;
+  // load the queue's head or the landing response
+  always_ff @(posedge output_clk) begin
+    output_response <= (queued != '0) ? queue_response[queue_read_pointer] : picked;
   end
 
   assign host_rsp_valid = output_valid;
@@ -182,7 +233,7 @@ module msc_response_network
         end
       end
     end
-    enable_allowed = enable & {SOURCES{!skid_full}};
+    enable_allowed = enable & {SOURCES{!full}};
     known = {error_valid, valid_received & ~taken_last & ~taken_before & ~taken_third} & ~enable_allowed;
     grant = first_from(known, earlier);
     catch_set = ~{1'b0, taken_last};
@@ -211,10 +262,14 @@ module msc_response_network
     end
   end
 
+  // The received valids follow the slices' own reset, like the other receive registers.
+  always_ff @(posedge clk) begin
+    valid_received <= slice_rsp_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after <= '1;
-      valid_received <= '0;
       taken_last <= '0;
       taken_before <= '0;
       taken_third <= '0;
@@ -222,7 +277,6 @@ module msc_response_network
       if (take_any) begin
         after <= after_next;
       end
-      valid_received <= slice_rsp_valid;
       taken_last <= take[SLICE_COUNT-1:0];
       taken_before <= taken_last;
       taken_third <= taken_before;
@@ -232,6 +286,6 @@ module msc_response_network
   // acknowledge the take to the slice
   assign slice_rsp_ack = taken_last;
 
-  assign network_empty = !output_valid && !skid_valid;
+  assign network_empty = !output_valid && (queued == '0) && !landing;
 
 endmodule

@@ -23,14 +23,10 @@ module msc_statistics
   logic                         snapshot_clk;
 
   // count events of every slice
+  // The receive registers follow the slices' own reset, like the other receive registers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hit_received <= '0;
-      miss_received <= '0;
-    end else begin
-      hit_received <= slice_hit;
-      miss_received <= slice_miss;
-    end
+    hit_received <= slice_hit;
+    miss_received <= slice_miss;
   end
 
   for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_counter

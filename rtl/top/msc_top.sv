@@ -69,17 +69,18 @@ module msc_top
 
   // resets
   logic                                          core_rst_n;
+  logic [1:0]                                    half_rst_n;
   logic                                          port_enable;
   logic [SLICE_COUNT-1:0]                        slice_rst_n;
   logic                                          apb_rst_n;
 
   // host request broadcast
   logic [SLICE_COUNT-1:0]                        request_valid;
-  logic                                          request_write;
-  logic [HOST_TAG_BITS-1:0]                      request_tag;
-  logic [SLICE_ADDR_BITS-1:0]                    request_addr;
-  logic [LINE_BITS-1:0]                          request_data;
-  logic [LINE_BYTES-1:0]                         request_be;
+  logic [1:0]                                    request_write;
+  logic [1:0][HOST_TAG_BITS-1:0]                 request_tag;
+  logic [1:0][SLICE_ADDR_BITS-1:0]               request_addr;
+  logic [1:0][LINE_BITS-1:0]                     request_data;
+  logic [1:0][LINE_BYTES-1:0]                    request_be;
   logic [SLICE_COUNT-1:0]                        request_credit;
   logic [SLICE_COUNT-1:0]                        request_wdata_credit;
   logic                                          error_valid;
@@ -98,6 +99,7 @@ module msc_top
   logic                                          response_take_allowed;
   logic [SLICE_COUNT-1:0]                        response_select;
   logic [SLICE_COUNT-1:0][RESPONSE_BITS-1:0]     response_chain;
+  logic [1:0][RESPONSE_BITS-1:0]                 response_relayed;
   logic                                          network_empty;
   logic                                          host_valid_registered;
 
@@ -110,8 +112,10 @@ module msc_top
   logic [SLICE_COUNT-1:0]                        far_owner_next;
   logic [SLICE_COUNT-1:0]                        far_chain_valid;
   logic [SLICE_COUNT-1:0][BEAT_BITS-1:0]         far_chain_data;
+  logic [1:0]                                    far_relayed_valid;
+  logic [1:0][BEAT_BITS-1:0]                     far_relayed_data;
   logic [SLICE_COUNT-1:0]                        far_return_valid;
-  logic [BEAT_BITS-1:0]                          far_return_data;
+  logic [1:0][BEAT_BITS-1:0]                     far_return_data;
   logic                                          arbiter_empty;
   logic                                          far_valid_registered;
   logic                                          far_ready_registered;
@@ -132,13 +136,13 @@ module msc_top
   logic [SLICE_COUNT-1:0][31:0]                  snapshot_misses;
 
   // MBIST
-  logic                                          mbist_enable;
-  logic                                          mbist_clear;
-  logic                                          mbist_write;
-  logic                                          mbist_read;
-  logic [7:0]                                    mbist_addr;
-  logic                                          mbist_value;
-  logic                                          mbist_background;
+  logic [1:0]                                    mbist_enable;
+  logic [1:0]                                    mbist_clear;
+  logic [1:0]                                    mbist_write;
+  logic [1:0]                                    mbist_read;
+  logic [1:0][7:0]                               mbist_addr;
+  logic [1:0]                                    mbist_value;
+  logic [1:0]                                    mbist_background;
   logic [SLICE_COUNT-1:0][MACROS_PER_SLICE-1:0]  slice_mbist_fail;
   logic [MACRO_COUNT-1:0]                        mbist_results;
   logic                                          mbist_busy;
@@ -150,6 +154,7 @@ module msc_top
     .presetn(presetn),
     .test_mode(test_mode),
     .core_rst_n(core_rst_n),
+    .half_rst_n(half_rst_n),
     .port_enable(port_enable),
     .slice_rst_n(slice_rst_n),
     .apb_rst_n(apb_rst_n)
@@ -241,7 +246,7 @@ module msc_top
   // and the east half westward, into the output register.
   msc_response_merge u_response_merge_0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_rsp_valid(response_valid[0]),
     .slice_rsp_tag(response_tag[0]),
     .slice_rsp_error(response_error[0]),
@@ -255,7 +260,7 @@ module msc_top
 
   msc_response_merge u_response_merge_1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_rsp_valid(response_valid[1]),
     .slice_rsp_tag(response_tag[1]),
     .slice_rsp_error(response_error[1]),
@@ -267,9 +272,9 @@ module msc_top
     .chain_out(response_chain[1])
   );
 
-  msc_response_merge u_response_merge_2 (
+  msc_response_merge #(.LATE(1'b1)) u_response_merge_2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_rsp_valid(response_valid[2]),
     .slice_rsp_tag(response_tag[2]),
     .slice_rsp_error(response_error[2]),
@@ -277,13 +282,13 @@ module msc_top
     .enable_next(response_enable_next[2]),
     .take_allowed(response_take_allowed),
     .select(response_select[2]),
-    .chain_in(response_chain[1]),
+    .chain_in(response_relayed[0]),
     .chain_out(response_chain[2])
   );
 
-  msc_response_merge u_response_merge_3 (
+  msc_response_merge #(.LATE(1'b1)) u_response_merge_3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_rsp_valid(response_valid[3]),
     .slice_rsp_tag(response_tag[3]),
     .slice_rsp_error(response_error[3]),
@@ -295,9 +300,9 @@ module msc_top
     .chain_out(response_chain[3])
   );
 
-  msc_response_merge u_response_merge_4 (
+  msc_response_merge #(.LATE(1'b1)) u_response_merge_4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_rsp_valid(response_valid[4]),
     .slice_rsp_tag(response_tag[4]),
     .slice_rsp_error(response_error[4]),
@@ -309,9 +314,9 @@ module msc_top
     .chain_out(response_chain[4])
   );
 
-  msc_response_merge u_response_merge_5 (
+  msc_response_merge #(.LATE(1'b1)) u_response_merge_5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_rsp_valid(response_valid[5]),
     .slice_rsp_tag(response_tag[5]),
     .slice_rsp_error(response_error[5]),
@@ -319,13 +324,13 @@ module msc_top
     .enable_next(response_enable_next[5]),
     .take_allowed(response_take_allowed),
     .select(response_select[5]),
-    .chain_in(response_chain[6]),
+    .chain_in(response_relayed[1]),
     .chain_out(response_chain[5])
   );
 
   msc_response_merge u_response_merge_6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_rsp_valid(response_valid[6]),
     .slice_rsp_tag(response_tag[6]),
     .slice_rsp_error(response_error[6]),
@@ -339,7 +344,7 @@ module msc_top
 
   msc_response_merge u_response_merge_7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_rsp_valid(response_valid[7]),
     .slice_rsp_tag(response_tag[7]),
     .slice_rsp_error(response_error[7]),
@@ -351,11 +356,32 @@ module msc_top
     .chain_out(response_chain[7])
   );
 
+  // relay registers in the middle of each half of the response chain
+  // Each half's two outer stages reach the relay in the cycle of the take and the two inner stages
+  // add their response in the cycle after it, so that no path crosses more than half of a half.
+  msc_response_relay u_response_relay_west (
+    .clk(clk),
+    .rst_n(half_rst_n[0]),
+    .scan_en(scan_en),
+    .outer_select(response_select[1:0]),
+    .chain_in(response_chain[1]),
+    .chain_out(response_relayed[0])
+  );
+
+  msc_response_relay u_response_relay_east (
+    .clk(clk),
+    .rst_n(half_rst_n[1]),
+    .scan_en(scan_en),
+    .outer_select(response_select[7:6]),
+    .chain_in(response_chain[6]),
+    .chain_out(response_relayed[1])
+  );
+
   // far-request merge chain above the slices
   // Each stage holds its own copy of the grant, built like the response chain.
   msc_far_merge u_far_merge_0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_req_valid(far_beat_valid[0]),
     .slice_req_data(far_beat_data[0]),
     .owner_load(far_owner_load),
@@ -368,7 +394,7 @@ module msc_top
 
   msc_far_merge u_far_merge_1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_req_valid(far_beat_valid[1]),
     .slice_req_data(far_beat_data[1]),
     .owner_load(far_owner_load),
@@ -381,20 +407,20 @@ module msc_top
 
   msc_far_merge u_far_merge_2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_req_valid(far_beat_valid[2]),
     .slice_req_data(far_beat_data[2]),
     .owner_load(far_owner_load),
     .owner_next(far_owner_next[2]),
-    .chain_in_valid(far_chain_valid[1]),
-    .chain_in_data(far_chain_data[1]),
+    .chain_in_valid(far_relayed_valid[0]),
+    .chain_in_data(far_relayed_data[0]),
     .chain_out_valid(far_chain_valid[2]),
     .chain_out_data(far_chain_data[2])
   );
 
   msc_far_merge u_far_merge_3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[0]),
     .slice_req_valid(far_beat_valid[3]),
     .slice_req_data(far_beat_data[3]),
     .owner_load(far_owner_load),
@@ -407,7 +433,7 @@ module msc_top
 
   msc_far_merge u_far_merge_4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_req_valid(far_beat_valid[4]),
     .slice_req_data(far_beat_data[4]),
     .owner_load(far_owner_load),
@@ -420,20 +446,20 @@ module msc_top
 
   msc_far_merge u_far_merge_5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_req_valid(far_beat_valid[5]),
     .slice_req_data(far_beat_data[5]),
     .owner_load(far_owner_load),
     .owner_next(far_owner_next[5]),
-    .chain_in_valid(far_chain_valid[6]),
-    .chain_in_data(far_chain_data[6]),
+    .chain_in_valid(far_relayed_valid[1]),
+    .chain_in_data(far_relayed_data[1]),
     .chain_out_valid(far_chain_valid[5]),
     .chain_out_data(far_chain_data[5])
   );
 
   msc_far_merge u_far_merge_6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_req_valid(far_beat_valid[6]),
     .slice_req_data(far_beat_data[6]),
     .owner_load(far_owner_load),
@@ -446,7 +472,7 @@ module msc_top
 
   msc_far_merge u_far_merge_7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(half_rst_n[1]),
     .slice_req_valid(far_beat_valid[7]),
     .slice_req_data(far_beat_data[7]),
     .owner_load(far_owner_load),
@@ -455,6 +481,25 @@ module msc_top
     .chain_in_data('0),
     .chain_out_valid(far_chain_valid[7]),
     .chain_out_data(far_chain_data[7])
+  );
+
+  // relay registers in the middle of each half of the far-request chain
+  msc_far_relay u_far_relay_west (
+    .clk(clk),
+    .rst_n(half_rst_n[0]),
+    .chain_in_valid(far_chain_valid[1]),
+    .chain_in_data(far_chain_data[1]),
+    .chain_out_valid(far_relayed_valid[0]),
+    .chain_out_data(far_relayed_data[0])
+  );
+
+  msc_far_relay u_far_relay_east (
+    .clk(clk),
+    .rst_n(half_rst_n[1]),
+    .chain_in_valid(far_chain_valid[6]),
+    .chain_in_data(far_chain_data[6]),
+    .chain_out_valid(far_relayed_valid[1]),
+    .chain_out_data(far_relayed_data[1])
   );
 
   msc_mbist_control u_mbist_control (
@@ -527,11 +572,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[0]),
     .host_req_valid(request_valid[0]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[0]),
+    .host_req_tag(request_tag[0]),
+    .host_req_addr(request_addr[0]),
+    .host_req_be(request_be[0]),
+    .host_req_data(request_data[0]),
     .host_req_credit(request_credit[0]),
     .host_req_wdata_credit(request_wdata_credit[0]),
     .host_rsp_valid(response_valid[0]),
@@ -544,7 +589,7 @@ module msc_top
     .far_req_valid(far_beat_valid[0]),
     .far_req_data(far_beat_data[0]),
     .far_rsp_valid(far_return_valid[0]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[0]),
     .near_cmd_valid(near_cmd_valid[0]),
     .near_cmd_write(near_cmd_write[0]),
     .near_cmd_addr(near_cmd_addr[33:0]),
@@ -561,13 +606,13 @@ module msc_top
     .cfg_idle(slice_idle[0]),
     .cfg_hit(slice_hit[0]),
     .cfg_miss(slice_miss[0]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[0]),
+    .mbist_clear(mbist_clear[0]),
+    .mbist_write(mbist_write[0]),
+    .mbist_read(mbist_read[0]),
+    .mbist_addr(mbist_addr[0]),
+    .mbist_value(mbist_value[0]),
+    .mbist_background(mbist_background[0]),
     .mbist_fail(slice_mbist_fail[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -579,11 +624,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[1]),
     .host_req_valid(request_valid[1]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[0]),
+    .host_req_tag(request_tag[0]),
+    .host_req_addr(request_addr[0]),
+    .host_req_be(request_be[0]),
+    .host_req_data(request_data[0]),
     .host_req_credit(request_credit[1]),
     .host_req_wdata_credit(request_wdata_credit[1]),
     .host_rsp_valid(response_valid[1]),
@@ -596,7 +641,7 @@ module msc_top
     .far_req_valid(far_beat_valid[1]),
     .far_req_data(far_beat_data[1]),
     .far_rsp_valid(far_return_valid[1]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[0]),
     .near_cmd_valid(near_cmd_valid[1]),
     .near_cmd_write(near_cmd_write[1]),
     .near_cmd_addr(near_cmd_addr[67:34]),
@@ -613,13 +658,13 @@ module msc_top
     .cfg_idle(slice_idle[1]),
     .cfg_hit(slice_hit[1]),
     .cfg_miss(slice_miss[1]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[0]),
+    .mbist_clear(mbist_clear[0]),
+    .mbist_write(mbist_write[0]),
+    .mbist_read(mbist_read[0]),
+    .mbist_addr(mbist_addr[0]),
+    .mbist_value(mbist_value[0]),
+    .mbist_background(mbist_background[0]),
     .mbist_fail(slice_mbist_fail[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -631,11 +676,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[2]),
     .host_req_valid(request_valid[2]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[0]),
+    .host_req_tag(request_tag[0]),
+    .host_req_addr(request_addr[0]),
+    .host_req_be(request_be[0]),
+    .host_req_data(request_data[0]),
     .host_req_credit(request_credit[2]),
     .host_req_wdata_credit(request_wdata_credit[2]),
     .host_rsp_valid(response_valid[2]),
@@ -648,7 +693,7 @@ module msc_top
     .far_req_valid(far_beat_valid[2]),
     .far_req_data(far_beat_data[2]),
     .far_rsp_valid(far_return_valid[2]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[0]),
     .near_cmd_valid(near_cmd_valid[2]),
     .near_cmd_write(near_cmd_write[2]),
     .near_cmd_addr(near_cmd_addr[101:68]),
@@ -665,13 +710,13 @@ module msc_top
     .cfg_idle(slice_idle[2]),
     .cfg_hit(slice_hit[2]),
     .cfg_miss(slice_miss[2]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[0]),
+    .mbist_clear(mbist_clear[0]),
+    .mbist_write(mbist_write[0]),
+    .mbist_read(mbist_read[0]),
+    .mbist_addr(mbist_addr[0]),
+    .mbist_value(mbist_value[0]),
+    .mbist_background(mbist_background[0]),
     .mbist_fail(slice_mbist_fail[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -683,11 +728,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[3]),
     .host_req_valid(request_valid[3]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[0]),
+    .host_req_tag(request_tag[0]),
+    .host_req_addr(request_addr[0]),
+    .host_req_be(request_be[0]),
+    .host_req_data(request_data[0]),
     .host_req_credit(request_credit[3]),
     .host_req_wdata_credit(request_wdata_credit[3]),
     .host_rsp_valid(response_valid[3]),
@@ -700,7 +745,7 @@ module msc_top
     .far_req_valid(far_beat_valid[3]),
     .far_req_data(far_beat_data[3]),
     .far_rsp_valid(far_return_valid[3]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[0]),
     .near_cmd_valid(near_cmd_valid[3]),
     .near_cmd_write(near_cmd_write[3]),
     .near_cmd_addr(near_cmd_addr[135:102]),
@@ -717,13 +762,13 @@ module msc_top
     .cfg_idle(slice_idle[3]),
     .cfg_hit(slice_hit[3]),
     .cfg_miss(slice_miss[3]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[0]),
+    .mbist_clear(mbist_clear[0]),
+    .mbist_write(mbist_write[0]),
+    .mbist_read(mbist_read[0]),
+    .mbist_addr(mbist_addr[0]),
+    .mbist_value(mbist_value[0]),
+    .mbist_background(mbist_background[0]),
     .mbist_fail(slice_mbist_fail[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -735,11 +780,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[4]),
     .host_req_valid(request_valid[4]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[1]),
+    .host_req_tag(request_tag[1]),
+    .host_req_addr(request_addr[1]),
+    .host_req_be(request_be[1]),
+    .host_req_data(request_data[1]),
     .host_req_credit(request_credit[4]),
     .host_req_wdata_credit(request_wdata_credit[4]),
     .host_rsp_valid(response_valid[4]),
@@ -752,7 +797,7 @@ module msc_top
     .far_req_valid(far_beat_valid[4]),
     .far_req_data(far_beat_data[4]),
     .far_rsp_valid(far_return_valid[4]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[1]),
     .near_cmd_valid(near_cmd_valid[4]),
     .near_cmd_write(near_cmd_write[4]),
     .near_cmd_addr(near_cmd_addr[169:136]),
@@ -769,13 +814,13 @@ module msc_top
     .cfg_idle(slice_idle[4]),
     .cfg_hit(slice_hit[4]),
     .cfg_miss(slice_miss[4]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[1]),
+    .mbist_clear(mbist_clear[1]),
+    .mbist_write(mbist_write[1]),
+    .mbist_read(mbist_read[1]),
+    .mbist_addr(mbist_addr[1]),
+    .mbist_value(mbist_value[1]),
+    .mbist_background(mbist_background[1]),
     .mbist_fail(slice_mbist_fail[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -787,11 +832,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[5]),
     .host_req_valid(request_valid[5]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[1]),
+    .host_req_tag(request_tag[1]),
+    .host_req_addr(request_addr[1]),
+    .host_req_be(request_be[1]),
+    .host_req_data(request_data[1]),
     .host_req_credit(request_credit[5]),
     .host_req_wdata_credit(request_wdata_credit[5]),
     .host_rsp_valid(response_valid[5]),
@@ -804,7 +849,7 @@ module msc_top
     .far_req_valid(far_beat_valid[5]),
     .far_req_data(far_beat_data[5]),
     .far_rsp_valid(far_return_valid[5]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[1]),
     .near_cmd_valid(near_cmd_valid[5]),
     .near_cmd_write(near_cmd_write[5]),
     .near_cmd_addr(near_cmd_addr[203:170]),
@@ -821,13 +866,13 @@ module msc_top
     .cfg_idle(slice_idle[5]),
     .cfg_hit(slice_hit[5]),
     .cfg_miss(slice_miss[5]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[1]),
+    .mbist_clear(mbist_clear[1]),
+    .mbist_write(mbist_write[1]),
+    .mbist_read(mbist_read[1]),
+    .mbist_addr(mbist_addr[1]),
+    .mbist_value(mbist_value[1]),
+    .mbist_background(mbist_background[1]),
     .mbist_fail(slice_mbist_fail[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -839,11 +884,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[6]),
     .host_req_valid(request_valid[6]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[1]),
+    .host_req_tag(request_tag[1]),
+    .host_req_addr(request_addr[1]),
+    .host_req_be(request_be[1]),
+    .host_req_data(request_data[1]),
     .host_req_credit(request_credit[6]),
     .host_req_wdata_credit(request_wdata_credit[6]),
     .host_rsp_valid(response_valid[6]),
@@ -856,7 +901,7 @@ module msc_top
     .far_req_valid(far_beat_valid[6]),
     .far_req_data(far_beat_data[6]),
     .far_rsp_valid(far_return_valid[6]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[1]),
     .near_cmd_valid(near_cmd_valid[6]),
     .near_cmd_write(near_cmd_write[6]),
     .near_cmd_addr(near_cmd_addr[237:204]),
@@ -873,13 +918,13 @@ module msc_top
     .cfg_idle(slice_idle[6]),
     .cfg_hit(slice_hit[6]),
     .cfg_miss(slice_miss[6]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[1]),
+    .mbist_clear(mbist_clear[1]),
+    .mbist_write(mbist_write[1]),
+    .mbist_read(mbist_read[1]),
+    .mbist_addr(mbist_addr[1]),
+    .mbist_value(mbist_value[1]),
+    .mbist_background(mbist_background[1]),
     .mbist_fail(slice_mbist_fail[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -891,11 +936,11 @@ module msc_top
     .clk(clk),
     .rst_n(slice_rst_n[7]),
     .host_req_valid(request_valid[7]),
-    .host_req_write(request_write),
-    .host_req_tag(request_tag),
-    .host_req_addr(request_addr),
-    .host_req_be(request_be),
-    .host_req_data(request_data),
+    .host_req_write(request_write[1]),
+    .host_req_tag(request_tag[1]),
+    .host_req_addr(request_addr[1]),
+    .host_req_be(request_be[1]),
+    .host_req_data(request_data[1]),
     .host_req_credit(request_credit[7]),
     .host_req_wdata_credit(request_wdata_credit[7]),
     .host_rsp_valid(response_valid[7]),
@@ -908,7 +953,7 @@ module msc_top
     .far_req_valid(far_beat_valid[7]),
     .far_req_data(far_beat_data[7]),
     .far_rsp_valid(far_return_valid[7]),
-    .far_rsp_data(far_return_data),
+    .far_rsp_data(far_return_data[1]),
     .near_cmd_valid(near_cmd_valid[7]),
     .near_cmd_write(near_cmd_write[7]),
     .near_cmd_addr(near_cmd_addr[271:238]),
@@ -925,13 +970,13 @@ module msc_top
     .cfg_idle(slice_idle[7]),
     .cfg_hit(slice_hit[7]),
     .cfg_miss(slice_miss[7]),
-    .mbist_enable(mbist_enable),
-    .mbist_clear(mbist_clear),
-    .mbist_write(mbist_write),
-    .mbist_read(mbist_read),
-    .mbist_addr(mbist_addr),
-    .mbist_value(mbist_value),
-    .mbist_background(mbist_background),
+    .mbist_enable(mbist_enable[1]),
+    .mbist_clear(mbist_clear[1]),
+    .mbist_write(mbist_write[1]),
+    .mbist_read(mbist_read[1]),
+    .mbist_addr(mbist_addr[1]),
+    .mbist_value(mbist_value[1]),
+    .mbist_background(mbist_background[1]),
     .mbist_fail(slice_mbist_fail[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
