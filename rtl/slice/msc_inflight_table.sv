@@ -179,8 +179,11 @@ module msc_inflight_table
     end
   end
 
+  // A waiting entry that takes the last free evictor in this cycle leaves none for the lookup
+  // behind it, which would then open its page miss without a writeback.
   assign evictor_free = (!evictor_valid[0] && !evictor_valid[1])
-                        || ((!evictor_valid[0] || !evictor_valid[1]) && !(allocate_valid && allocate_evict));
+                        || ((!evictor_valid[0] || !evictor_valid[1]) && !(allocate_valid && allocate_evict)
+                            && !attach_waiting);
   assign free_evictor = evictor_valid[0];
 
   // entries that an evictor still serves
@@ -208,6 +211,15 @@ module msc_inflight_table
   end
 
   assign attach_waiting = waiting_found && (!evictor_valid[0] || !evictor_valid[1]) && !(allocate_valid && allocate_evict);
+
+`ifndef SYNTHESIS
+  // check that every page miss that needs a writeback finds an evictor
+  always @(posedge clk) begin
+    if (rst_n && allocate_valid && allocate_evict && evictor_valid[0] && evictor_valid[1]) begin
+      $error("page miss of entry %0d opened with both evictors busy", allocate_index);
+    end
+  end
+`endif
 
   // next far sector read, critical sector first
   always_comb begin
