@@ -760,7 +760,10 @@ module msc_meta_pipeline
     endcase
   end
 
-  assign lookup_deciding = (s2_valid && s2_op.kind == OP_LOOKUP) || s3_lookup;
+  // Hold off the evictor and far reads only for a lookup that takes FIFO room. A lookup that
+  // retries reserves nothing, and replays that wait for an evictor would otherwise fill stages
+  // 2 and 3 in every cycle and keep the evictor from ever issuing.
+  assign lookup_deciding = (s2_valid && reserve) || s3_fifo_reserve;
 
   // stage 3: write the macros, issue the near command and apply the decision
   always_ff @(posedge clk) begin
