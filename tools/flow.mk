@@ -142,3 +142,20 @@ $(SLICE_BUILD)/final/msc_slice.gds: $(SLICE_BUILD)/final/inputs.sha256
 	PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(@D)/msc_slice.def PICTURE_PNG=$(@D)/msc_slice.png PICTURE_WIDTH=800 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl > $(@D)/picture.log 2>&1
 	cat $(@D)/reports/summary.rpt
+
+# Random-run seed sweep in the simulator, outside CI
+# The design part runs two-state, as in the bench's own simulator, since its data registers have
+# no reset. Every seed seeds both the simulator and the testbench.
+SWEEP_SEEDS ?= $(shell seq 1 30)
+SWEEP_SIM := poppy sim --two-state=0 --two-state-module msc_top
+
+.PHONY: random-seeds
+random-seeds: bench-files
+	@mkdir -p $(BENCH_DIR)/sweep
+	@status=0; for seed in $(SWEEP_SEEDS); do \
+		$(SWEEP_SIM) -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $$seed \
+			+test=random +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/sweep/seed_$$seed.log 2>&1 < /dev/null; \
+		last=$$(grep -v '^- ' $(BENCH_DIR)/sweep/seed_$$seed.log | tail -1); \
+		printf 'random seed %-3s %s\n' "$$seed" "$$last"; \
+		[ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
