@@ -40,9 +40,14 @@ module msc_event_counter #(
     end
 
 `ifndef SYNTHESIS
-    // check the carry register against the count
+    // check the carry register against the count, from the first reset on
+    // A netlist simulation may start with the reset released and every register at random.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end else if (reset_seen) begin
         assert (ones_below == &count[LOW-1:0])
           else $error("%m: carry into bit %0d out of step with the count", LOW);
       end

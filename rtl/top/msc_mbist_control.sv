@@ -59,6 +59,8 @@ module msc_mbist_control
   logic                                         pin_last;
   logic                                         start_edge;
   logic                                         all_idle;
+  logic [SLICE_COUNT-1:0]                       ready_received;
+  logic [SLICE_COUNT-1:0]                       idle_received;
   logic [SLICE_COUNT*MACROS_PER_SLICE-1:0]      fail_received;
   logic                                         all_ready;
   logic                                         quiet;
@@ -104,9 +106,16 @@ module msc_mbist_control
   // The receive registers have no reset of their own, because the slices clear these outputs within
   // two cycles of the start of the core reset, which lasts far longer.
   always_ff @(posedge clk) begin
-    all_ready <= &slice_ready;
-    all_idle <= &slice_idle;
+    ready_received <= slice_ready;
+    idle_received <= slice_idle;
     fail_received <= slice_mbist_fail;
+  end
+
+  // combine the slices' ready and idle flags in a second register at the centre
+  // Each slice's flags are taken beside the slice, and only their AND crosses the strip.
+  always_ff @(posedge clk) begin
+    all_ready <= &ready_received;
+    all_idle <= &idle_received;
   end
 
   assign quiet = all_ready && all_idle && host_port_empty && network_empty && arbiter_empty;

@@ -64,6 +64,7 @@ module msc_response_network
   logic [QUEUE_DEPTH-1:0]     queue_clk;
   logic                       output_valid_next;
   logic [QUEUE_BITS:0]        held_next;
+  logic                       room_next;
   logic                       full;
   logic [SOURCES-1:0]         enable;
   logic [SOURCES-1:0]         enable_allowed;
@@ -154,8 +155,10 @@ module msc_response_network
   // allow a take while every response taken could still be held
   // The output register, the queue and the response in flight hold at most three, so a take is
   // allowed in the next cycle only while fewer than three are held or in flight.
-  assign held_next = (QUEUE_BITS + 1)'(output_valid_next) + (QUEUE_BITS + 1)'(queued_next)
-                     + (QUEUE_BITS + 1)'(take_any);
+  // The count leaves the take out, so the take, which comes last from across the strip, meets one
+  // gate here rather than an adder.
+  assign held_next = (QUEUE_BITS + 1)'(output_valid_next) + (QUEUE_BITS + 1)'(queued_next);
+  assign room_next = (held_next < (QUEUE_BITS + 1)'(2)) || (held_next == (QUEUE_BITS + 1)'(2) && !take_any);
 
   // hold the allowance twice
   // take_allowed drives the merge stages and the take, and full the enable decision, so that no
@@ -177,8 +180,8 @@ module msc_response_network
       if (queue_write) begin
         queue_write_pointer <= !queue_write_pointer;
       end
-      full <= held_next >= (QUEUE_BITS + 1)'(3);
-      take_allowed <= held_next < (QUEUE_BITS + 1)'(3);
+      full <= !room_next;
+      take_allowed <= room_next;
     end
   end
 
@@ -252,12 +255,13 @@ module msc_response_network
   end
 
   // restart the round robin after the source taken
-  // The pointer is held as the mask of sources at or after it, so the grant needs no comparator.
+  // The pointer is held as the mask of sources at or after it, so the grant needs no comparator. It
+  // loads only with a take, when the one select is the take.
   always_comb begin
     for (int j = 0; j < SOURCES; j++) begin
-      after_next[j] = take[SOURCES-1];
+      after_next[j] = select[SOURCES-1];
       for (int i = 0; i < j; i++) begin
-        after_next[j] = after_next[j] || take[i];
+        after_next[j] = after_next[j] || select[i];
       end
     end
   end
