@@ -24,6 +24,7 @@ LINE_MACROS = ("fakeregfile_128x64",)
 # cells a scan chain passes straight through: buffers, inverters and lock-up latches
 PASS_CELLS = re.compile(r"^(BUF|INV|HB\d|CKINV|DLL|DHL)")
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+NEAR_BUFFER = re.compile(r"^near_buffer\d*$")
 
 
 class Unreadable(Exception):
@@ -751,13 +752,20 @@ def check_top(report, design, library, config, arguments):
     check_channels(report, design, library, CHANNEL_LIMIT_UM)
     check_halos(report, design, library, arguments.halo)
     strip_bottom = max(box[3] for box in boxes)
+    slice_bottom = min(box[1] for box in boxes)
     below = [name for name, component in design.components.items()
              if component["status"] and library.macros.get(component["master"], {}).get("class") == "CORE"
              and not PHYSICAL_CELLS.match(component["master"])
              and footprint(component, library.macros[component["master"]])[1] < strip_bottom]
-    report.check("top strip", not below,
-                 f"every cell of the top lies in the strip above y = {strip_bottom:.2f} um" if not below else
-                 f"{len(below)} cells below the strip (first: {below[0]})")
+    # Near-memory port buffers alone may stand in the band under the slices
+    band = [name for name in below if NEAR_BUFFER.match(name)
+            and footprint(design.components[name], library.macros[design.components[name]["master"]])[3]
+            <= slice_bottom - arguments.halo + 1e-3]
+    stray = [name for name in below if name not in band]
+    report.check("top strip", not stray,
+                 f"every cell of the top lies in the strip above y = {strip_bottom:.2f} um, "
+                 f"but {len(band)} near-memory port buffers in the band under the slices" if not stray else
+                 f"{len(stray)} cells below the strip outside the near-memory band (first: {stray[0]})")
     x0, y0, x1, y1 = design.die
     core = core_box(design)
     strip_area = (core[2] - core[0]) * (core[3] - strip_bottom)

@@ -38,13 +38,14 @@ set slice_height [um [$slice getHeight]]
 # Size the die from the slice abstract
 # Slice origins sit on a common multiple of the M3, M5 and M4, M6 track pitches, so that every
 # slice pin lies on a track of the top.
+set core_inset [expr {4 * $row_height}]
+set band_top [expr {$core_inset + $near_band_rows * $row_height}]
 set slice_left [snap_up $side_margin $slice_grid_x]
-set slice_bottom [snap_up $south_gap $slice_grid_y]
+set slice_bottom [snap_up [expr {$band_top + $slice_halo}] $slice_grid_y]
 set slice_pitch [snap_up [expr {$slice_width + $channel_width}] $slice_grid_x]
 set row_right [expr {$slice_left + 7 * $slice_pitch + $slice_width}]
 set die_width [snap_up [expr {$row_right + $slice_left}] [expr {2 * $site_width}]]
 
-set core_inset [expr {4 * $row_height}]
 set slice_top [expr {$slice_bottom + $slice_height}]
 set strip_bottom [expr {$core_inset + [snap_up [expr {$slice_top + $strip_gap - $core_inset}] $row_height]}]
 set strip_rows [expr {int(round($strip_height / $row_height))}]
@@ -72,15 +73,16 @@ foreach inst $slices {
     incr index
 }
 
-# Keep rows in the strip only, so that the top's cells stay north of the slices
+# Keep rows in the strip and in the near-memory band only, so that the top's cells stay north of the slices
 set removed 0
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < [dbu $strip_bottom]} {
+    set row_bottom [[$row getBBox] yMin]
+    if {$row_bottom >= [dbu $band_top] && $row_bottom < [dbu $strip_bottom]} {
         odb::dbRow_destroy $row
         incr removed
     }
 }
-puts "Removed $removed rows beside and between the slices"
+puts [format "Removed %d rows beside and between the slices, kept a band of %d rows up to %.3f um" $removed $near_band_rows $band_top]
 
 # Name the ports that match any of the patterns
 proc ports_matching {patterns} {

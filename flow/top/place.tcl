@@ -11,18 +11,51 @@ read_db $build_dir/floorplan/2_pdn.odb
 read_timing_views
 read_constraints
 
-# Keep repair off the near-memory feedthroughs
-# Each runs a few um straight up from its pin to the slice pin, and the top keeps only 60 ps for it.
-set near_nets [get_nets {near_*}]
+# Buffer each near-memory feedthrough in the band of rows under its slice
+# The buffer stands straight above its port, and both of its nets are a few um long. Repair leaves
+# them alone, because the top keeps only 60 ps of the near-memory budget for the feedthrough.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set slice_bottom [[[$block findInst u_slice_0] getBBox] yMin]
+set band_rows {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] < $slice_bottom} { lappend band_rows $row }
+}
+if {![llength $band_rows]} { error "near band: no rows under the slices" }
+set band_bottom [tcl::mathfunc::min {*}[lmap row $band_rows { [$row getBBox] yMin }]]
+set band_top [tcl::mathfunc::max {*}[lmap row $band_rows { [$row getBBox] yMax }]]
+set band_xmin [tcl::mathfunc::min {*}[lmap row $band_rows { [$row getBBox] xMin }]]
+set band_xmax [tcl::mathfunc::max {*}[lmap row $band_rows { [$row getBBox] xMax }]]
+set band_region [odb::dbRegion_create $block near_band]
+$band_region setRegionType EXCLUSIVE
+odb::dbBox_create $band_region $band_xmin $band_bottom $band_xmax $band_top
+set band_group [odb::dbGroup_create $band_region near_buffers]
+set near_nets {}
+set count 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![string match near_* $name]} continue
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    set net [get_nets -of_objects [get_ports $name]]
+    set buffer [insert_buffer -buffer_cell $near_buffer_cell -net $net \
+        -location [list [expr {double($pin_x) / $units}] [expr {($band_bottom + $band_top) / 2.0 / $units}]] \
+        -buffer_name near_buffer -net_name near_wire]
+    set inst [$block findInst [get_full_name $buffer]]
+    $band_group addInst $inst
+    lappend near_nets {*}[get_nets -of_objects [get_pins -of_objects $buffer]]
+    incr count
+}
 set_dont_touch $near_nets
-puts "Held [llength $near_nets] near-memory nets as they are"
+puts [format "Buffered %d near-memory ports in the band from %.3f to %.3f um" $count \
+    [expr {double($band_bottom) / $units}] [expr {double($band_top) / $units}]]
 
 # Fence each merge stage over its own slice's pins, in the middle of the strip
 # The fences hold the chains' wires off the lowest rows, which the broadcasts to the slices fill.
 # Repair and clock buffers join no group, so the fences leave rows below, above and between them.
-set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set strip_bottom [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] yMin }]] 0]
+set strip_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+    expr {[[$row getBBox] yMin] > $slice_bottom ? [[$row getBBox] yMin] : 1e12}
+}]]
+set strip_bottom [expr {int($strip_bottom)}]
 foreach {module x_from x_to y_from y_to} $merge_fences {
     for {set index 0} {$index < 8} {incr index} {
         set stage u_${module}_$index
@@ -45,12 +78,48 @@ foreach {module x_from x_to y_from y_to} $merge_fences {
     }
 }
 
+# Pin the centre's decision registers in the middle of the strip
+# Placed for routes, the registers that take the slices' outputs drift toward the slices, and the
+# decisions made from them then cross the strip twice in one cycle. They stand in a block above the
+# merge fences, fixed through global placement and free again for the repairs.
+set die_box [$block getDieArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_left [expr {([$die_box xMin] + [$die_box xMax]) / 2 - int($centre_block_width * $units / 2)}]
+set pin_left [expr {$pin_left - $pin_left % $site_width}]
+set pin_right [expr {$pin_left + int($centre_block_width * $units)}]
+set pin_y [expr {$strip_bottom + int($centre_block_height * $units)}]
+set pin_y [expr {$pin_y - ($pin_y - $strip_bottom) % $row_height}]
+set pin_x $pin_left
+set pinned {}
+foreach inst [$block getInsts] {
+    if {![regexp $centre_registers [$inst getName]]} { continue }
+    set width [[$inst getMaster] getWidth]
+    if {$pin_x + $width > $pin_right} {
+        set pin_x $pin_left
+        set pin_y [expr {$pin_y + 2 * $row_height}]
+    }
+    set row_orient R0
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $pin_y} { set row_orient [$row getOrient] }
+    }
+    $inst setOrient $row_orient
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus FIRM
+    lappend pinned $inst
+    set pin_x [expr {$pin_x + $width + 2 * $site_width}]
+}
+if {![llength $pinned]} { error "centre registers: none found" }
+puts [format "Pinned %d centre registers from x %.1f um, y %.1f to %.1f um" [llength $pinned] \
+    [expr {double($pin_left) / $units}] [expr {double($strip_bottom) / $units + $centre_block_height}] \
+    [expr {double($pin_y) / $units}]]
+
 # Place for routes, not timing
-# Thousands of ends miss on the RTL's round trips across the strip, and placed by timing the
-# broadcasts' buffers lined up along the foot of the strip, where global routing overflowed by
-# 9,043 tracks. Placed for routes alone it overflowed by 142, at about the same slack.
+# Placed by timing, the round trips between the slices and the centre's take decision pulled
+# cells apart and missed by more (run top-36) than placed for routes alone (run top-33).
 set_dont_use $slvt_cells
 global_placement -routability_driven -density $place_density -random_seed $place_seed
+foreach inst $pinned { $inst setPlacementStatus PLACED }
 
 # Stitch the chains now that every flop has a place, and time the new scan paths
 stitch_top_chains $scan_chains $scan_chains_per_slice $scan_lockup_cell

@@ -54,7 +54,9 @@ set row_height 0.270
 set site_width 0.054
 set channel_width 8.0
 set side_margin 8.0
-set south_gap 2.0
+# Near-memory port buffers stand in a band of rows along the south edge, under the slices' keep-out
+set near_band_rows 12
+set near_buffer_cell BUFx2_ASAP7_75t_R
 set strip_height 80.0
 set north_margin 2.16
 set slice_halo 2.0
@@ -90,6 +92,12 @@ set merge_fences {
     response_merge 46.0 88.5 12.0 52.0
     far_merge 88.5 114.0 12.0 52.0
 }
+
+# Centre registers: the decision registers pinned above the merge fences, the block's width and
+# its height over the foot of the strip (um)
+set centre_registers {^u_response_network\.(valid_received|taken_|after|enable|take_allowed|full|landing|error_landing|output_valid|queued|queue_)|^u_mbist_control\.all_(ready|idle)|^u_statistics\.(hit|miss)_received}
+set centre_block_width 30
+set centre_block_height 58
 
 # Clock tree, limits in ps at the slow corner
 set clock_wire_layer M5
@@ -219,12 +227,20 @@ proc set_route_adjustments {} {
     }
 }
 
+# Signal wire values for estimates, in kohm and fF per um
+# The strip's buses route 1.5 to 2 times as long as their placement estimate and extract at
+# 0.25 fF/um with 20 ohm/um (run top-29, merge-chain nets of 90 to 150 um), where the platform
+# estimates 0.173 fF/um over the shorter length. The estimates take 0.38 fF/um, the extracted value
+# over 1.5 times the length, and keep the platform's resistance.
+set signal_wire_rc {-resistance 3.23151E-02 -capacitance 0.38}
+
 # The platform gives M8 and M9 no resistance, which stops any drop analysis of the mesh,
 # so they get the extraction rules' values.
 proc read_constraints {} {
-    global sdc_file platform_dir dont_use_cells
+    global sdc_file platform_dir dont_use_cells signal_wire_rc
     read_sdc $sdc_file
     source $platform_dir/setRC.tcl
+    set_wire_rc -signal {*}$signal_wire_rc
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $dont_use_cells
