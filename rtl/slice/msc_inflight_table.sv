@@ -213,9 +213,14 @@ module msc_inflight_table
   assign attach_waiting = waiting_found && (!evictor_valid[0] || !evictor_valid[1]) && !(allocate_valid && allocate_evict);
 
 `ifndef SYNTHESIS
-  // check that every page miss that needs a writeback finds an evictor
+  // check that every page miss that needs a writeback finds an evictor, from the first reset on
+  // A netlist simulation may start with the reset released and every register at random.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && allocate_valid && allocate_evict && evictor_valid[0] && evictor_valid[1]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && allocate_valid && allocate_evict && evictor_valid[0] && evictor_valid[1]) begin
       $error("page miss of entry %0d opened with both evictors busy", allocate_index);
     end
   end
