@@ -45,3 +45,19 @@ top-24,2026-12-23,msc_top,route,-487.4,-797068.6,-34.2,85,0,4907.8,41426,routed 
 top-25,2026-12-23,msc_top,final,-646.7,-1081874.4,-19.7,1245,0,4863.1,41745,hand-off run on the RTL of 07:04 (18588 cells from synthesis); untimed global route 1245 edges over the adjusted capacity with free tracks, router clean; placement -150.1 ps with SLVT 28.3%; routed slice registers -10 to +6 ps from the top's mean; 2.4 million fillers; GDS with the slice's own
 top-26,2026-12-23,msc_top,place,-72.0,-33513.9,-9.6,109,,4311.1,33829,RTL with each merge stage's select registered beside its slice (commit of 07:40); worst paths now slice 0 and 7 to the output register across half the strip and the broadcast into slice 0; SLVT 15.3%; 109 tracks over at global route with free tracks
 slice-20,2026-12-23,msc_slice,signoff,26.7,0.0,6.9,0,0,5099.7,35093,whole sign-off of the RTL with constant part-selects (30124 cells from synthesis); 25 checks pass; drop 0.53% skew 8.9 ps power 61.5 mW utilization 57.2%; gatesim fails only the failing-macro run on flattened names (fixed after the run); mutants open 23/30 and 10/20; figures recorded in runs/signoff.csv
+top-27,2026-12-23,msc_top,place,-55.5,-256.6,-9.6,,,4400.4,33216,repair priced at 20% of area for 1% of period (was the tool's default 1.2%) and SLVT recovery to 24%; TNS from -33.5 ns to -0.26 ns; worst paths now the 32-bit hit and miss counters
+top-28,2026-12-23,msc_top,place,-32.8,-167.5,-9.6,,,4381.9,33348,trial: counters in two 16-bit halves (not kept); the 16-bit ripple still missed by 27 ps; broadcast into slice 0 at -32.8 ps
+top-29,2026-12-23,msc_top,route,-352.1,-348869.5,-80.7,71,0,5481.4,42365,counters in 8-bit groups with carry registers; every switching port buffered; placement -20.4 ps and tree -16.0 ps; routed the strip buses carry about twice the estimated capacitance (0.25 fF/um over 1.5 to 2 times the estimated length) and slices 0 to 3 are clocked 40 to 60 ps after slices 4 to 7; routed repair by the layout tool's own ECO ended at -391.5 ps
+top-30,2026-12-23,msc_top,cts,-332.5,,,,,,,trial on the RTL of top-29 with the near-memory buffer band and signal wires calibrated on top-29's routed strip (0.38 fF/um); placement -299.9 ps with SLVT 32.8% and tree -332.5 ps with SLVT 36.4%; misses on the response chain (521 ends; -300 ps) and request broadcast (-296) and on the far chains and MBIST controls (-102 to -61); the route was lost with the machine
+slice-21,2026-12-23,msc_slice,final,16.8,0.0,6.4,0,0,5099.7,35093,slice-20's RTL laid out again on a new machine; same cell count; not signed off
+top-31,2026-12-23,msc_top,place,-211.8,-9180.8,8.2,5271,,7216.3,52653,RTL with relay registers in both chains and one copy per half of the request payload and far-response data and MBIST controls (the send still combinational); calibrated wires; worst path the send valid from the input register into slice 0
+top-32,2026-12-23,msc_top,place,-419.8,-19556.9,5.4,3083,,7225.1,49199,send registered per slice (hit latency 7); worst paths now the one core reset register at the west edge into receive registers beside the slices
+top-33,2026-12-23,msc_top,place,-108.1,-2811.6,6.3,2985,,7194.6,48953,a core reset copy for each half's merge stages and relays and no reset on the receive registers; 357 ends miss; worst the slices' ready flags into the MBIST state (-108) and slice 7's select into take_allowed (-82)
+top-34,2026-12-23,msc_top,cts,-371.5,-99973.1,9.6,858,,7651.5,60367,ready and idle flags ANDed before one receive register; placement -373.5 ps with the received valids drifted toward the slices (valid_received into merge stage 0's enable); stopped at routing
+slice-22,2026-12-23,msc_slice,final,30.4,0.0,2.9,0,0,5096.5,35309,evictor fix (a page miss could open with both evictors busy and lose dirty lines); whole sign-off started and stopped for the next fix
+top-35,2026-12-23,msc_top,place,-588.0,-104425.4,,,,,,trial: an inclusive fence 49 um wide plus 160 um above the merge fences for 5156 centre registers; repair ended at -588 ps and the run was stopped
+top-36,2026-12-23,msc_top,place,-202.5,-15793.1,,,,,,trial: timing-driven global placement; -311 ps before repair (slice 7's select into take_allowed) and -202.5 ps after; stopped; placement for routes kept
+slice-23,2026-12-23,msc_slice,final,24.4,0.0,8.2,0,0,5125.0,34572,livelock fix (lookups that retry no longer hold off the evictor and far reads) on top of slice-22's
+top-37,2026-12-23,msc_top,place,-263.4,-9539.4,7.4,695,,7249.1,49063,take allowance without an adder after the take and the round-robin pointer loaded from the selects; received valids still drifted toward the slices (-239 ps into merge stage 0's enable)
+top-38,2026-12-23,msc_top,place,-226.7,-3266.9,6.9,,,7392.8,49015,85 decision registers pinned in a block at the centre of the strip through global placement; enable return and statistics paths met; worst the slices' ready and idle flags ANDed into one register (-227) and slice 0's select into the round-robin pointer (-127)
+top-39,2026-12-23,msc_top,final,-21.0,-4094.5,-51.5,3089,0,8399.8,61524,hand-off run on the RTL of commit c4fa8db with the slice of slice-23; placement -141.6 ps (calibrated wires) and tree -283.1 ps; routed -218.1 ps before and -28.9 ps after the routed clock repair (skew 154.6 ps); ECO -21.0 ps setup and -51.5 ps hold (BC -43.1 ps) on the near-memory inputs into slice 7; router clean; SLVT 19.1%
