@@ -69,3 +69,24 @@ stage reads far worse than routing on the calibrated wire values, which
 suggests that the calibration (0.38 fF/um) now overstates the strip's
 wires; it was not measured again. The sign-off run of this layout is
 recorded as top-40.
+
+Sign-off of this layout (top-40)
+--------------------------------
+
+The sign-off command times every path of the strip as met. What misses is
+the near-memory feedthrough alone:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.019019 ns, near_rd_data[826] to u_slice_6/near_rd_data[58]; 579 of 23393 endpoints miss
+   fail hold/func/SS: -0.054291 ns, near_rd_data[901] to u_slice_7/near_rd_data[5]; 242 of 23382 endpoints miss
+   fail hold/func/FF: -0.044071 ns, near_rd_data[901] to u_slice_7/near_rd_data[5]; 268 of 23382 endpoints miss
+
+DRC on 475 of the die's 2,375 windows, LVS, crossings, grid, power,
+electrical, corners, bench and coverage pass. The gate-level runs stopped at
+time 0 on the slice's new evictor assertion, which fired on random start
+states before the first reset; the assertion was changed afterwards and those
+runs were not repeated. The placement check stopped inside the tool's legality
+check, which fails on the gap in the rows over the slices, twice. The IR drop
+and routing checks had not finished when this record was written; the full
+log excerpt is ``runs/excerpts/top-40-signoff.txt``.
