@@ -5,6 +5,9 @@ LAYOUT := laypnr -exit -no_splash -threads $(SLICE_THREADS)
 # top synthesis, the slice as a black box
 TOP_SYNTHESIS := gatesyn tools/synth_top.tcl
 
+# flat timing of both levels, which the layout tool reads in a minute where sta took several
+FLAT_TIMING_SHELL := laypnr -exit -no_splash -threads 4
+
 # simulator for the project's own four-state checks
 SIM := poppy sim --seed 1 --threads 2 --build-threads 2
 
