@@ -1,10 +1,10 @@
 # Flat timing of the top and its slices
-# Usage: FLAT_CORNER=slow|fast FLAT_MODE=func|shift|mbist [FLAT_SIGNOFF=build/signoff] [FLAT_OUT=DIR] sta -exit scripts/flat_timing.tcl
+# Usage: FLAT_CORNER=slow|fast FLAT_MODE=func|shift|mbist [FLAT_BUILD=build] [FLAT_OUT=DIR] sta -exit scripts/flat_timing.tcl
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "slow"}]
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
-set signoff_dir [expr {[info exists ::env(FLAT_SIGNOFF)] ? $::env(FLAT_SIGNOFF) : "$project_dir/build/signoff"}]
+set build_dir [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "$project_dir/build"}]
 set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$project_dir/build/checks/flat_timing"}]
 set slice_count 8
 set offset_limit_ps 30.0
@@ -31,10 +31,12 @@ foreach flavour {RVT LVT SLVT} {
 foreach macro {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
     lappend libraries $lib_dir/$macro.lib
 }
-set top_netlist $signoff_dir/msc_top/layout/final.v
-set slice_netlist $signoff_dir/msc_slice/layout/final.v
-set top_spef $signoff_dir/msc_top/parasitics/$corner.spef
-set slice_spef $signoff_dir/msc_slice/parasitics/$corner.spef
+# Take each level's final netlist and extracted wires from its layout build
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+set top_netlist $build_dir/msc_top/final/msc_top.v
+set slice_netlist $build_dir/msc_slice/final/msc_slice.v
+set top_spef $build_dir/msc_top/final/msc_top.spef
+set slice_spef $build_dir/msc_slice/final/msc_slice.spef
 set sdc_file $project_dir/sdc/msc_top_$mode.sdc
 set missing {}
 foreach file [concat $libraries [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc_file]] {
@@ -63,7 +65,9 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
 }
 puts "flat-timing: parasitics of the top and $slice_count slices read"
 
-# Constraints of the mode, clocks as built
+# Read the mode's constraints with the clocks as built
+# The port budgets then count from the mean arrival over every register of both levels.
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 report_parasitic_annotation
@@ -87,8 +91,11 @@ puts "flat-timing: boundary paths in $report"
 # A crossing path starts at a register on one level and ends at one on the other, so its two clock
 # paths end at exactly the port registers that the link pairs.
 set json $out_dir/$mode.$corner.boundary.json
-report_checks -through $boundary -path_delay min_max -group_path_count 100000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -format json > $json
+# Clock gates are left out: a gate is clocked early on purpose, ahead of the registers behind it.
+set flip_flop_clocks [all_registers -edge_triggered -clock_pins]
+set flip_flop_data [all_registers -edge_triggered -data_pins]
+report_checks -from $flip_flop_clocks -through $boundary -to $flip_flop_data -path_delay min_max \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format json > $json
 set handle [open $json]
 set section ""
 set launch ""
