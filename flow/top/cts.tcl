@@ -37,8 +37,6 @@ puts [format "CTS: root %s at (%.1f, %.1f) um" [get_full_name $root] $root_x $ro
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 repair_clock_nets
-estimate_parasitics -placement
-balance_slice_clocks WC $slice_clock_tolerance
 
 # Buffer scan_en and test_mode along the row
 free_test_ports

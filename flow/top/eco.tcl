@@ -33,18 +33,6 @@ if {!$::eco_done} {
     filler_placement $filler_cells
     global_connect
 }
-
-# Trim the slice clocks against the routed tree and route the new buffers
-remove_fillers
-global_route -start_incremental
-set trimmed [trim_slice_clocks WC $slice_clock_tolerance]
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/trim_congestion.rpt
-if {$trimmed} {
-    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-filler_placement $filler_cells
-global_connect
 check_placement -verbose
 
 # Count what the router left, where it wrote a report

@@ -105,9 +105,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_sink_slew 60
-# Slice clock pins within this many ps of their aim, and the cell that delays an early one
-set slice_clock_tolerance 8
-set slice_delay_buffer BUFx4_ASAP7_75t_L
 
 # SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
 # The limit is 28% of cells; 24% at placement leaves four points for the tree, hold and ECO cells.
