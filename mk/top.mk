@@ -135,7 +135,8 @@ $(TOP_BUILD)/final/msc_top.gds: $(TOP_BUILD)/final/inputs.sha256
 	cat $(@D)/reports/summary.rpt
 
 # Floorplan, scan, SLVT and channel checks on the placed levels
-.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-ir-split \
+	check-floorplan-selftest
 check-floorplan: check-floorplan-slice check-floorplan-top
 
 # The slice is checked after legalization, since global placement leaves cells in the keep-outs.
@@ -152,6 +153,10 @@ check-channels: $(TOP_BUILD)/place/3_place.def
 
 check-slvt: $(SLICE_BUILD)/place/msc_slice.def $(TOP_BUILD)/place/3_place.def
 	status=0; for design in $^; do python3 scripts/check_slvt.py $$design || status=1; done; exit $$status
+
+# Static drop of both levels together, from their sign-off reports
+check-ir-split:
+	python3 scripts/check_ir_split.py --slice build/signoff/msc_slice/report.json --top build/signoff/msc_top/report.json
 
 # Each bad input must fail its check, and the good one pass
 FLOORPLAN_CASES := tests/cases
@@ -179,5 +184,11 @@ check-floorplan-selftest:
 		python3 scripts/check_channels.py $(FLOORPLAN_CASES)/floorplan_top_channel.def --lef $(FLOORPLAN_CASES)/floorplan_cells.lef; \
 	expect slvt-share 1 "FAIL  SLVT share 37.5%" \
 		python3 scripts/check_slvt.py $(FLOORPLAN_CASES)/floorplan_slvt.v; \
+	expect ir-split-good 0 "ok    slice and top together" python3 scripts/check_ir_split.py \
+		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_good.json; \
+	expect ir-split-over 1 "FAIL  slice and top together: 3.130%" python3 scripts/check_ir_split.py \
+		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_over.json; \
+	expect ir-split-missing 2 "has no ir_drop_pct figure" python3 scripts/check_ir_split.py \
+		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_missing.json; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
