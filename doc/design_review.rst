@@ -150,8 +150,9 @@ sign-off check or project script that fails if the fault comes back.
      - A 100 x 150 um slice at 54% leaves 4,027 um2 for cells, so 22,000
        cells besides the scan flip-flops would average below a BUFx2.
      - minor
-     - Slices of about 112 x 150 um and a die about 975 um wide. The outline
-       is fixed at RTL freeze from the measured area.
+     - Slices of about 112 x 150 um and a die about 975 um wide. RTL freeze
+       fixed the slice at 108.702 x 150.930 um and the die at 942.408 x
+       243.540 um (Specification, Die size).
      - ``scripts/check_floorplan.py`` (utilization), sign-off ``placement``
        check
    * - DR-16

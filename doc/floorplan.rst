@@ -26,20 +26,19 @@ prints the outline, so you can repeat the figures below from its log.
    * - Item
      - Value
    * - Cell area of the synthesized netlist, flops as scan flops
-     - 4,632 um2 (6,343 flops)
+     - 4,631.5 um2 (6,375 flops)
    * - Macro area (two of each macro)
      - 4,073 um2
-   * - Core area, (4,632 + 4,073) / 0.54
-     - 16,120 um2
+   * - Core area, (4,631.5 + 4,073.0) / 0.54
+     - 16,119.4 um2
    * - Core, 1,993 sites of 0.054 um by 555 rows
      - 107.62 x 149.85 um
    * - Die, with 0.54 um on every side
      - 108.70 x 150.93 um
 
-The figures are those of the netlist of run slice-11 in ``runs/``. A change
-of the RTL changes the width, and the top must take the width from the
-slice's abstract (``build/msc_slice/floorplan/msc_slice.lef``) once the
-outline is frozen.
+The figures are those of the netlist of run slice-23 in ``runs/``, the RTL
+at freeze, so the outline is now fixed. The top takes the width from the
+slice's abstract (``build/msc_slice/final/msc_slice.lef``).
 
 Macros
 ~~~~~~
@@ -202,20 +201,25 @@ a channel, so the outer slices see the same keep-out and grid as the inner
 ones. Slice origins are placed on a grid of 0.144 um in x and 0.192 um in y,
 the least common multiples of the M3 and M5 pitches and of the M4 and M6
 pitches, so that every slice pin lies on a routing track of the top. With the
-routed slice's abstract of run top-25 (108.216 x 150.930 um) the slice pitch
-is 116.352 um, each channel is 8.136 um and the die is 938.84 um wide, against
-about 975 um in the plan.
+routed slice's abstract of run slice-23 (108.702 x 150.930 um) the slice
+pitch is 116.784 um, each channel is 8.082 um and the die is 942.408 um wide,
+against about 975 um in the plan.
 
-The die height stacks the gap under the slices, the slice, a gap of at least
-4 um (rounded up to the row grid), the strip and a margin for the north pins:
+The die height stacks the space under the slices, the slice, a gap of at
+least 4 um (rounded up to the row grid), the strip and a margin for the north
+pins:
 
-    H = 2.112 + h + 4.098 + 79.92 + 2.16 = 239.22 um   (h = 150.93)
+    H = 6.336 + h + 4.194 + 79.92 + 2.16 = 243.54 um   (h = 150.93)
 
-The gap above the slices is twice their 2 um keep-out. It has no rows, so the
-wires to the slice pins turn there clear of cell pins and rails.
+The space under the slices holds four rows of core inset and the 12-row band
+of near-memory port buffers (up to 4.320 um), then the slices' 2 um keep-out,
+rounded up to the 0.192 um grid. The gap above the slices is twice their
+keep-out. It has no rows, so the wires to the slice pins turn there clear of
+cell pins and rails. The die is 229,514 um2, and the specification's section
+Die size derives the same outline from the slice's utilization.
 
-Rows exist only in the strip (296 rows of 0.27 um), so no cell of the top can
-be placed beside or between the slices.
+Rows exist only in the strip (296 rows of 0.27 um) and in the near-memory
+band, so no cell of the top can be placed beside or between the slices.
 
 Strip height
 ~~~~~~~~~~~~

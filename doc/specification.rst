@@ -558,11 +558,12 @@ Floorplan and clocking
    * - Item
      - First plan
    * - Die
-     - About 975 x 240 um. The outline is fixed at RTL freeze from the
-       measured area, at 54% utilization in each slice.
+     - About 975 x 240 um. RTL freeze fixed it at 942.408 x 243.540 um
+       (section Die size).
    * - Slices
      - Eight in one row along the south edge, all R0, about 112 x 150 um,
-       with channels of 8 um (at most 12).
+       with channels of 8 um (at most 12). At RTL freeze 108.702 x
+       150.930 um, with channels of 8.082 um.
    * - Strip
      - Full width north of the slices, about 85 um to the north edge, with
        the top's logic and its horizontal buses on M4 and M6.
@@ -581,14 +582,45 @@ The floorplan document gives the coordinates that the scripts use.
 Die size
 ~~~~~~~~
 
-A slice holds 4,073 um2 of macros and about 5,100 um2 of cells (28,000 cells
-at an average of about 0.18 um2, an estimate). At 54% that needs about
-17,000 um2, and 112 x 150 um gives 16,800 um2 (54.6%). The row is
-8 x 112 + 7 x 8 = 952 um wide, and with about 11.5 um at each end the die is
-975 um wide. The height is a 5 um band for the near-memory port buffers, the
-150 um slices and an 85 um strip, 240 um in all. The strip is sized by its
-wires, not by the top's cells (about 2,500 um2), so the top's utilization is
-low by design.
+The plan's estimate was a slice of about 112 x 150 um and a die of about
+975 x 240 um. The outline below is the one fixed at RTL freeze. It follows
+from the synthesized slice at 54% utilization and from the strip as laid out
+in run top-39.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - Slice cell area, flip-flops counted as scan flip-flops
+     - 4,631.5 um2 (6,375 flip-flops)
+   * - Slice macro area
+     - 4,073.0 um2
+   * - Slice core at 54%, (4,631.5 + 4,073.0) / 0.54
+     - 16,119.4 um2, 555 rows of 1,993 sites (107.622 x 149.850 um)
+   * - Slice outline, 0.54 um added on every side
+     - 108.702 x 150.930 um
+   * - Slice pitch and channel
+     - 116.784 um, channel 8.082 um (limit 12 um)
+   * - Die width, 8.064 + 7 x 116.784 + 108.702 + 8.154
+     - 942.408 um
+   * - Die height, 6.336 + 150.930 + 4.194 + 79.920 + 2.160
+     - 243.540 um
+   * - Die area
+     - 229,514 um2
+
+The width is the row of eight slices with a margin of about one channel at
+each end. The margins differ by 90 nm because the slice origins stand on the
+0.144 um grid of the routing tracks. The height stacks the space under the slices
+(6.336 um: four rows of core inset, the 12-row near-memory buffer band up to
+4.320 um and the 2 um slice keep-out, rounded up to the 0.192 um grid), the
+slice, the gap of at least 4 um above it (4.194 um, rounded to the row
+grid), the strip of 296 rows (79.920 um) and the margin for the north pins.
+The strip is sized by its wires, not by the top's cells, which fill about 4%
+of it, so the top's utilization is low by design. After clock tree, repair
+and routing the slice's cells take 5,125 um2 (run slice-23), so its final
+utilization is 57.1%.
 
 Pins
 ~~~~
@@ -769,11 +801,13 @@ filled or written back at once.
      - Planned
      - Limit or capacity
    * - Slice area at 54%
-     - 9,170 um2 of 16,800 um2
+     - 9,170 um2 of 16,800 um2 (8,704.5 of 16,119.4 at RTL freeze)
      - 54% utilization
    * - Block cells
-     - about 238,000 (estimate)
-     - set at RTL freeze from the measured area
+     - about 238,000 (estimate). At RTL freeze 29,060 a slice from
+       synthesis, and 338,100 after layout (eight slices of 34,572 in run
+       slice-23, the top's 61,524 in run top-39)
+     - the outline of section Die size
    * - North edge pins, die
      - 1,416 in about 80 um
      - central 240 um
@@ -864,6 +898,15 @@ metadata pipeline, are model-checked before the slice control RTL. The
 protocol models document describes the two models, what they leave out and
 what they found. Each counterexample becomes a case of ``test=collisions`` or
 ``test=random``.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 228efb7, the last change to
+``rtl/``. The outline in section Die size is fixed with it. From freeze on,
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and its run record in ``runs/`` names that reason. CI runs the
+coverage check (90% of lines and branches) beside the bench and the mutants.
 
 Changes from the architecture plan
 ----------------------------------

@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci
 ci:
