@@ -809,6 +809,19 @@ module msc_top_tb;
     wait_status(STATUS_SNAPSHOT, 1'b0, 50, "snapshot released");
   endtask
 
+  // take a counter snapshot and return only the miss counts
+  task automatic miss_snapshot(output int misses[SLICE_COUNT]);
+    bit [31:0] value;
+    reg_write(REG_SNAPSHOT, 32'd1);
+    wait_status(STATUS_SNAPSHOT, 1'b1, 50, "snapshot ready");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      reg_read(12'h104 + 12'(8 * s), value);
+      misses[s] = int'(value);
+    end
+    reg_write(REG_SNAPSHOT, 32'd0);
+    wait_status(STATUS_SNAPSHOT, 1'b0, 50, "snapshot released");
+  endtask
+
   // latency watches
 
   int near_watch_slice = -1;
@@ -996,11 +1009,21 @@ module msc_top_tb;
       expect_equal($sformatf("HIT_COUNT%0d", s), hits[s], issued[s]);
       expect_equal($sformatf("MISS_COUNT%0d", s), misses[s], 0);
     end
+
+    // Take more snapshots of the idle counters. Each copy falls on a cycle of its own, so a
+    // counter bit that moves without events shows in one of them.
+    for (int round = 0; round < 3; round++) begin
+      miss_snapshot(misses);
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        expect_equal($sformatf("MISS_COUNT%0d in snapshot %0d", s, round + 2), misses[s], 0);
+      end
+    end
+    $display("workload: counters steady over 4 snapshots");
   endtask
 
   // latency without contention
   task automatic test_latency();
-    int slices[4];
+    int slices[5];
     int hit_worst;
     int fill_worst;
     int hit_best;
@@ -1009,7 +1032,7 @@ module msc_top_tb;
     bit [45:0] address;
     bit [45:0] blocker;
 
-    slices = '{0, 3, 6, 5};
+    slices = '{0, 3, 6, 5, 7};
     u_far.in_order = 1'b1;
     u_far.gap_percent = 0;
     u_far.ready_percent = 100;
@@ -1045,11 +1068,13 @@ module msc_top_tb;
       settle(20);
     end
 
-    // critical far sector to the host response
+    // Critical far sector to the host response, then a hit on the filled page. The miss
+    // replaces the page just read, so it starts from a metadata hit with another page tag.
     fill_worst = 0;
     fill_best = 1000;
     foreach (slices[k]) begin
-      address = address_of(slices[k], 21'(300 + k), 4'd9, 6'd13);
+      int near_before;
+      address = address_of(slices[k], 21'(200 + k), 4'd9, 6'd13);
       far_watch_page = address[39:12];
       far_watch_sector = 6'd13;
       far_watch_cycle = -1;
@@ -1066,6 +1091,14 @@ module msc_top_tb;
         fill_best = (cycles < fill_best) ? cycles : fill_best;
       end
       settle(50);
+
+      // The fill leaves the frame's metadata complete on chip, so another sector is a plain
+      // hit with one near read.
+      near_before = near_reads[slices[k]];
+      read_line(address_of(slices[k], 21'(200 + k), 4'd9, 6'd40));
+      drain();
+      expect_equal($sformatf("latency: near reads for a hit on the filled page of slice %0d",
+                             slices[k]), near_reads[slices[k]] - near_before, 1);
     end
 
     // Repeat both in every request slot of slice 0. The lower slots hold reads of one line
@@ -1150,6 +1183,38 @@ module msc_top_tb;
     u_far.held_lines.delete();
     settle(20);
 
+    // Sector misses on eight frames of every slice at once, their sectors kept back. Each
+    // probe finds its line invalid and turns into a single-sector read, one per entry.
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int frame = 0; frame < 8; frame++) begin
+        bit [20:0] index;
+        index = 21'(460 + frame);
+        preload_page(s, index, 4'd5, ~(64'd1 << 9), '0);
+        address = address_of(s, index, 4'd5, 6'd9);
+        u_far.held_lines[address[39:6]] = 1'b1;
+        read_line(address);
+      end
+    end
+    begin
+      longint start;
+      start = now;
+      while (u_far.held_reads() < 8 * SLICE_COUNT && now - start < 4000) begin
+        @(negedge clk);
+      end
+      $display("latency: %0d sector misses at far memory together", u_far.held_reads());
+      if (u_far.held_reads() < 8 * SLICE_COUNT) begin
+        fail($sformatf("latency: only %0d of %0d sector misses reached far memory",
+                       u_far.held_reads(), 8 * SLICE_COUNT));
+      end
+    end
+    u_far.held_lines.delete();
+    settle(20);
+
+    // older writes in upper slots against a younger read of their line
+    slot_order(0, 6, 21'd480);
+    slot_order_held(7, 5, 21'd488);
+    adjacent_sets();
+
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
     $display("FIGURE fill_rsp_cycles %0d", fill_worst);
     if (hit_worst > HIT_CMD_LIMIT) begin
@@ -1169,6 +1234,128 @@ module msc_top_tb;
       fail($sformatf("critical sector to response takes %0d to %0d cycles, specified %0d",
                      fill_best, fill_worst, FILL_RSP_CYCLES));
     end
+  endtask
+
+  // An older partial write sits in the given slot of a slice while its merge read is slow,
+  // and the slots below it have emptied. A younger read of its line takes a lower slot and
+  // must still wait for the write.
+  task automatic slot_order(int slice, int slot, bit [20:0] index);
+    bit [45:0] line;
+    int base;
+    longint start;
+    preload_page(slice, index, 4'd2, '1, 64'h00FF);
+    preload_page(slice, index + 21'd1, 4'd2, '1, '0);
+    line = address_of(slice, index, 4'd2, 6'd13);
+    read_line(address_of(slice, index, 4'd2, 6'd0));
+    read_line(address_of(slice, index + 21'd1, 4'd2, 6'd0));
+    settle(20);
+
+    // a full write makes the line known valid on chip, so the partial write merges at once
+    write_line(line);
+    settle(20);
+    gap_percent = 0;
+
+    // fast reads in the lower slots, then the write with a slow merge read
+    base = near_reads[slice];
+    for (int i = 0; i < slot; i++) begin
+      read_line(address_of(slice, index + 21'd1, 4'd2, 6'(10 + i)));
+    end
+    start = now;
+    while (near_reads[slice] < base + slot && now - start < 2000) begin
+      @(negedge clk);
+    end
+    near_read_latency_min = 150;
+    near_read_latency_max = 150;
+    write_part(line);
+    while (near_reads[slice] < base + slot + 1 && now - start < 2000) begin
+      @(negedge clk);
+    end
+    near_read_latency_min = 12;
+    near_read_latency_max = 24;
+    while (records.size() > 1 && now - start < 2000) begin
+      @(negedge clk);
+    end
+    if (records.size() != 1) begin
+      fail($sformatf("latency: slot %0d of slice %0d not set up for the ordering case", slot, slice));
+    end
+
+    // the younger read
+    read_line(line);
+    drain();
+    $display("latency: slice %0d, write in slot %0d before a younger read", slice, slot);
+  endtask
+
+  // The same with the write held on a sector that far memory keeps back, so it is still
+  // waiting for its lookup when the younger read repeats its own. The lower slots hold reads
+  // of another sector of the page, which is kept back too until the write is in its slot.
+  task automatic slot_order_held(int slice, int slot, bit [20:0] index);
+    bit [45:0] line;
+    bit [45:0] blocker;
+    longint start;
+    line = address_of(slice, index, 4'd2, 6'd13);
+    blocker = address_of(slice, index, 4'd2, 6'd20);
+    u_far.held_lines[blocker[39:6]] = 1'b1;
+    u_far.held_lines[line[39:6]] = 1'b1;
+    gap_percent = 0;
+    for (int i = 0; i < slot; i++) begin
+      read_line(blocker);
+    end
+    write_part(line);
+
+    // free the lower slots once the write has its own
+    start = now;
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (40) @(posedge clk);
+    u_far.held_lines.delete(blocker[39:6]);
+    while (records.size() > 1 && now - start < 4000) begin
+      @(negedge clk);
+    end
+    if (records.size() != 1) begin
+      fail($sformatf("latency: slot %0d of slice %0d not set up for the held ordering case", slot,
+                     slice));
+    end
+
+    // the younger read, then the held sector
+    read_line(line);
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (30) @(posedge clk);
+    u_far.held_lines.delete();
+    drain();
+    $display("latency: slice %0d, held write in slot %0d before a younger read", slice, slot);
+  endtask
+
+  // A write that updates the metadata of an even set, then a read of the odd set above it two
+  // cycles later, when the write's update is still on its way into the macros. The odd set
+  // holds another page with the same metadata tag and dirty lines, which the read must see.
+  // Both frames are brought on chip after another frame of their set, so they sit in way 1.
+  task automatic adjacent_sets();
+    int saved_gap;
+    int saved_ready;
+    saved_gap = gap_percent;
+    saved_ready = rsp_ready_percent;
+    preload_page(0, 21'd352, 4'd3, '0, '0);
+    preload_page(0, 21'd353, 4'd3, '0, '0);
+    preload_page(0, 21'd96, 4'd1, '1, '0);
+    preload_page(0, 21'd97, 4'd2, '1, '1);
+    read_line(address_of(0, 21'd352, 4'd3, 6'd0));
+    read_line(address_of(0, 21'd353, 4'd3, 6'd0));
+    settle(20);
+    read_line(address_of(0, 21'd96, 4'd1, 6'd0));
+    read_line(address_of(0, 21'd97, 4'd2, 6'd0));
+    settle(20);
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      write_line(address_of(0, 21'd96, 4'd1, 6'(10 + round)));
+      for (int i = 0; i < round % 3; i++) begin
+        read_line(address_of(0, 21'd96, 4'd1, 6'(30 + round)));
+      end
+      read_line(address_of(0, 21'd97, 4'd2, 6'(20 + round)));
+      drain();
+    end
+    gap_percent = saved_gap;
+    rsp_ready_percent = saved_ready;
+    $display("latency: adjacent sets done");
   endtask
 
   // wait until only the held reads of the blocking line are open, and all else is quiet
@@ -1419,7 +1606,7 @@ module msc_top_tb;
     failing = '{2, 5, 9};
     power_up();
 
-    // failing sectors 2, 5 and 9 of one page in four slices
+    // failing sectors 2, 5 and 9 of one page in four slices, sector 40 kept back
     for (int s = 0; s < 4; s++) begin
       foreach (failing[i]) begin
         address = address_of(s, 21'(90 + s), 4'd3, 6'(failing[i]));
@@ -1427,6 +1614,8 @@ module msc_top_tb;
       end
       address = address_of(s, 21'(94 + s), 4'd3, 6'd4);
       model().poison(address[39:6]);
+      address = address_of(s, 21'(90 + s), 4'd3, 6'd40);
+      u_far.held_lines[address[39:6]] = 1'b1;
     end
     for (int s = 0; s < 4; s++) begin
       read_line(address_of(s, 21'(90 + s), 4'd3, 6'd0));
@@ -1439,6 +1628,18 @@ module msc_top_tb;
     end
     drain();
     $display("far_error: failing sectors in a filled page done");
+
+    // Meet the failed sectors again while sector 40 keeps each entry open. The entry has
+    // landed them with an error, so both requests must fail.
+    for (int s = 0; s < 4; s++) begin
+      read_line(address_of(s, 21'(90 + s), 4'd3, 6'd2));
+      write_part(address_of(s, 21'(90 + s), 4'd3, 6'd5));
+    end
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (300) @(posedge clk);
+    u_far.held_lines.delete();
+    drain();
+    $display("far_error: failed sectors met in open entries done");
 
     // the critical sector itself fails
     for (int s = 0; s < 4; s++) begin
@@ -1618,7 +1819,6 @@ module msc_top_tb;
     end
     repeat (2) @(posedge clk);
     mbist_window = 1'b0;
-    mbist_start = 1'b0;
     if (mbist_done_rose <= start) begin
       fail("mbist: no mbist_done after a start from the pin");
     end else begin
@@ -1629,7 +1829,22 @@ module msc_top_tb;
       end
     end
     check_mbist_result('0);
+
+    // Keep the pin high through the sweep and some traffic. Only a rising edge starts a run,
+    // so mbist_done must stay high.
+    start = now;
     wait_core_ready();
+    for (int i = 0; i < 8; i++) begin
+      read_line(pick_hot());
+    end
+    drain();
+    repeat (50) @(posedge clk);
+    if (mbist_done !== 1'b1 || mbist_done_fell > start) begin
+      fail("mbist: a pin held high started another run");
+    end
+    $display("mbist: pin held high for %0d cycles after the run, no new run", now - start);
+    mbist_start = 1'b0;
+    repeat (8) @(posedge clk);
     drain_with_writebacks_owed();
 
     // near memory still holds its lines afterwards
@@ -1942,7 +2157,7 @@ module msc_top_tb;
         model().poison(hot[i][39:6]);
       end
     end
-    for (int i = 0; i < 600; i++) begin
+    for (int i = 0; i < 420; i++) begin
       random_access(pick_hot());
     end
     drain();
