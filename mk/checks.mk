@@ -6,8 +6,8 @@ CASES := tests/cases
 # Simulator command from the tool include
 XCHECK_SIMULATOR = $(SIM)
 
-.PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing counter-test \
-	counter-test-selftest
+.PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing flat-timing-selftest \
+	counter-test counter-test-selftest
 
 # Four-state run of the top, RTL or the netlists in XCHECK_NETLISTS
 xcheck:
@@ -78,6 +78,18 @@ scan-sim-selftest:
 		--out $(CHECKS_BUILD)/scan/selftest_enable $(CASES)/scan_no_enable/scan_small.v; \
 	expect long-chain 1 "over the limit of 2" scripts/scan_shift.sh --top scan_small --limit 2 \
 		--out $(CHECKS_BUILD)/scan/selftest_limit $(CASES)/scan_small/scan_small.v; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# A build without the final netlists must fail, and so must a corner that the kit lacks
+flat-timing-selftest:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing_selftest
+	@passed=0; failed=0; \
+	expect() { $(expect_check); }; \
+	expect missing-build 1 "flat-timing: FAIL missing input" env FLAT_BUILD=$(CHECKS_BUILD)/flat_timing_selftest \
+		FLAT_OUT=$(CHECKS_BUILD)/flat_timing_selftest $(FLAT_TIMING_SHELL) scripts/flat_timing.tcl; \
+	expect unknown-corner 1 "flat-timing: FAIL unknown corner typical" env FLAT_CORNER=typical \
+		FLAT_OUT=$(CHECKS_BUILD)/flat_timing_selftest $(FLAT_TIMING_SHELL) scripts/flat_timing.tcl; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
