@@ -63,4 +63,4 @@ top-38,2026-12-23,msc_top,place,-226.7,-3266.9,6.9,,,7392.8,49015,85 decision re
 top-39,2026-12-23,msc_top,final,-21.0,-4094.5,-51.5,3089,0,8399.8,61524,hand-off run on the RTL of commit c4fa8db with the slice of slice-23; placement -141.6 ps (calibrated wires) and tree -283.1 ps; routed -218.1 ps before and -28.9 ps after the routed clock repair (skew 154.6 ps); ECO -21.0 ps setup and -51.5 ps hold (BC -43.1 ps) on the near-memory inputs into slice 7; router clean; SLVT 19.1%
 top-40,2026-12-23,msc_top,signoff,-19.0,-2993.0,-54.3,,0,8399.8,61524,whole sign-off of top-39; only the near-memory feedthroughs miss (setup -19.0 ps into slice 6 and hold -54.3 ps SS and -44.1 ps FF into slice 7); DRC (475 of 2375 windows) LVS crossings grid power electrical corners bench and coverage pass; gate-level runs stopped at time 0 on the slice's evictor assertion (fixed after); the placement legality check stopped inside the tool; IR drop and routing checks had not finished when the figures were taken
 top-41,2026-12-23,msc_top,eco,-49.8,-1112.3,-41.8,396,0,8603.6,63485,slice clocks balanced at the tree stage (pins 378 to 410 ps against an aim of 385) and trimmed after routing (commit cdaf092) on the placement of top-39; tree stage -193.9 ps against -283.1; the routed clock repair moved the top registers 32 ps earlier and the slices by up to 58 ps so setup missed into slice 0 (-49.8 ps) and hold into slice 6 (-41.8 ps FF); not adopted
-top-42,2026-12-23,msc_top,signoff,-19.0,-2993.0,-54.3,,0,8399.8,61524,whole sign-off of the layout of top-39 at commit 404df9d in all three modes; slack as in top-40 (near-memory feedthroughs only); gate-level runs 24 of 24; IR drop 6.06% VDD and 7.30% VSS against 2.25%; DRC (475 of 2375 windows) LVS crossings grid power electrical corners macros bench and coverage pass; routing check passes when run alone on the same layout; the constraint audits had not ended when recorded
+top-42,2026-12-23,msc_top,signoff,-19.0,-2993.0,-54.3,,0,8399.8,61524,whole sign-off of the layout of top-39 at commit 404df9d in all three modes; slack as in top-40 (near-memory feedthroughs only); gate-level runs 24 of 24; IR drop 6.06% VDD and 7.30% VSS against 2.25%; DRC (475 of 2375 windows) LVS crossings grid power electrical corners macros bench and coverage pass; routing check passes when run alone on the same layout; the whole run ended in SIGNOFF FAIL on levels (stale slice report) and record (no --record) besides the listed items

@@ -65,10 +65,11 @@ each needs a new top layout.
 The whole run queued its routing check behind the timing audits, so the
 check ran alone on the same layout and commit (excerpt
 ``runs/excerpts/top-42-routing.txt``): the router's checker and the trace
-of every net pass, 2.31 m of signal wire. The audits of the constraints
-(the sdc, constrained and exceptions checks) took over 30 minutes each per
-mode and had not ended when this record was written, so those checks and the
-run's verdict are missing. They passed in the early runs of CI.
+of every net pass, 2.31 m of signal wire. The whole run
+ended after 4.4 hours in SIGNOFF FAIL: sdc, constrained, exceptions, clocks
+and routing pass; levels fails because the slice's report (run slice-23)
+predates the slice RTL change of commit 228efb7, and record fails because
+``runs/signoff.csv`` has no row for the top (the run had no ``--record``).
 
 Not run again here: the slice's whole sign-off, whose layout (run slice-23)
 is unchanged.

@@ -26,10 +26,9 @@ The RTL is frozen at commit 228efb7 (see the specification, RTL freeze), and
 the testbench figures come from commit 51d166a. Layout figures name their run,
 and `runs/runs.csv` says which RTL each run used; figures marked sign-off are
 those of the sign-off command. The hand-off layout of the top is that of run
-top-39, judged by the whole sign-off run top-42 at commit 404df9d. That run's
-routing check passed in a run of its own on the same layout; its constraint
-audits (behind the sdc, constrained and exceptions checks) were still running
-when these figures were taken.
+top-39, judged by the whole sign-off run top-42 at commit 404df9d, which
+ended in SIGNOFF FAIL after 4.4 hours (20 checks pass, routing, sdc,
+constrained, exceptions and clocks among them).
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -114,8 +113,11 @@ Open (each stands in `signoff/pending` with its figure):
   on a loaded machine, at the limit of 40 s; the random run was cut from
   600 to 420 accesses to pay for the new checks.
 
-- The whole sign-off run top-42 had not ended when these figures were taken:
-  its constraint audits were still running, so it has no verdict yet.
+- Run top-42 also failed the levels check, because the slice's sign-off
+  report (slice-23) predates the last slice RTL change (commit 228efb7), and
+  the record check, because the top's figures were not yet written to
+  `runs/signoff.csv` with `--record`. A new whole slice run and a top run
+  with `--record` close both.
 
 Neither level is signed off.
 
