@@ -10,5 +10,5 @@ signoff:
 	  flat-timing "$(MAKE) flat-timing" \
 	  xcheck "$(MAKE) xcheck" \
 	  scan-sim-slice "$(MAKE) scan-sim-slice NETLIST=$(SLICE_BUILD)/final/msc_slice.v" \
-	  floorplan-check "$(MAKE) check-floorplan check-channels check-slvt" \
+	  floorplan-check "$(MAKE) check-floorplan check-channels check-slvt check-bumps" \
 	  ir-split "$(MAKE) check-ir-split"

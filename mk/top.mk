@@ -135,7 +135,7 @@ $(TOP_BUILD)/final/msc_top.gds: $(TOP_BUILD)/final/inputs.sha256
 	cat $(@D)/reports/summary.rpt
 
 # Floorplan, scan, SLVT and channel checks on the placed levels
-.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-ir-split \
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-ir-split check-bumps \
 	check-floorplan-selftest
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -153,6 +153,10 @@ check-channels: $(TOP_BUILD)/place/3_place.def
 
 check-slvt: $(SLICE_BUILD)/place/msc_slice.def $(TOP_BUILD)/place/3_place.def
 	status=0; for design in $^; do python3 scripts/check_slvt.py $$design || status=1; done; exit $$status
+
+# The bumps' supply points of the sign-off configuration against the routed top's M9 straps
+check-bumps: $(TOP_BUILD)/final/msc_top.def
+	python3 scripts/bump_sources.py --def $<
 
 # Static drop of both levels together, from their sign-off reports
 check-ir-split:
@@ -190,5 +194,11 @@ check-floorplan-selftest:
 		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_over.json; \
 	expect ir-split-missing 2 "has no ir_drop_pct figure" python3 scripts/check_ir_split.py \
 		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_missing.json; \
+	expect bumps-good 0 "VSS: 475 points read against 78 M9 stripes" \
+		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/bumps/good.def; \
+	expect bumps-moved-strap 1 "VDD point (13.08, 18.0) lies on no M9 stripe of VDD" \
+		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/bumps/moved.def; \
+	expect bumps-no-grid 1 "no M9 stripe of VDD" \
+		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/floorplan_top_good.def; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
