@@ -845,6 +845,24 @@ module msc_top_tb;
     end
   end
 
+  // frames of one slice that must see no near command while armed
+  bit near_quiet_armed = 1'b0;
+  int near_quiet_slice;
+  bit [20:0] near_quiet_frames[$];
+  string near_quiet_reason;
+
+  always @(posedge clk) begin
+    if (near_quiet_armed && near_cmd_valid[near_quiet_slice]) begin
+      foreach (near_quiet_frames[i]) begin
+        if (near_cmd_addr[near_quiet_slice*34 + 12 +: 21] == near_quiet_frames[i]) begin
+          fail($sformatf("near command (write %0d) to frame %0d of slice %0d %s",
+                         near_cmd_write[near_quiet_slice], near_quiet_frames[i], near_quiet_slice,
+                         near_quiet_reason));
+        end
+      end
+    end
+  end
+
   // port activity in a measuring window
   bit measuring;
   int request_stalls;
@@ -1214,6 +1232,7 @@ module msc_top_tb;
     slot_order(0, 6, 21'd480);
     slot_order_held(7, 5, 21'd488);
     adjacent_sets();
+    both_ways_held();
 
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
     $display("FIGURE fill_rsp_cycles %0d", fill_worst);
@@ -1356,6 +1375,52 @@ module msc_top_tb;
     gap_percent = saved_gap;
     rsp_ready_percent = saved_ready;
     $display("latency: adjacent sets done");
+  endtask
+
+  // Page misses on two frames of each of two sets in slice 0, their critical sectors kept
+  // back, so both ways of both sets stay held. Both way-0 frames open first, so the way-1
+  // frames take the third and fourth in-flight entries. A metadata miss on a third frame of
+  // each set must then wait without a near command until an entry of its set retires.
+  task automatic both_ways_held();
+    bit [20:0] sets[2];
+    bit [45:0] address;
+    longint start;
+    sets = '{21'd120, 21'd121};
+    settle(20);
+    gap_percent = 0;
+    for (int way = 0; way < 2; way++) begin
+      foreach (sets[k]) begin
+        address = address_of(0, sets[k] + 21'(way * 256), 4'd5, 6'(3 + 2 * k + way));
+        u_far.held_lines[address[39:6]] = 1'b1;
+        read_line(address);
+      end
+    end
+    start = now;
+    while (u_far.held_reads() < 4 && now - start < 2000) begin
+      @(negedge clk);
+    end
+    if (u_far.held_reads() < 4) begin
+      fail($sformatf("latency: only %0d of 4 page misses on two full sets reached far memory",
+                     u_far.held_reads()));
+    end
+
+    // the third frames, watched while their sets stay full
+    near_quiet_slice = 0;
+    near_quiet_reason = "while both ways of its set are held by open entries";
+    near_quiet_frames.delete();
+    foreach (sets[k]) begin
+      near_quiet_frames.push_back(sets[k] + 21'd512);
+    end
+    near_quiet_armed = 1'b1;
+    foreach (sets[k]) begin
+      read_line(address_of(0, sets[k] + 21'd512, 4'd5, 6'd40));
+    end
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (150) @(posedge clk);
+    near_quiet_armed = 1'b0;
+    u_far.held_lines.delete();
+    drain();
+    $display("latency: third frames waited on two full sets");
   endtask
 
   // wait until only the held reads of the blocking line are open, and all else is quiet
