@@ -33,6 +33,11 @@ module msc_far_model (
   bit in_order = 1'b0;
   bit held_lines[line_t];
 
+  // first sector read of one page, for ordering checks
+  bit [27:0] read_watch_page;
+  bit read_watch_armed = 1'b0;
+  longint read_watch_cycle = -1;
+
   // counts
   int reads;
   int writes;
@@ -126,6 +131,9 @@ module msc_far_model (
       entry.due = now + pick(delay_min, delay_max);
       pending.push_back(entry);
       reads++;
+      if (read_watch_armed && read_watch_cycle < 0 && page == read_watch_page) begin
+        read_watch_cycle = now;
+      end
     end else if (opcode == FAR_OP_WRITE_SECTOR) begin
       request_open = 1'b1;
       request_beats = 0;

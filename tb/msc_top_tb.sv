@@ -1233,6 +1233,7 @@ module msc_top_tb;
     slot_order_held(7, 5, 21'd488);
     adjacent_sets();
     both_ways_held();
+    frame_order_without_credits();
 
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
     $display("FIGURE fill_rsp_cycles %0d", fill_worst);
@@ -1421,6 +1422,87 @@ module msc_top_tb;
     u_far.held_lines.delete();
     drain();
     $display("latency: third frames waited on two full sets");
+  endtask
+
+  // An older read hit in slot 3 of slice 0 waits for near credits, which come back only
+  // after 400 cycles. A younger page miss on its frame then takes slot 2 and must not open
+  // its entry, and so must not reach far memory, before the read has issued its near command.
+  // Sector misses held by far memory keep slots 0 to 2 taken while the older read arrives.
+  task automatic frame_order_without_credits();
+    bit [20:0] frame;
+    bit [20:0] other;
+    bit [45:0] blocker;
+    bit [45:0] spare;
+    longint start;
+    frame = 21'd140;
+    other = 21'd143;
+    preload_page(0, frame, 4'd3, '1, '0);
+    preload_page(0, other, 4'd3, '1, '0);
+    preload_page(0, 21'd141, 4'd3, ~(64'd1 << 9), '0);
+    preload_page(0, 21'd142, 4'd3, ~(64'd1 << 9), '0);
+    read_line(address_of(0, frame, 4'd3, 6'd0));
+    read_line(address_of(0, other, 4'd3, 6'd0));
+    settle(20);
+
+    // slots 0 to 2
+    gap_percent = 0;
+    blocker = address_of(0, 21'd141, 4'd3, 6'd9);
+    spare = address_of(0, 21'd142, 4'd3, 6'd9);
+    u_far.held_lines[blocker[39:6]] = 1'b1;
+    u_far.held_lines[spare[39:6]] = 1'b1;
+    read_line(blocker);
+    read_line(blocker);
+    read_line(spare);
+    start = now;
+    while ((u_far.held_reads() < 2 || !near_idle()) && now - start < 2000) begin
+      @(negedge clk);
+    end
+
+    // use up the credits with full-line writes to another frame
+    near_credit_delay_min = 400;
+    near_credit_delay_max = 400;
+    for (int sector = 1; sector <= NEAR_CMD_CREDITS; sector++) begin
+      write_line(address_of(0, other, 4'd3, 6'(sector)));
+    end
+    do @(negedge clk);
+    while ((pending_requests.size() > 0 || host_req_valid || records.size() > 3) && now - start < 3000);
+    repeat (20) @(posedge clk);
+
+    // the older read in slot 3, then slot 2 freed for the page miss
+    near_watch_addr = {1'b0, frame, 6'd0, 6'd0};
+    near_watch_cycle = -1;
+    near_watch_slice = 0;
+    read_line(address_of(0, frame, 4'd3, 6'd0));
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (20) @(posedge clk);
+    u_far.held_lines.delete(spare[39:6]);
+    while (records.size() > 3 && now - start < 4000) begin
+      @(negedge clk);
+    end
+    if (records.size() != 3 || near_watch_cycle >= 0) begin
+      fail("latency: slice 0 not set up for the frame order case without credits");
+    end
+    u_far.read_watch_page = {4'd4, frame_of(0, frame)};
+    u_far.read_watch_cycle = -1;
+    u_far.read_watch_armed = 1'b1;
+    read_line(address_of(0, frame, 4'd4, 6'd5));
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (100) @(posedge clk);
+    near_credit_delay_min = 1;
+    near_credit_delay_max = 4;
+    u_far.held_lines.delete();
+    drain();
+    near_watch_slice = -1;
+    u_far.read_watch_armed = 1'b0;
+    if (u_far.read_watch_cycle < 0) begin
+      fail("latency: page miss behind a read waiting for credits never reached far memory");
+    end else if (near_watch_cycle < 0 || near_watch_cycle > u_far.read_watch_cycle) begin
+      fail($sformatf("latency: page miss reached far memory in cycle %0d, before the older read of its frame issued its near command (%s)",
+                     u_far.read_watch_cycle,
+                     (near_watch_cycle < 0) ? "never seen" : $sformatf("cycle %0d", near_watch_cycle)));
+    end
+    $display("latency: frame order without credits, near read in cycle %0d, far read in cycle %0d",
+             near_watch_cycle, u_far.read_watch_cycle);
   endtask
 
   // wait until only the held reads of the blocking line are open, and all else is quiet
