@@ -20,9 +20,9 @@ TOP_FLOORPLAN_SCRIPTS := $(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/pdn.tcl
 # Each stage's settings for the layout tool come from the tool include's hook folder.
 TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/top/picture.tcl \
 	$(wildcard $(LAYOUT_HOOKS)/top_place*.tcl)
-TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl $(wildcard $(LAYOUT_HOOKS)/top_cts*.tcl)
+TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_cts*.tcl)
 TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl $(wildcard $(LAYOUT_HOOKS)/top_route*.tcl)
-TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
+TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
 TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/merge_gds.py flow/top/layout_picture.py
 
 # Slice views: the routed slice's once they exist, else the floorplan abstract without timing

@@ -38,6 +38,17 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 repair_clock_nets
 
+# Give each slice a feed of its own from the root, reaching the aim at the slow corner
+source $flow_dir/slice_clocks.tcl
+build_slice_clock_feeds [get_full_name $root]
+set ::slice_feed_estimate {set_wire_rc -clock -layer $::clock_wire_layer; estimate_parasitics -placement}
+estimate_slice_feed_parasitics
+set feed_aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
+puts [format "Slice feeds: aim %.1f ps at WC" $feed_aim]
+trim_slice_feeds WC [dict create 0 $feed_aim 1 $feed_aim 2 $feed_aim 3 $feed_aim 4 $feed_aim 5 $feed_aim \
+    6 $feed_aim 7 $feed_aim] $slice_feed_tolerance 1
+hold_slice_feeds
+
 # Buffer scan_en and test_mode along the row
 free_test_ports
 repair_design
@@ -81,6 +92,7 @@ write_def $stage_dir/4_cts.def
 report_clock_skew -digits 1 > $report_dir/skew.rpt
 report_clock_latency -digits 1 > $report_dir/latency.rpt
 report_slice_clocks $report_dir/slice_clocks.rpt
+report_slice_feeds $report_dir/slice_feeds.rpt
 foreach corner $corners {
     report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths_$corner.rpt

@@ -35,6 +35,41 @@ if {!$::eco_done} {
 }
 check_placement -verbose
 
+write_db $stage_dir/5_eco_repaired.odb
+
+# Trim the slices' feeds by threshold voltage on the extracted wires, which keeps every wire
+source $flow_dir/slice_clocks.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/trim.spef
+read_spef $stage_dir/trim.spef
+set feed_aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
+puts [format "Slice feeds: aim %.1f ps at WC after the routed repair" $feed_aim]
+unset -nocomplain ::slice_feed_estimate
+trim_slice_feeds WC [dict create 0 $feed_aim 1 $feed_aim 2 $feed_aim 3 $feed_aim 4 $feed_aim 5 $feed_aim \
+    6 $feed_aim 7 $feed_aim] $slice_feed_tolerance 0
+
+# Trim each slice's feed for the most slack on its own paths
+trim_slice_windows 16
+
+# Repair hold, then setup, around the trimmed feeds, and route the changes
+# The routed repair above takes back every round in which the near-memory ports, which no cell can
+# mend, lose slack, so the far-memory inputs keep hold misses of up to 20 ps.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 3
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $filler_cells
+global_connect
+
+# Trim the feeds again on the new routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/trim.spef
+read_spef $stage_dir/trim.spef
+trim_slice_windows 16
+
 # Count what the router left, where it wrote a report
 set violations "not measured"
 if {[file exists $report_dir/route_drc.rpt]} {
@@ -56,6 +91,7 @@ read_constraints
 read_spef $stage_dir/5_eco.spef
 report_stage $report_dir/summary.rpt $violations
 report_slice_clocks $report_dir/slice_clocks.rpt
+report_slice_feeds $report_dir/slice_feeds.rpt
 foreach corner $corners {
     report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths_$corner.rpt

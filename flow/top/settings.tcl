@@ -105,6 +105,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_sink_slew 60
+# Slice feeds: cell, the longest wire between stages (um) and the trim's tolerance (ps)
+set slice_feed_buffer BUFx12f_ASAP7_75t_L
+set slice_feed_spacing 80.0
+set slice_feed_tolerance 4.0
+set slice_window_limit 30.0
 
 # SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
 # The limit is 28% of cells; 24% at placement leaves four points for the tree, hold and ECO cells.
