@@ -101,7 +101,7 @@ proc build_slice_clock_feeds {root_name} {
             $inst setLocation [expr {int($x)}] $root_y
             $inst setPlacementStatus PLACED
             [$inst findITerm A] connect $net
-            set net [odb::dbNet_create $block slice_clock_feed_${index}_$stage]
+            set net [odb::dbNet_create $block slice_clock_${index}_$stage]
             $net setSigType CLOCK
             [$inst findITerm Y] connect $net
         }
@@ -129,14 +129,14 @@ proc add_feed_stage {index} {
         set inst [lindex $cells $stage]
         $inst rename slice_clock_feed_${index}_[expr {$stage + 1}]
         set net [[$inst findITerm Y] getNet]
-        $net rename slice_clock_feed_${index}_[expr {$stage + 1}]
+        $net rename slice_clock_${index}_[expr {$stage + 1}]
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $slice_feed_buffer] slice_clock_feed_${index}_0]
     lassign [$head getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $source
-    set net [odb::dbNet_create $block slice_clock_feed_${index}_0]
+    set net [odb::dbNet_create $block slice_clock_${index}_0]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $input connect $net
