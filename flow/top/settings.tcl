@@ -109,7 +109,6 @@ set clock_max_sink_slew 60
 set slice_feed_buffer BUFx12f_ASAP7_75t_L
 set slice_feed_spacing 80.0
 set slice_feed_tolerance 4.0
-set slice_window_limit 30.0
 
 # SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
 # The limit is 28% of cells; 24% at placement leaves four points for the tree, hold and ECO cells.

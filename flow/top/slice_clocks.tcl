@@ -231,41 +231,6 @@ proc worst_slack_ps {corner delay args} {
     return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
-# Aims that put each slice's clock in the middle of the window that its ports leave
-# Moving a slice's pin later by d ps at the slow corner gives paths into it d ps more setup slack and
-# d less hold slack there, and about ratio x d less at the fast corner, where ratio is the pin's fast
-# arrival over its slow one; paths out of it move the other way. Each slice is moved to the middle
-# of the shifts that keep all those slacks positive, by at most limit ps.
-proc slice_window_aims {limit} {
-    set aims [dict create]
-    for {set index 0} {$index < 8} {incr index} {
-        set slow [clock_arrival u_slice_$index/clk WC]
-        set ratio [expr {[clock_arrival u_slice_$index/clk BC] / $slow}]
-        set inputs [get_pins -filter "direction==input" u_slice_$index/*]
-        set clock [get_pins u_slice_$index/clk]
-        set lows {}
-        set highs {}
-        set value [worst_slack_ps WC max -to $inputs]
-        if {$value ne ""} { lappend lows [expr {-$value}] }
-        set value [worst_slack_ps BC min -to $inputs]
-        if {$value ne ""} { lappend highs [expr {$value / $ratio}] }
-        set value [worst_slack_ps WC min -to $inputs]
-        if {$value ne ""} { lappend highs $value }
-        set value [worst_slack_ps WC max -from $clock]
-        if {$value ne ""} { lappend highs $value }
-        set value [worst_slack_ps BC min -from $clock]
-        if {$value ne ""} { lappend lows [expr {-$value / $ratio}] }
-        set value [worst_slack_ps WC min -from $clock]
-        if {$value ne ""} { lappend lows [expr {-$value}] }
-        set low [tcl::mathfunc::max {*}$lows]
-        set high [tcl::mathfunc::min {*}$highs]
-        set shift [expr {max(-$limit, min($limit, ($low + $high) / 2.0))}]
-        puts [format "Slice windows: u_slice_%d shifts from %+.1f to %+.1f ps, moved %+.1f ps" $index $low $high $shift]
-        dict set aims $index [expr {$slow + $shift}]
-    }
-    return $aims
-}
-
 # Slacks of the paths into and out of one slice, in ps: setup and hold at each corner
 proc slice_port_slacks {index} {
     set inputs [get_pins -filter "direction==input" u_slice_$index/*]
