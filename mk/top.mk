@@ -194,9 +194,9 @@ check-floorplan-selftest:
 		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_over.json; \
 	expect ir-split-missing 2 "has no ir_drop_pct figure" python3 scripts/check_ir_split.py \
 		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_missing.json; \
-	expect bumps-good 0 "VSS: 475 points read against 78 M9 stripes" \
+	expect bumps-good 0 "VSS: 1425 points read against 156 M9 stripes" \
 		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/bumps/good.def; \
-	expect bumps-moved-strap 1 "VDD point (13.08, 18.0) lies on no M9 stripe of VDD" \
+	expect bumps-moved-strap 1 "VDD point (16.08, 18.0) lies on no M9 stripe of VDD" \
 		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/bumps/moved.def; \
 	expect bumps-no-grid 1 "no M9 stripe of VDD" \
 		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/floorplan_top_good.def; \

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Supply points of the top's bumps for the sign-off configuration.
 
-Prints the [power] table of the top's sign-off configuration: each bump is a pad of PAD_UM
-over one M9 strap of its own rail, and feeds that strap at POINTS points spread along the
-part of the strap that the pad covers. The bumps of each rail stand on a grid of BUMP_PITCH_UM,
-in rows at y = 24 + 48j um; VDD bumps sit on the VDD straps at x = VDD_FIRST_X + 48i um and VSS
-bumps on the VSS straps at x = VSS_FIRST_X + 48i um, within the die.
+Prints the [power] table of the top's sign-off configuration: each bump is a pad of PAD_UM that
+lands on every M9 strap of its own rail lying wholly under it, and feeds each such strap at
+POINTS points spread along the part of the strap that the pad covers. The bumps of each rail
+stand on a grid of BUMP_PITCH_UM, in rows at y = 24 + 48j um; VDD pads are centred on the VDD
+straps at x = VDD_PAD_X + 48i um and VSS pads on the VSS straps at x = VSS_PAD_X + 48i um,
+within the die.
 
-The strap positions follow the top's power grid script (M9 straps 2 um wide, 12 um apart for
-each rail). With --def, the script reads the M9 stripes of a top DEF instead of printing, and
-fails unless every point lies on an M9 stripe of its own net.
+The strap positions follow the top's power grid script (M9 straps 2 um wide, 6 um apart for each
+rail, VDD at x = VDD_STRAP_X + 6k um and VSS at x = VSS_STRAP_X + 6k um). With --def, the script
+reads the M9 stripes of a top DEF instead of printing, and fails unless every point lies on an
+M9 stripe of its own net.
 
 Usage: bump_sources.py                 print the table
        bump_sources.py --def TOP.def   check every point against the DEF's M9 stripes
@@ -20,11 +22,16 @@ import sys
 DIE_WIDTH_UM = 942.408
 BUMP_PITCH_UM = 48.0
 ROWS_Y_UM = [24.0 + BUMP_PITCH_UM * j for j in range(5)]
-VDD_FIRST_X = 13.08
-VSS_FIRST_X = 31.08
+STRAP_PITCH_UM = 6.0
+STRAP_WIDTH_UM = 2.0
+VDD_STRAP_X = 10.08
+VSS_STRAP_X = 7.08
+VDD_PAD_X = 16.08
+VSS_PAD_X = 37.08
 PAD_UM = 16.0
-POINTS = 5  # along the strap, from -6 to +6 um about the bump's centre
+POINTS = 5  # along each strap, from -6 to +6 um about the bump's centre
 EDGE_UM = 4.0  # a bump's pad stays this far inside the die
+STRAP_EDGE_UM = 6.0  # the grid's first and last straps stand this far inside the die
 
 
 def bumps(first_x):
@@ -36,20 +43,38 @@ def bumps(first_x):
     return [(x, y) for y in ROWS_Y_UM for x in xs]
 
 
-def points(first_x):
+def straps(pad_x, strap_x):
+    """Centres of the straps of one rail that lie wholly under a pad at pad_x."""
+    reach = (PAD_UM - STRAP_WIDTH_UM) / 2
+    first = strap_x + STRAP_PITCH_UM * round((pad_x - reach - strap_x) / STRAP_PITCH_UM - 0.5 + 1e-9)
+    out = []
+    x = first
+    while x <= pad_x + reach + 1e-9:
+        inside = STRAP_EDGE_UM + STRAP_WIDTH_UM / 2 - 1e-9 <= x <= DIE_WIDTH_UM - STRAP_EDGE_UM - STRAP_WIDTH_UM / 2 + 1e-9
+        if x >= pad_x - reach - 1e-9 and inside:
+            out.append(round(x, 3))
+        x += STRAP_PITCH_UM
+    return out
+
+
+def points(pad_first, strap_first):
     half = (PAD_UM / 2) - 2.0
     step = 2 * half / (POINTS - 1)
     out = []
-    for x, y in bumps(first_x):
-        for k in range(POINTS):
-            out.append((x, round(y - half + k * step, 3)))
+    for x, y in bumps(pad_first):
+        for strap in straps(x, strap_first):
+            for k in range(POINTS):
+                out.append((strap, round(y - half + k * step, 3)))
     return out
+
+
+RAILS = (("VDD", VDD_PAD_X, VDD_STRAP_X), ("VSS", VSS_PAD_X, VSS_STRAP_X))
 
 
 def table():
     lines = ["[power]"]
-    for net, first in (("VDD", VDD_FIRST_X), ("VSS", VSS_FIRST_X)):
-        pts = points(first)
+    for net, pad_first, strap_first in RAILS:
+        pts = points(pad_first, strap_first)
         lines.append(f"sources.{net} = [")
         for i in range(0, len(pts), 4):
             row = ", ".join(f'["M9", {x:.2f}, {y:.1f}]' for x, y in pts[i:i + 4])
@@ -88,16 +113,16 @@ def check(def_path):
         print(f"bump_sources: no UNITS line in {def_path}")
         return 1
     bad = 0
-    for net, first in (("VDD", VDD_FIRST_X), ("VSS", VSS_FIRST_X)):
+    for net, pad_first, strap_first in RAILS:
         if not stripes[net]:
             print(f"bump_sources: no M9 stripe of {net} in {def_path}")
             return 1
-        for x, y in points(first):
+        for x, y in points(pad_first, strap_first):
             xu, yu = x * units, y * units
             if not any(a <= xu <= c and b <= yu <= d for a, b, c, d in stripes[net]):
                 print(f"bump_sources: {net} point ({x}, {y}) lies on no M9 stripe of {net}")
                 bad += 1
-        print(f"bump_sources: {net}: {len(points(first))} points read against {len(stripes[net])} M9 stripes")
+        print(f"bump_sources: {net}: {len(points(pad_first, strap_first))} points read against {len(stripes[net])} M9 stripes")
     return 1 if bad else 0
 
 

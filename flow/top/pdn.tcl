@@ -17,9 +17,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the rails of the strip and the mesh over the whole die, M9 straps as the top's supply pins
-# M8 and M9 carry no signals, so their straps are as wide as the rules allow (2 um) and
-# stand 12 um apart for each rail: one sixth of each layer for each rail, where straps of 1.6 um
-# every 24 um (run top-42) left 6 to 7% of static drop under about 2.3 W/mm2.
+# M8 and M9 carry no signals, so their straps are as wide as the rules allow (2 um) and stand
+# at the wide-metal spacing of 1 um: two thirds of each layer, a third for each rail. Straps every
+# 12 um for each rail (run top-43) left 3.1% of static drop, most of it in spreading through the
+# mesh from the bump pads.
 # The rails rise to M7 in one stack, because M4 and M6 of the strip are kept for the buses.
 # The V6 and V8 arrays space their cuts wider than pdngen's default, which breaks the via
 # spacing rules.
@@ -27,8 +28,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}

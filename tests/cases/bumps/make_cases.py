@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the bump-source check's test DEFs (generated files, committed with this script).
 
-good.def: the M9 stripes of the top's power grid script (2 um wide, 12 um apart for each rail,
-VSS from x = 7.08 um, VDD from x = 13.08 um, over the die's height).
-moved.def: the same with the VDD stripe at x = 13.08 um moved to 18.08 um, which no VDD bump
+good.def: the M9 stripes of the top's power grid script (2 um wide, 6 um apart for each rail,
+VDD from x = 10.08 um, VSS from x = 7.08 um, over the die's height).
+moved.def: the same with the VDD stripe at x = 16.08 um moved to 19.58 um, which no VDD bump
 point may then lie on.
 """
 import os
@@ -22,7 +22,7 @@ def stripes(net, first, moved=None):
         word = "+ ROUTED" if first_line else "NEW"
         lines.append(f"      {word} M9 2000 + SHAPE STRIPE ( {xu} 1071 ) ( {xu} 241389 )")
         first_line = False
-        x += 12.0
+        x += 6.0
     lines[-1] += " ;"
     return lines
 
@@ -30,7 +30,7 @@ def stripes(net, first, moved=None):
 def write(name, moved=None):
     out = ["VERSION 5.8 ;", "DESIGN msc_top ;", "UNITS DISTANCE MICRONS 1000 ;",
            "DIEAREA ( 0 0 ) ( 942408 243540 ) ;", "SPECIALNETS 2 ;"]
-    out += stripes("VDD", 13.08, moved)
+    out += stripes("VDD", 10.08, moved)
     out += stripes("VSS", 7.08)
     out += ["END SPECIALNETS", "END DESIGN"]
     with open(os.path.join(HERE, name), "w") as f:
@@ -39,4 +39,4 @@ def write(name, moved=None):
 
 
 write("good.def")
-write("moved.def", moved=(13080, 18080))
+write("moved.def", moved=(16080, 19580))
