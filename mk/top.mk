@@ -21,15 +21,15 @@ TOP_FLOORPLAN_SCRIPTS := $(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/pdn.tcl
 TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/top/picture.tcl \
 	$(wildcard $(LAYOUT_HOOKS)/top_place*.tcl)
 TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_cts*.tcl)
-TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl $(wildcard $(LAYOUT_HOOKS)/top_route*.tcl)
-TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
-TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/merge_gds.py flow/top/layout_picture.py
+TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl flow/top/extract.tcl $(wildcard $(LAYOUT_HOOKS)/top_route*.tcl)
+TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
+TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/merge_gds.py flow/top/layout_picture.py
 
 # Slice views: the routed slice's once they exist, else the floorplan abstract without timing
 TOP_SLICE_ABSTRACT := $(firstword $(wildcard $(SLICE_BUILD)/final/msc_slice.lef) $(SLICE_BUILD)/floorplan/msc_slice.lef)
 TOP_SLICE_VIEWS := $(TOP_SLICE_ABSTRACT) $(wildcard $(SLICE_BUILD)/final/msc_slice_slow.lib $(SLICE_BUILD)/final/msc_slice_fast.lib)
 TOP_SLICE_GDS := $(SLICE_BUILD)/final/msc_slice.gds
-TOP_LAYOUT_VERSION := $(firstword $(LAYOUT)) --version
+TOP_LAYOUT_VERSION := $(firstword $(LAYOUT)) --version; openroad -version
 
 # Views for the checks and pictures
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -39,8 +39,7 @@ write_db $stage_dir/5_eco_repaired.odb
 
 # Trim the slices' feeds by threshold voltage on the extracted wires, which keeps every wire
 source $flow_dir/slice_clocks.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/trim.spef
+extract_wires $stage_dir/trim
 read_spef $stage_dir/trim.spef
 set feed_aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
 puts [format "Slice feeds: aim %.1f ps at WC after the routed repair" $feed_aim]
@@ -65,8 +64,7 @@ filler_placement $filler_cells
 global_connect
 
 # Trim the feeds again on the new routes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/trim.spef
+extract_wires $stage_dir/trim
 read_spef $stage_dir/trim.spef
 trim_slice_windows 16
 
@@ -84,8 +82,7 @@ write_db $stage_dir/5_eco.odb
 write_def $stage_dir/5_eco.def
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/5_eco.spef
+extract_wires $stage_dir/5_eco
 read_spef $stage_dir/5_eco.spef
 read_constraints
 read_spef $stage_dir/5_eco.spef

@@ -27,8 +27,7 @@ write_def $stage_dir/msc_top.def
 write_verilog -remove_cells [concat $tap_cell $filler_cells] $stage_dir/msc_top.v
 
 # Report timing at both corners on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/msc_top.spef
+extract_wires $stage_dir/msc_top
 read_spef $stage_dir/msc_top.spef
 read_constraints
 read_spef $stage_dir/msc_top.spef

@@ -70,9 +70,51 @@ proc report_slice_clocks {file_name} {
             puts $report [format "%s: %s at %.1f ps" $corner [get_full_name $pin] [clock_arrival $pin $corner]]
         }
     }
+    report_port_registers $report
     puts $report ""
     with_output_to_variable text { report_clock_skew -include_internal_latency -digits 1 }
     puts $report $text
     close $report
     puts "Slice clocks reported in $file_name"
+}
+
+# Write each corner's spread of clock arrival at the top's registers on port paths
+# Sign-off holds each of them within 30 ps or 5% of the period of their mean; the core reset
+# synchronizer's output register was 48 ps after it in run top-44.
+proc report_port_registers {report} {
+    global corners
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} continue
+        dict set clock_pins [get_full_name [$pin instance]] [get_full_name $pin]
+    }
+    set inputs [lmap port [get_ports -filter "direction==input"] {
+        if {[get_full_name $port] in {clk pclk}} continue
+        set port
+    }]
+    set names {}
+    set ends [concat [get_fanout -from $inputs -endpoints_only -flat] \
+        [get_fanin -to [get_ports -filter "direction==output"] -startpoints_only -flat]]
+    foreach pin $ends {
+        set inst [get_full_name [$pin instance]]
+        if {[dict exists $clock_pins $inst]} { lappend names [dict get $clock_pins $inst] }
+    }
+    set names [lsort -unique $names]
+    foreach corner $corners {
+        set times {}
+        foreach name $names {
+            set time [clock_arrival [get_pins $name] $corner]
+            if {$time ne ""} { lappend times [list $time $name] }
+        }
+        if {![llength $times]} {
+            puts $report "$corner: no port registers found"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 0 }]] / [llength $times]}]
+        set sorted [lsort -real -index 0 $times]
+        lassign [lindex $sorted 0] early early_name
+        lassign [lindex $sorted end] late late_name
+        puts $report [format "%s: port registers %d, mean %.1f ps, earliest %+.1f ps (%s), latest %+.1f ps (%s)" \
+            $corner [llength $times] $mean [expr {$early - $mean}] $early_name [expr {$late - $mean}] $late_name]
+    }
 }

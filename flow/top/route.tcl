@@ -80,8 +80,7 @@ write_db $stage_dir/5_route.odb
 write_def $stage_dir/5_route.def
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/5_route.spef
+extract_wires $stage_dir/5_route
 read_spef $stage_dir/5_route.spef
 read_constraints
 read_spef $stage_dir/5_route.spef

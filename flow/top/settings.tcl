@@ -106,8 +106,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_sink_slew 60
 # Slice feeds: cell, the longest wire between stages (um) and the trim's tolerance (ps)
+# Wire delay keeps its value at the fast corner while the cells' shrinks, so the long feeds of
+# slices 0, 1, 6 and 7, with stages of up to 80 um, came 20 ps late there (run top-45). Shorter
+# stages move their delay from wire to cells.
 set slice_feed_buffer BUFx12f_ASAP7_75t_L
-set slice_feed_spacing 80.0
+set slice_feed_spacing 60.0
 set slice_feed_tolerance 4.0
 
 # SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
@@ -237,6 +240,24 @@ proc set_route_adjustments {} {
 # estimates 0.173 fF/um over the shorter length. The estimates take 0.38 fF/um, the extracted value
 # over 1.5 times the length, and keep the platform's resistance.
 set signal_wire_rc {-resistance 3.23151E-02 -capacitance 0.38}
+
+# Extract a routed design's wires in OpenROAD, from a DEF written here, and write STEM.spef
+# The layout tool's own extraction splits long wires finely and leaves out coupling. On slice 0's
+# clock feed it gave 16 ps less delay at the fast corner than the sign-off's extraction (run top-45),
+# which is OpenROAD's, and each window trim that rests on it misses by as much.
+proc extract_wires {stem} {
+    global flow_dir thread_count
+    write_def $stem.extract.def
+    set command [list openroad -exit -no_splash -threads $thread_count $flow_dir/extract.tcl]
+    set ::env(EXTRACT_DEF) $stem.extract.def
+    set ::env(EXTRACT_SPEF) $stem.spef
+    if {[catch {exec {*}$command >& $stem.extract.log} message]} {
+        error "extraction failed, see $stem.extract.log: $message"
+    }
+    if {![file exists $stem.spef]} { error "extraction wrote no $stem.spef" }
+    file delete $stem.extract.def
+    puts "Extracted $stem.spef"
+}
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis of the mesh,
 # so they get the extraction rules' values.
