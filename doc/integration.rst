@@ -171,8 +171,9 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``. Each slice's
 supply pins are its M6 straps, which the top's M8 and M9 mesh reaches through
 via stacks on M7. The supplies enter the top through bumps on a 48 um grid
-for each rail, each a 16 um pad over one M9 strap of its rail, and the chip's
-bumps must land on those pads. The floorplan document gives their positions.
+for each rail, each a 16 um pad that lands on the three M9 straps of its rail
+under it, and the chip's bumps must land on those pads. The floorplan
+document gives their positions.
 
 The static drop inside the block is held to 3% per rail from those points,
 0.75% in each slice and 2.25% in the top. Drop in the package and the bumps

@@ -706,7 +706,7 @@ Power
 The slice grid uses M1 and M2 rails with straps on M5 and M6, and its M6
 straps are the slice's supply pins. The top's mesh is on M8 and M9, with via
 stacks through M7 onto the slices' M6 straps, and its M8 and M9 straps are
-2 um wide and 12 um apart for each rail. The supplies enter through 16 um bump
+2 um wide and 6 um apart for each rail. The supplies enter through 16 um bump
 pads on the M9 straps, on a 48 um grid for each rail.
 
 The static drop is 3% per rail, shared between the levels because their drops
