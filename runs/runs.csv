@@ -70,3 +70,6 @@ top-43,2026-12-24,msc_top,final,-37.3,-3033.6,-74.1,306,0,8522.9,61998,rebuilt f
 top-45,2026-12-24,msc_top,final,-13.4,-2220.3,-14.2,360,0,8636.9,60697,slice clock feeds (commit c6fd9bd) on the placement of top-43: tree stage -184.3 ps; routed -29.9 ps and hold -20.4 ps (FF -29.5 ps); ECO with feed trims by threshold voltage and an own hold and setup repair; hold at SS +13.1 ps and at FF -14.2 ps; only near-memory feedthroughs miss (slices 0 1 6 7 late at FF); SLVT 15.0%; the hand-off flow; the sign-off command's slack check alone: setup -7.1 ps at SS and hold -10.6 ps at TT and -26.0 ps at FF (57 of 63 items), electrical passes
 top-44,2026-12-24,msc_top,signoff,-18.8,-1821.0,-79.0,,0,8522.9,61998,whole sign-off of top-43 at commit e39ba45 with --record (4.4 h): SIGNOFF FAIL with 21 checks passing; drop 3.10% VDD and 3.05% VSS against 2.25% (6.06% and 7.30% in top-42); only near-memory feedthroughs miss timing (hold -79.0 ps SS and -54.1 ps FF into slice 7); clocks fails on one port register 48.4 ps after the mean; levels open on the slice's OPEN report; power 514.2 mW; DRC (475 of 2375 windows) LVS routing gatesim mutants pass
 slice-26,2026-12-24,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off of slice-24 with the testbench of commit ccf69ce and --record: SIGNOFF PASS with 27 checks (mutants 27 of 30 and 16 of 20 control; drop 0.525%; gate-level runs 24 of 24; DRC and LVS clean)
+top-46,2026-12-24,msc_top,signoff,-7.1,,-26.0,,0,8636.9,60697,whole sign-off of the layout of top-45 at commit a509346 with --record (4.3 h): SIGNOFF FAIL with 22 checks passing; levels passes on the slice's PASS report; clocks fails only on the stale port-skew pending row; drop 3.10% and 3.05% (old mesh); equiv rtl placement open on the command's own faults
+top-47,2026-12-24,msc_top,final,-26.4,-2305.7,-17.0,,0,8600.0,63370,commit 95ee0ab rebuilt from the floorplan: M8 and M9 straps every 6 um per rail and bump pads on three straps; wire extraction in OpenROAD as at sign-off; feed stages at most 60 um; sign-off checks alone: drop 1.27% VDD and 1.12% VSS (split 1.80%); slack setup -26.3 ps SS (slice 7 MBIST result) and hold -2.6 SS -9.8 TT -17.1 FF into slice 0; clocks electrical drc lvs grid routing pass; flat timing setup -23.2 hold -25.6 FF
+top-48,2026-12-24,msc_top,eco,-26.4,-2305.7,-17.0,,0,8600.0,63370,the ECO of top-47 again with the layout tool's setting for closing ends within reach: identical figures; not kept
