@@ -94,8 +94,7 @@ The routed and final figures of top-47 rest on sign-off's extraction, those
 of top-45 on the layout tool's, so they do not compare directly: top-45 read
 -7.1 ps of setup and -26.0 ps of FF hold at sign-off. Every miss left is on
 a slice's near-memory inputs, except slice 7's MBIST result to the centre
-(-26.3 ps at WC, a chain of BUFx2 repeaters that the ECO's repair left, as it
-stopped with RSZ-9933). The trim balances the two at slice 7, whose clock is
+(-26.3 ps at WC, a chain of BUFx2 repeaters that the ECO's repair left). The trim balances the two at slice 7, whose clock is
 8.1 ps early at WC and 11.8 ps late at BC. Slice 0's near-memory window is
 short at WC alone (setup -17.7 ps, hold -3.7 ps).
 
@@ -162,10 +161,10 @@ near-memory input of slice 0 or 7.
 
 The clocks check passes all its items: the port skew miss of run top-44 is
 gone, and the pending row for it is removed. DRC (on the command's sample of
-windows), LVS, grid and routing pass with the denser mesh. The checks not run
-on this layout (bench, coverage, mutants, gate-level runs, equivalence,
-crossings, power and the rest) do not depend on the layout's mesh or wires
-alone, and passed or stood open as listed on top-45's layout in run top-46.
+windows), LVS, grid and routing pass with the denser mesh. The other checks
+(bench, coverage, mutants, gate-level runs, equivalence, crossings, power and
+the rest) were not run on this layout; run top-46 gives them on top-45's
+layout.
 
 Run top-46
 ----------
