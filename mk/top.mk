@@ -134,6 +134,16 @@ $(TOP_BUILD)/final/msc_top.gds: $(TOP_BUILD)/final/inputs.sha256
 		-r flow/top/layout_picture.py > $(@D)/picture.log 2>&1
 	cat $(@D)/reports/summary.rpt
 
+# The final top's extracted wires against their placement-estimate lengths, from which the flow's
+# signal wire values for estimates are taken (a measurement, not a check)
+.PHONY: wire-calibration
+wire-calibration: $(TOP_BUILD)/final/msc_top.gds
+	mkdir -p $(TOP_BUILD)/final/reports
+	set -o pipefail; WIRE_LENGTHS=$(TOP_BUILD)/final/reports/wire_lengths.txt $(PINNED) $(LAYOUT) \
+		flow/top/wire_lengths.tcl 2>&1 | tail -3
+	set -o pipefail; python3 scripts/wire_calibration.py --lengths $(TOP_BUILD)/final/reports/wire_lengths.txt \
+		--spef $(TOP_BUILD)/final/msc_top.spef | tee $(TOP_BUILD)/final/reports/wire_calibration.rpt
+
 # Floorplan, scan, SLVT and channel checks on the placed levels
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-ir-split check-bumps \
 	check-floorplan-selftest
@@ -200,5 +210,9 @@ check-floorplan-selftest:
 		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/bumps/moved.def; \
 	expect bumps-no-grid 1 "no M9 stripe of VDD" \
 		python3 scripts/bump_sources.py --def $(FLOORPLAN_CASES)/floorplan_top_good.def; \
+	expect wire-calibration-good 0 "40 and over                  1      0.220       34.2" python3 scripts/wire_calibration.py \
+		--lengths $(FLOORPLAN_CASES)/wire_calibration/lengths.txt --spef $(FLOORPLAN_CASES)/wire_calibration/small.spef; \
+	expect wire-calibration-unknown-net 2 "1 nets have no SPEF entry, first net_c" python3 scripts/wire_calibration.py \
+		--lengths $(FLOORPLAN_CASES)/wire_calibration/unknown_net.txt --spef $(FLOORPLAN_CASES)/wire_calibration/small.spef; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -235,11 +235,12 @@ proc set_route_adjustments {} {
 }
 
 # Signal wire values for estimates, in kohm and fF per um
-# The strip's buses route 1.5 to 2 times as long as their placement estimate and extract at
-# 0.25 fF/um with 20 ohm/um (run top-29, merge-chain nets of 90 to 150 um), where the platform
-# estimates 0.173 fF/um over the shorter length. The estimates take 0.38 fF/um, the extracted value
-# over 1.5 times the length, and keep the platform's resistance.
-set signal_wire_rc {-resistance 3.23151E-02 -capacitance 0.38}
+# Measured on the routed top of run top-47, extracted as sign-off extracts: over the 22,412 signal
+# nets whose placement estimate is 40 um or more, the extracted wires come to 0.264 fF and 34.2 ohm
+# for each um of that estimate (0.268 fF/um from 40 to 80 um, 0.239 from 80 to 150). The earlier
+# value of 0.38 fF/um came from the strip's buses of run top-29, before the routed repair moved
+# late long nets to faster layers, and overstated the top's placed slack by about 100 ps.
+set signal_wire_rc {-resistance 0.0342 -capacitance 0.264}
 
 # Extract a routed design's wires in OpenROAD, from a DEF written here, and write STEM.spef
 # The layout tool's own extraction splits long wires finely and leaves out coupling. On slice 0's
