@@ -143,6 +143,30 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_setup
 detailed_placement
+
+# Give the long nets of late paths the upper layers, and repair again
+# With the measured wire values, placement of run top-50 missed by 72.8 ps on slice 7's response
+# valid to the centre's decision registers: a chain of eleven BUFx12f stages about 40 um apart along
+# the strip. Such chains are few, and on M6 and M7 (12 ohm/um against 34 on average) they meet. The
+# layout tool keeps nets to the layers given to them through placement, the tree and routing; the
+# hook gives them, and without it the flow goes on with the average wire values.
+set ::promoted_nets {}
+for {set round 0} {$round < 3 && [sta::worst_slack -max] < 0} {incr round} {
+    set ::late_long_nets [late_long_nets WC $promoted_net_length]
+    if {![llength $::late_long_nets]} break
+    set ::layers_given 0
+    layout_hook top_place_layers
+    if {!$::layers_given} break
+    lappend ::promoted_nets {*}$::late_long_nets
+    puts [format "Layers: round %d, %d late nets of %.0f um or more given %s, %d in all" $round \
+        [llength $::late_long_nets] $promoted_net_length $promoted_net_layers [llength $::promoted_nets]]
+    estimate_parasitics -placement
+    repair_setup
+    detailed_placement
+}
+set file [open $report_dir/promoted_nets.rpt w]
+puts $file [join $::promoted_nets "\n"]
+close $file
 check_placement -verbose
 optimize_mirroring
 

@@ -242,6 +242,34 @@ proc set_route_adjustments {} {
 # late long nets to faster layers, and overstated the top's placed slack by about 100 ps.
 set signal_wire_rc {-resistance 0.0342 -capacitance 0.264}
 
+# Late long nets at placement: the shortest net given the upper layers (um), and those layers
+set promoted_net_length 25.0
+set promoted_net_layers M6-M7
+
+# Signal nets of the paths that miss setup at one corner whose pins span at least length um
+proc late_long_nets {corner length} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set names {}
+    foreach path [find_timing_paths -corner $corner -path_delay max -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set name [get_full_name $net]
+            set db_net [$block findNet $name]
+            if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+            set box [$db_net getTermBBox]
+            if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] >= $length * $units} {
+                set found($name) 1
+            }
+        }
+    }
+    return [lsort [array names found]]
+}
+
 # Extract a routed design's wires in OpenROAD, from a DEF written here, and write STEM.spef
 # The layout tool's own extraction splits long wires finely and leaves out coupling. On slice 0's
 # clock feed it gave 16 ps less delay at the fast corner than the sign-off's extraction (run top-45),
