@@ -37,6 +37,49 @@ check_placement -verbose
 
 write_db $stage_dir/5_eco_repaired.odb
 
+# Upsize the small repeaters with slow output edges (over 40 ps) on late paths into the top's registers
+# The routed repair left slice 7's MBIST result to the centre 26.3 ps late in run top-47, through a
+# chain of BUFx2 and BUFx3 cells that slew repair had put on its 450 um route; the same chain with
+# BUFx12f cells met by 81.8 ps on the same wires. Paths into the slices' pins and to the ports are
+# left to the feed trims below, since their slack follows the slices' clocks. The new footprints are
+# legalized and their nets routed again before the trims extract the wires, since an extraction
+# stops on a wire that ends on a moved pin (run top-51).
+set late_repeater_slew 40.0
+proc size_late_repeaters {corner} {
+    set block [ord::get_db_block]
+    set sized 0
+    set paths 0
+    foreach path [find_timing_paths -corner $corner -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max 0] {
+        set end [get_property $path endpoint]
+        if {[$end is_top_level_port]} continue
+        set end_inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+        if {[[$end_inst getMaster] isBlock]} continue
+        incr paths
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set inst [$block findInst [get_full_name $cell]]
+            if {[$inst isDoNotTouch]} continue
+            if {![regexp {^BUFx(2|3|4|4f|5|6f)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size vt]} continue
+            # Only a buffer whose output edge is slow: one that drives a long wire
+            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $::late_repeater_slew} continue
+            replace_cell $cell BUFx12f_ASAP7_75t_$vt
+            incr sized
+        }
+    }
+    puts "Late repeaters: $sized upsized on $paths late paths into the top's registers at $corner"
+}
+remove_fillers
+global_route -start_incremental
+size_late_repeaters WC
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_sized.rpt
+detailed_route -output_drc $report_dir/route_drc_sized.rpt -droute_end_iter 64 -verbose 1
+filler_placement $filler_cells
+global_connect
+
 # Trim the slices' feeds by threshold voltage on the extracted wires, which keeps every wire
 source $flow_dir/slice_clocks.tcl
 extract_wires $stage_dir/trim
