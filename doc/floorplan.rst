@@ -399,6 +399,26 @@ the most setup slack first, in timed batches of 250, until no SLVT cell keeps
 more than 10 ps of setup slack or the share is down to 20%. The same
 procedure runs after the clock tree and on global routes.
 
+Signal wires are estimated at 0.264 fF and 34.2 ohm for each um of
+placement estimate, as measured net by net on the routed top of run top-47
+against OpenROAD's extraction, which sign-off runs (``make
+wire-calibration``; the 22,412 signal nets of 40 um or more). The earlier
+value of 0.38 fF/um, taken from the strip's buses in run top-29, read the
+same placement 103 ps worse (-141.6 ps against -38.6 ps). On run top-52's
+routed top the same measurement gives 0.241 fF/um and 32.9 ohm/um, so the
+estimate is about 9% pessimistic on average.
+
+After the first setup repair, the nets of 25 um or more on the paths that
+still miss are given M6 and M7, where the wire has 12 ohm/um against 34 on
+average, and setup is repaired again, for up to three rounds. In run top-52
+these were the 11 nets of one chain, slice 7's response valid to the
+centre's decision registers (eleven ``BUFx12f`` stages about 40 um apart),
+and the placed slack went from -72.8 ps to +9.0 ps at the slow corner. The
+layers are stored with the nets, and the router kept 99.5% of their wire on
+M6 and M7 (``scripts/net_layers.py`` on the final DEF). The layout tool
+gives the layers through its hook (see ``tools/README.rst``); without it
+the flow repairs on the average values alone.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -431,17 +451,23 @@ of slices 0, 1, 6 and 7 otherwise arrive late there.
      - Slice clock pins (ps)
      - Aim (ps)
    * - slow
-     - 631.5
-     - 426.8 to 451.3
-     - 434.9
+     - 636.3
+     - 445.5 to 461.0
+     - 439.7
    * - fast
-     - 383.1
-     - 257.5 to 282.2
-     - 264.0
+     - 381.6
+     - 256.9 to 283.5
+     - 262.5
 
-The table gives run top-47 on extracted wires. Slices 0 and 7 stand furthest
-from their aims, where the trim balances a setup miss at the slow corner
-against a hold miss at the fast one on their near-memory inputs. Global
+The table gives run top-52 on extracted wires; the port registers' clocks lie
+within -9.6 and +12.8 ps of their mean at the slow corner (+41.1 ps in run
+top-47). Slices 0 and 7 stand furthest from their aims at the fast corner,
+where the trim balances a setup miss at the slow corner against a hold miss
+at the fast one on their near-memory inputs. Shorter feed stages do not cure
+it: with stages of at most 40 um and each feed's head beside the root (run
+top-50), the far feeds needed more stages, arrived 26 ps late at the slow
+corner and 36 ps late at the fast one after the routed repair, and slice 0
+missed hold by 33.2 ps. Global
 routes lead some clock nets round the crowded foot of the strip, so
 ``flow/top/route.tcl`` evens out the routed tree before the rows are filled.
 
@@ -463,6 +489,16 @@ Setup and hold are repaired once more on the global routes, without a
 ``repair_design`` pass, which on global routes buffered every net into the
 slices for sharper edges. The rows are filled with plain fillers after
 detailed routing.
+
+The ECO stage repairs setup and hold on the extracted routes, then upsizes
+the small buffers (``BUFx2`` to ``BUFx6f``) whose output edge is slower than
+40 ps on the paths that still miss into the top's registers to ``BUFx12f``
+of the same threshold voltage, legalizes them and routes their nets again.
+In run top-47 slice 7's MBIST result reached the centre 26.3 ps late through
+such a chain of slew-repair buffers, which the timing repair had left; in
+run top-52 the step upsized 26 buffers on 8 paths, and no path into a top
+register misses. Paths into the slices and to the ports are left to the feed
+trims, since their slack follows the slices' clocks.
 
 Checks
 ~~~~~~

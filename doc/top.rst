@@ -559,6 +559,11 @@ remaining paths are the selects from the outer slices to the take decision at
 the centre and the enables that return from it, and the release of the core
 reset into the output handshakes.
 
+That calibration was later measured against the whole routed top and
+replaced by 0.264 fF/um, with the late long nets of placement on M6 and M7
+(Floorplan, section Placement and scan): the placement of run top-52 then
+meets with +9.0 ps at the slow corner.
+
 .. list-table:: Synthesis estimate at the slow corner, RTL before the relays
    :header-rows: 1
 

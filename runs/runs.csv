@@ -34,7 +34,7 @@ top-15,2026-12-23,msc_top,route,-581.8,-585046.8,-54.0,1698,2,6350.2,53102,first
 top-16,2026-12-23,msc_top,cts,-273.3,-179339.7,9.6,,,4881.5,41891,constraints read after the wires at the tree; route stopped at the timed global route (1559 edges over)
 top-17,2026-12-23,msc_top,cts,-273.3,-179339.7,9.6,70,,4881.5,41891,global route without timing; route stopped on 65 edges over the adjusted capacity
 top-18,2026-12-23,msc_top,place,-155.5,,,9043,,,,strip 4 um above the slices on the new slice abstract (108.216 um; die 938.84 x 239.22 um); timed placement; route stopped on 2242 edges
-top-19,2026-12-23,msc_top,cts,-218.7,-111660.5,9.9,85,,4918.6,41426,placement for routes (place: -181.5 ps and 18 tracks over); route stopped on 85 edges over, one track each beside the M7 via stacks
+top-19,2026-12-23,msc_top,cts,-218.7,-111660.5,9.9,85,,4918.6,41426,placement for routes (place: -181.5 ps and 18 tracks over); route stopped on 85 edges over; one track each beside the M7 via stacks
 top-20,2026-12-23,msc_top,route,-833.1,-1228181.9,-40.7,5816,,6905.3,55935,trial: route stops only on edges without free tracks; setup and hold repair on global routes added 14500 cells and left 5816 edges over; stopped by hand; not kept
 top-21,2026-12-23,msc_top,route,-505.1,-806244.3,-44.5,85,2,4918.6,41426,no repair on global routes; router left 2 violations at the clk pin (M5 width table and minimum area); GDS written; SLVT 22.7%
 slice-18,2026-12-23,msc_slice,final,5.8,0.0,6.3,0,0,5018.6,33530,line buffer seam moved 4 sites east to 54.324 um so the nearest M5 track lies 16 nm outside both pin edges; router clean; 2 gcell edges over the adjusted capacity with free tracks; ECO found no miss; views and GDS written; sign-off setup 27.9 ps hold 7.5 ps drop 0.52% skew 9.3 ps power 61.0 mW; 15 checks pass and antenna is not applicable; a repeat gave the same DEF and netlist
@@ -42,7 +42,7 @@ slice-19,2026-12-23,msc_slice,final,18.9,0.0,4.8,0,0,5108.1,35392,trial: make fi
 top-22,2026-12-23,msc_top,route,-502.5,-803603.7,-46.9,85,0,4918.6,41426,clk pin 24 nm wide; router clean; routed slice registers up to 31 ps after the top's mean
 top-23,2026-12-23,msc_top,route,-500.3,-708135.0,-84.4,13,0,5043.6,41819,slice views read while the slice flow rewrote them; routed offsets -52 to +71 ps; not kept
 top-24,2026-12-23,msc_top,route,-487.4,-797068.6,-34.2,85,0,4907.8,41426,routed clock tree evened out (repair_clock_tree); slice registers -10 to +21 ps from the top's mean at both corners
-top-25,2026-12-23,msc_top,final,-646.7,-1081874.4,-19.7,1245,0,4863.1,41745,hand-off run on the RTL of 07:04 (18588 cells from synthesis); untimed global route 1245 edges over the adjusted capacity with free tracks, router clean; placement -150.1 ps with SLVT 28.3%; routed slice registers -10 to +6 ps from the top's mean; 2.4 million fillers; GDS with the slice's own
+top-25,2026-12-23,msc_top,final,-646.7,-1081874.4,-19.7,1245,0,4863.1,41745,hand-off run on the RTL of 07:04 (18588 cells from synthesis); untimed global route 1245 edges over the adjusted capacity with free tracks; router clean; placement -150.1 ps with SLVT 28.3%; routed slice registers -10 to +6 ps from the top's mean; 2.4 million fillers; GDS with the slice's own
 top-26,2026-12-23,msc_top,place,-72.0,-33513.9,-9.6,109,,4311.1,33829,RTL with each merge stage's select registered beside its slice (commit of 07:40); worst paths now slice 0 and 7 to the output register across half the strip and the broadcast into slice 0; SLVT 15.3%; 109 tracks over at global route with free tracks
 slice-20,2026-12-23,msc_slice,signoff,26.7,0.0,6.9,0,0,5099.7,35093,whole sign-off of the RTL with constant part-selects (30124 cells from synthesis); 25 checks pass; drop 0.53% skew 8.9 ps power 61.5 mW utilization 57.2%; gatesim fails only the failing-macro run on flattened names (fixed after the run); mutants open 23/30 and 10/20; figures recorded in runs/signoff.csv
 top-27,2026-12-23,msc_top,place,-55.5,-256.6,-9.6,,,4400.4,33216,repair priced at 20% of area for 1% of period (was the tool's default 1.2%) and SLVT recovery to 24%; TNS from -33.5 ns to -0.26 ns; worst paths now the 32-bit hit and miss counters
@@ -67,9 +67,13 @@ top-42,2026-12-23,msc_top,signoff,-19.0,-2993.0,-54.3,,0,8399.8,61524,whole sign
 slice-24,2026-12-24,msc_slice,final,24.4,0.0,8.2,0,0,5125.0,34572,rebuilt from a clean build folder at commit 0ab00c1 (RTL of the freeze); every figure equals slice-23's; eqcheck of the synthesized netlist equivalent
 slice-25,2026-12-24,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off of slice-24 with --record at commit 0ab00c1: SIGNOFF OPEN with 26 checks passing (drop 0.53%; power 60.0 mW; gate-level runs 24 of 24; DRC and LVS clean); open: mutants 25 of 30 (83.3% against 85%); renews the slice report that the top's levels check reads
 top-43,2026-12-24,msc_top,final,-37.3,-3033.6,-74.1,306,0,8522.9,61998,rebuilt from a clean build folder at commit e39ba45 with the slice of slice-24: M8 and M9 straps 2 um every 12 um and 16 um bump pads (five supply points each); placement -141.6 ps (calibrated wires) and tree -282.8 ps as in top-39; routed -42.8 ps and hold -73.6 ps (FF -50.3 ps); slices 0 and 7 clocked 78 and 103 ps late after the ECO; SLVT 18.5%
-top-45,2026-12-24,msc_top,final,-13.4,-2220.3,-14.2,360,0,8636.9,60697,slice clock feeds (commit c6fd9bd) on the placement of top-43: tree stage -184.3 ps; routed -29.9 ps and hold -20.4 ps (FF -29.5 ps); ECO with feed trims by threshold voltage and an own hold and setup repair; hold at SS +13.1 ps and at FF -14.2 ps; only near-memory feedthroughs miss (slices 0 1 6 7 late at FF); SLVT 15.0%; the hand-off flow; the sign-off command's slack check alone: setup -7.1 ps at SS and hold -10.6 ps at TT and -26.0 ps at FF (57 of 63 items), electrical passes
+top-45,2026-12-24,msc_top,final,-13.4,-2220.3,-14.2,360,0,8636.9,60697,slice clock feeds (commit c6fd9bd) on the placement of top-43: tree stage -184.3 ps; routed -29.9 ps and hold -20.4 ps (FF -29.5 ps); ECO with feed trims by threshold voltage and an own hold and setup repair; hold at SS +13.1 ps and at FF -14.2 ps; only near-memory feedthroughs miss (slices 0 1 6 7 late at FF); SLVT 15.0%; the hand-off flow; the sign-off command's slack check alone: setup -7.1 ps at SS and hold -10.6 ps at TT and -26.0 ps at FF (57 of 63 items); electrical passes
 top-44,2026-12-24,msc_top,signoff,-18.8,-1821.0,-79.0,,0,8522.9,61998,whole sign-off of top-43 at commit e39ba45 with --record (4.4 h): SIGNOFF FAIL with 21 checks passing; drop 3.10% VDD and 3.05% VSS against 2.25% (6.06% and 7.30% in top-42); only near-memory feedthroughs miss timing (hold -79.0 ps SS and -54.1 ps FF into slice 7); clocks fails on one port register 48.4 ps after the mean; levels open on the slice's OPEN report; power 514.2 mW; DRC (475 of 2375 windows) LVS routing gatesim mutants pass
 slice-26,2026-12-24,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off of slice-24 with the testbench of commit ccf69ce and --record: SIGNOFF PASS with 27 checks (mutants 27 of 30 and 16 of 20 control; drop 0.525%; gate-level runs 24 of 24; DRC and LVS clean)
 top-46,2026-12-24,msc_top,signoff,-7.1,,-26.0,,0,8636.9,60697,whole sign-off of the layout of top-45 at commit a509346 with --record (4.3 h): SIGNOFF FAIL with 22 checks passing; levels passes on the slice's PASS report; clocks fails only on the stale port-skew pending row; drop 3.10% and 3.05% (old mesh); equiv rtl placement open on the command's own faults
 top-47,2026-12-24,msc_top,final,-26.4,-2305.7,-17.0,,0,8600.0,63370,commit 95ee0ab rebuilt from the floorplan: M8 and M9 straps every 6 um per rail and bump pads on three straps; wire extraction in OpenROAD as at sign-off; feed stages at most 60 um; sign-off checks alone: drop 1.27% VDD and 1.12% VSS (split 1.80%); slack setup -26.3 ps SS (slice 7 MBIST result) and hold -2.6 SS -9.8 TT -17.1 FF into slice 0; clocks electrical drc lvs grid routing pass; flat timing setup -23.2 hold -25.6 FF
 top-48,2026-12-24,msc_top,eco,-26.4,-2305.7,-17.0,,0,8600.0,63370,the ECO of top-47 again with the layout tool's setting for closing ends within reach: identical figures; not kept
+top-50,2026-12-24,msc_top,final,-18.9,-560.2,-33.2,,0,8686.9,66933,measured wire values (0.264 fF/um and 34.2 ohm/um from top-47's extraction) with feed stages of at most 40 um headed at the root and late repeater sizing; placement -72.8 ps; tree -107.5 ps; routed -86.7 ps; slices 0 and 7 late at both corners after the routed repair (slice 0 hold -33.2 ps FF); not adopted
+top-51,2026-12-24,msc_top,place,9.0,0.0,5.5,,,6687.3,46750,top-50 with the 11 late nets of 25 um or more given M6 and M7 at placement: placed +9.0 ps and tree -4.7 ps; routed -102.8 ps; the ECO stage stopped when extraction met a wire ending on a pin moved by the sizing of 636 buffers; not adopted
+top-52,2026-12-24,msc_top,final,-15.8,-1079.3,-16.3,,0,8106.5,60159,hand-off layout (flow of commit 601f6d5): placement of top-51 (+9.0 ps) with top-47's feeds; tree -8.1 ps; routed -52.4 ps; 26 slow-edged buffers upsized on 8 late paths; only near-memory feedthroughs of slices 0 and 7 miss (setup -15.8 ps SS and hold -16.3 ps FF); 99.5% of the promoted nets' wire on M6 and M7; port registers within -9.6 and +12.8 ps
+top-53,2026-12-24,msc_top,final,-20.7,-258.2,-21.0,,0,8605.3,63426,top-47's flow with the placed slack read on the measured values (-38.6 ps; -141.6 ps on 0.38 fF/um) and the sizing step; tree and routes as top-47; worse than top-52 on setup and hold; not adopted
