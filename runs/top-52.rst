@@ -137,3 +137,56 @@ registers' does. Shorter stages (top-50) made the feeds longer in delay, not
 better balanced. What would cure it lies beyond the feeds: a slice view with
 more hold in hand at its near-memory inputs, or a feed that leaves the tree
 ahead of the root for the outer slices; neither was tried.
+
+Sign-off of top-52
+------------------
+
+The sign-off command's checks on the layout of top-52, each group run alone
+(``runs/excerpts/top-52-signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open: setup -13.2 ps at SS (near_rd_data[905] into slice 7, 135
+       endpoints), hold -5.5 ps at TT and -16.3 ps at FF (near-memory
+       inputs of slices 0 and 7, 413 endpoints at FF); hold at SS passes
+   * - electrical
+     - pass, 19 of 19
+   * - ir
+     - pass; the solver's logs read 0.77% on VDD (5.36 mV) and 0.58% on VSS
+   * - lvs, grid
+     - pass
+   * - routing
+     - pass
+   * - clocks, drc
+     - not finished when this record was written (the runs were still
+       going at 20:30)
+
+The flow's final report read setup -15.8 ps and hold -16.3 ps, so its
+extraction stays within 2.6 ps of sign-off's. In the flow, 137 endpoints miss
+setup at the slow corner: 136 near-memory feedthroughs and one host request
+bit into slice 0 (-0.6 ps). The scan shift simulation passes all 32 chains of
+the final netlists of top-52 and slice-24 (``make scan-sim-top`` with
+``NETLIST`` set to the final netlist, 493 s). Flat timing of top-52 with
+slice-24: setup -8.4 ps and hold -6.3 ps at SS, hold -21.2 ps at FF, and a
+clock offset between port flip-flops of up to 112.1 ps at SS and 89.7 ps at FF
+(152.2 and 98.8 ps with top-47); shift meets setup and hold.
+
+Run top-49
+----------
+
+Run top-49 was the whole sign-off of the layout of top-47 at commit ff085a9,
+with ``--record`` and 8 cores. After 4 hours the kernel ended it for lack of
+memory (a 20 GB process), while the two sign-off runs of top-52 and the
+flat-timing and scan runs were going beside it; it printed no verdict and
+wrote no record (``runs/excerpts/top-49-signoff.txt``). By then 20 checks had
+passed (among them bench, coverage, mutants, gate-level runs, LVS, DRC,
+clocks, crossings and electrical), slack, equiv, rtl and placement were
+open as in the pending list, and routing, power, ir, levels and goals had
+not reported. The equiv, rtl and placement checks failed as before on the
+slices' stitched scan inputs and inside the legality check ("__n (which is
+658)"), so those rows stay 'tool:' items. Next time a whole top sign-off
+runs alone.

@@ -10,7 +10,7 @@ integration.
 
 ![Routed top](doc/images/msc_top.png)
 
-The picture is the routed top of run top-47, the hand-off layout: the strip
+The picture is the routed top of run top-52, the hand-off layout: the strip
 with the host and far-memory ports on its north edge, over the eight slices,
 each with its near-memory port at the south edge.
 
@@ -27,35 +27,40 @@ the testbench figures come from commit ccf69ce. Layout figures name their run,
 and `runs/runs.csv` says which RTL and commit each run used; figures marked
 sign-off are those of the sign-off command. The slice's hand-off layout is
 that of run slice-24, signed off in run slice-26 with the testbench of commit
-ccf69ce: SIGNOFF PASS, 27 checks. The top was last signed off whole in run
-top-46 on the layout of run top-45 (commit a509346), which ended in SIGNOFF
-FAIL after 4.3 hours: 22 checks pass, and slack, drop, bandwidth and the
-command's own faults stay open. The top's hand-off layout is now that of run
-top-47 (commit 95ee0ab), with a denser supply mesh and the flow's wire
-extraction matched to sign-off's. It was judged by the sign-off command's
-ir, slack, electrical, clocks, drc, lvs, grid and routing checks, each run
-alone: the drop, clocks, electrical and layout checks pass and slack is open.
-Its whole sign-off is still to run.
+ccf69ce: SIGNOFF PASS, 27 checks. The last whole sign-off run of the top, top-49 on the
+layout of run top-47 (commit ff085a9), was ended by the kernel for lack of
+memory after 4 hours, with two other sign-off runs beside it, and gave no
+verdict: 20 checks had passed and slack, equiv, rtl and placement were open;
+routing, power, ir, levels and goals had not reported. The last whole run
+with a verdict is top-46 (layout of top-45): SIGNOFF FAIL with 22 checks
+passing. The top's
+hand-off layout is now that of run top-52 (flow of commit 601f6d5), with the
+signal wires estimated at their measured values, the late long nets of
+placement on M6 and M7, and the ECO's repeater sizing. It was judged by the
+sign-off command's slack, electrical, ir, lvs, grid and routing checks, each
+run alone: all pass but slack, which misses only on near-memory
+feedthroughs. Its clocks and drc checks had not finished when this was
+written, and its whole sign-off is still to run.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +31.8 ps, hold +8.5 ps | slice-26, sign-off | met |
-| Core clock at SS, top, placed | 833 ps (within 5% at placement) | WNS -141.6 ps on calibrated wires | top-47, placement | open |
-| Core clock at SS, top, routed | 833 ps | setup -7.1 ps (SS), hold -10.6 ps (TT) and -26.0 ps (FF), near-memory inputs | top-46, sign-off of top-45 | open |
-| Core clock, top, hand-off layout | 833 ps | setup -26.3 ps (SS, slice 7's MBIST result to the centre), hold -2.6 ps (SS), -9.8 ps (TT) and -17.1 ps (FF), near-memory inputs of slice 0 | top-47, sign-off slack check | open |
-| Flat timing, both levels | 833 ps | setup -23.2 ps, hold -13.5 ps (SS) and -25.6 ps (FF); clock offset 152.2 ps against 30 | top-47 with slice-24, flat-timing script | open |
+| Core clock at SS, top, placed | 833 ps (within 5% at placement) | WNS +9.0 ps on measured wire values, late long nets on M6 and M7 | top-52 (placement of top-51) | met |
+| Core clock at SS, top, routed | 833 ps | setup -26.3 ps (SS), hold -17.1 ps (FF) | top-49, whole sign-off of top-47 | open |
+| Core clock, top, hand-off layout | 833 ps | setup -13.2 ps (SS), hold -5.5 ps (TT) and -16.3 ps (FF), near-memory inputs of slices 0 and 7 only | top-52, sign-off slack check | open |
+| Flat timing, both levels | 833 ps | setup -8.4 ps, hold -6.3 ps (SS) and -21.2 ps (FF); clock offset 112.1 ps against 30 | top-52 with slice-24, flat-timing script | open |
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
 | Read-hit bandwidth | at least 76.8 GB/s | 76.65 to 76.72 | bench `test=workload` | open |
 | MBIST run over all 48 macros | at most 16,000 cycles | 5,160 | bench `test=mbist` | met |
 | Static IR drop, slice share | 0.75% | 0.53% | slice-26, sign-off | met |
-| Static IR drop, top share | 2.25% | VDD 1.27%, VSS 1.12% (3.10% and 3.05% in top-44) | top-47, sign-off drop check | met |
+| Static IR drop, top share | 2.25% | VDD 1.27%, VSS 1.12% (top-47); top-52 passes (solver logs 0.77% and 0.58%) | top-47 and top-52, sign-off drop check | met |
 | Static IR drop, both levels | 3% | 1.80% (0.525% + 1.275%) | slice-26, top-47, IR split check | met |
-| SLVT share | at most 28% of cells | slice 3.7%, top 18.4% routed (23.1% at placement) | slice-24, top-47 | met |
+| SLVT share | at most 28% of cells | slice 3.7%, top 18.2% routed (12.8% at placement) | slice-24, top-52 | met |
 | Scan chains | at most 32, none over 2,000 | 32, longest 1,853 | floorplan check, top-39 | met |
 | Partition utilization | 54% | 54% at the floorplan, 57.4% routed | slice-23 | met at the floorplan |
 | Channels between partitions | at most 12 um | 8.08 um | floorplan check | met |
-| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, router checks clean | slice-25, top-46 and top-47, sign-off | met |
+| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, router checks clean | slice-25, top-47 and top-52, sign-off | met |
 | In-flight entries per slice | 8 to 24 | 8 (29,060 cells from synthesis) | slice-23, sign-off | set |
 
 The outline at RTL freeze is a slice of 108.702 x 150.930 um and a die of
@@ -82,46 +87,50 @@ Closed:
 - Mutation scores with the testbench of commit ccf69ce: the slice catches 27
   of 30 over all modules (90%) and 16 of 20 in the control group, the top 28
   of 30 (93.3%) and 15 of 20 (75%).
-- The top, from synthesis to GDS (runs top-45 and top-47). In its whole
-  sign-off run top-46 (layout of top-45), bench, coverage, mutants, gate-level
-  runs (24 of 24), crossings, LVS, grid, power, DRC, parasitics, corners,
-  electrical, macros, exceptions, constrained, sdc, routing and levels pass.
-  On the hand-off layout of top-47, the drop (1.27% and 1.12%), clocks, electrical,
-  DRC, LVS, grid and routing checks pass, each run alone.
+- The top, from synthesis to GDS (runs top-47 and top-52). In its whole
+  sign-off runs, top-46 (layout of top-45) and top-49 (layout of top-47,
+  ended for lack of memory before its last checks), bench, coverage,
+  mutants, gate-level runs (24 of 24), crossings, LVS, DRC, grid,
+  parasitics, corners, electrical, macros, exceptions, clocks, constrained
+  and sdc pass. On the hand-off layout of top-52, the electrical, drop,
+  LVS, grid and routing checks pass, each run alone, slack misses only on
+  near-memory feedthroughs, and the scan shift simulation passes all 32
+  chains of its final netlist.
+- Placed timing of the top: +9.0 ps at the slow corner (run top-52's
+  placement), within 5% of the period, on signal wires estimated at their
+  measured 0.264 fF/um and 34.2 ohm/um (`make wire-calibration` on the routed
+  top of run top-47; 0.241 fF/um on top-52) and with the 11 late long nets
+  on M6 and M7, where the router kept 99.5% of their wire.
 - Static drop of both levels together: 1.80% against 3% (IR split check on
   slice-26 and top-47).
 - Port skew: every port register is within 41.65 ps of the mean (clocks
-  check of runs top-46 and top-47).
-- The flow's final report of the top now reads sign-off's slack within
-  1.1 ps, since its wire extraction runs as sign-off's does (run top-47).
+  check of runs top-46 and top-47); in the flow's report of top-52 they lie
+  within -9.6 and +12.8 ps.
+- The flow's final report of the top reads sign-off's slack within a few ps
+  since its wire extraction runs as sign-off's does (1.1 ps in run top-47;
+  setup -15.8 ps in the flow against -13.2 ps at sign-off in run top-52).
 - Four-state check after reset, scan shift simulation through every chain,
   floorplan, channel, SLVT, bump-source and IR split checks, and flat timing,
   each seen to fail on a bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Timing of the top (run top-47): setup misses by 26.3 ps at SS on slice 7's
-  MBIST result to the centre, a chain of BUFx2 repeaters that the ECO's
-  repair left, and hold by 2.6 ps (SS), 9.8 ps (TT) and 17.1 ps (FF) on slice
-  0's near-memory inputs. The near-memory windows of slices 0 and 7 are
-  shorter than setup at SS and hold at FF need together (see
-  `runs/top-47.rst`).
-- Flat timing (layouts of top-47 and slice-24): setup -23.2 ps, hold
-  -25.6 ps at FF, and a clock offset between port flip-flops across the
-  boundary of up to 152.2 ps against the script's 30 ps.
-- Placed timing of the top on calibrated wires is -141.6 ps, short of the 5%
-  goal at placement. The routed design meets every strip path, and the same
-  placement timed with the layers that the router gives long nets meets
-  (`runs/top-43.rst`). On the final netlist of top-45, the calibrated
-  estimate reads -270.5 ps where the extracted wires read -7.0 ps, so the
-  calibration overstates, but it has not been replaced.
+- Timing of the top (run top-52): only near-memory feedthroughs miss, setup
+  by 13.2 ps at SS into slice 7 and hold by 5.5 ps (TT) and 16.3 ps (FF) into
+  slices 0 and 7. Their near-memory windows are shorter than setup at SS and
+  hold at FF need together: their long clock feeds scale less between the
+  corners than the top's tree (see `runs/top-52.rst`). In the flow one host
+  request path into slice 0 also misses by 0.6 ps.
+- Flat timing (layouts of top-52 and slice-24): setup -8.4 ps, hold -6.3 ps
+  at SS and -21.2 ps at FF, and a clock offset between port flip-flops across
+  the boundary of up to 112.1 ps against the script's 30 ps.
 - The sign-off placement check stops inside its legality check on the top's
   rows, which leave a gap over the slices between the band and the strip; the
   layout flow's own legality check on the final database stands in. This is
-  a fault of the command (seen again in run top-46).
+  a fault of the command (seen again in runs top-46 and top-49).
 - The top's equivalence and RTL checks see the slices' scan inputs rewired
   by scan stitching, which `[[inserted]]` cannot name (a fault of the
-  command, seen again in run top-46); the scan shift simulation of the
+  command, seen again in runs top-46 and top-49); the scan shift simulation of the
   routed netlists stands in.
 - Read-hit bandwidth 76.65 to 76.72 GB/s against 76.8.
 - Three slice mutants survive (0, 15 and 24). No run showed a difference at
@@ -152,6 +161,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing` | Both levels timed flat from their final netlists and SPEF, every mode at SS and FF |
 | `make check-ir-split` | Both levels' static drop together, from their sign-off reports |
 | `make check-bumps` | The sign-off configuration's bump sources against the routed top's M9 straps |
+| `make wire-calibration` | The routed top's extracted wires against their placement estimate, net by net (a measurement) |
 | `make signoff` | Every level from a clean checkout to GDS, sign-off, and the checks above |
 | `make model` | The two protocol models (outside CI) |
 
