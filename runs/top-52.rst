@@ -162,8 +162,8 @@ The sign-off command's checks on the layout of top-52, each group run alone
    * - routing
      - pass
    * - clocks, drc
-     - not finished when this record was written (the runs were still
-       going at 20:30)
+     - not run to the end: both runs were stopped at 20:45, before landing,
+       with the clocks check and the DRC windows unfinished
 
 The flow's final report read setup -15.8 ps and hold -16.3 ps, so its
 extraction stays within 2.6 ps of sign-off's. In the flow, 137 endpoints miss

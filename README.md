@@ -39,8 +39,8 @@ signal wires estimated at their measured values, the late long nets of
 placement on M6 and M7, and the ECO's repeater sizing. It was judged by the
 sign-off command's slack, electrical, ir, lvs, grid and routing checks, each
 run alone: all pass but slack, which misses only on near-memory
-feedthroughs. Its clocks and drc checks had not finished when this was
-written, and its whole sign-off is still to run.
+feedthroughs. Its clocks and drc checks were stopped unfinished before
+landing, and its whole sign-off is still to run.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
