@@ -11,6 +11,14 @@ FLAT_TIMING_SHELL := laypnr -exit -no_splash -threads 4
 # simulator for the project's own four-state checks
 SIM := poppy sim --seed 1 --threads 2 --build-threads 2
 
+# The synthesis, layout, equivalence and simulation tools that the flow and CI call
+FLOW_TOOLS := gatesyn laypnr eqcheck poppy
+
+.PHONY: flow-tools-check
+flow-tools-check:
+	@for tool in $(FLOW_TOOLS); do command -v $$tool >/dev/null 2>&1 || { echo "flow tools: $$tool is not on PATH"; exit 1; }; done
+	@echo "flow tools: $(FLOW_TOOLS) found"
+
 # Settings of the layout tool that the stage scripts source by name
 LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 export LAYOUT_HOOKS
@@ -81,10 +89,10 @@ $(SLICE_BUILD)/place/msc_slice.def: $(SLICE_BUILD)/place/inputs.sha256
 
 # Equivalence of the synthesized netlist and the RTL
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with inputs in in/.
-$(SLICE_BUILD)/eqcheck/inputs.sha256: $(SLICE_BUILD)/synth/msc_slice.v FORCE
+$(SLICE_BUILD)/equivalence/inputs.sha256: $(SLICE_BUILD)/synth/msc_slice.v FORCE
 	$(call stamp,eqcheck --version; gatesyn --version,$(addprefix $(SLICE_BUILD)/synth/rtl/,$(SLICE_RTL)) $< tools/eqcheck_slice.yaml)
 
-$(SLICE_BUILD)/eqcheck/passed: $(SLICE_BUILD)/eqcheck/inputs.sha256
+$(SLICE_BUILD)/equivalence/passed: $(SLICE_BUILD)/equivalence/inputs.sha256
 	rm -rf $(@D)/in $@
 	mkdir -p $(@D)/in/lib
 	for lib in $(SLICE_SYNTH_LIBS); do zcat -f $(KIT_LIBS)/$$lib > $(@D)/in/lib/$${lib%.gz}; done
