@@ -26,7 +26,7 @@ SLICE_FINAL_SCRIPTS := $(SLICE_SETTINGS) flow/slice/finish.tcl flow/slice/views.
 	flow/slice/merge_gds.py flow/common/picture.tcl
 
 # Slice stages
-.PHONY: synth-slice floorplan-slice gpl-slice place-slice cts-slice route-slice eco-slice final-slice eqcheck-slice clean-slice
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice cts-slice route-slice eco-slice final-slice equiv-slice clean-slice
 synth-slice: $(SLICE_BUILD)/synth/msc_slice.v
 floorplan-slice: $(SLICE_BUILD)/floorplan/msc_slice.odb
 gpl-slice: $(SLICE_BUILD)/gpl/msc_slice.def
@@ -35,7 +35,7 @@ cts-slice: $(SLICE_BUILD)/cts/msc_slice.def
 route-slice: $(SLICE_BUILD)/route/msc_slice.def
 eco-slice: $(SLICE_BUILD)/eco/msc_slice.def
 final-slice: $(SLICE_BUILD)/final/msc_slice.gds
-eqcheck-slice: $(SLICE_BUILD)/eqcheck/passed
+equiv-slice: $(SLICE_BUILD)/equivalence/passed
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)

@@ -9,7 +9,7 @@ ci:
 	  function-slice "signoff run signoff/msc_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/ci/signoff_slice" \
 	  function-top "signoff run signoff/msc_top.toml --only $(CI_SIGNOFF_ONLY) --out build/ci/signoff_top" \
 	  place-slice "$(MAKE) gpl-slice" \
-	  eqcheck-slice "$(MAKE) eqcheck-slice" \
+	  equiv-slice "$(MAKE) equiv-slice" \
 	  early-slice "signoff run signoff/msc_slice.toml --early build/msc_slice/gpl/msc_slice.def --out build/ci/early_slice" \
 	  synth-top "$(MAKE) synth-top" \
 	  early-top "signoff run signoff/msc_top.toml --early build/msc_top/synth/msc_top.v --out build/ci/early_top" \

@@ -3,7 +3,7 @@
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh \
-	  layout-slice "$(MAKE) final-slice eqcheck-slice" \
+	  layout-slice "$(MAKE) final-slice equiv-slice" \
 	  signoff-slice "signoff run signoff/msc_slice.toml -j 8 --out build/signoff/msc_slice" \
 	  layout-top "$(MAKE) final-top" \
 	  signoff-top "signoff run signoff/msc_top.toml -j 8 --out build/signoff/msc_top" \

@@ -64,7 +64,7 @@ top-39,2026-12-23,msc_top,final,-21.0,-4094.5,-51.5,3089,0,8399.8,61524,hand-off
 top-40,2026-12-23,msc_top,signoff,-19.0,-2993.0,-54.3,,0,8399.8,61524,whole sign-off of top-39; only the near-memory feedthroughs miss (setup -19.0 ps into slice 6 and hold -54.3 ps SS and -44.1 ps FF into slice 7); DRC (475 of 2375 windows) LVS crossings grid power electrical corners bench and coverage pass; gate-level runs stopped at time 0 on the slice's evictor assertion (fixed after); the placement legality check stopped inside the tool; IR drop and routing checks had not finished when the figures were taken
 top-41,2026-12-23,msc_top,eco,-49.8,-1112.3,-41.8,396,0,8603.6,63485,slice clocks balanced at the tree stage (pins 378 to 410 ps against an aim of 385) and trimmed after routing (commit cdaf092) on the placement of top-39; tree stage -193.9 ps against -283.1; the routed clock repair moved the top registers 32 ps earlier and the slices by up to 58 ps so setup missed into slice 0 (-49.8 ps) and hold into slice 6 (-41.8 ps FF); not adopted
 top-42,2026-12-23,msc_top,signoff,-19.0,-2993.0,-54.3,,0,8399.8,61524,whole sign-off of the layout of top-39 at commit 404df9d in all three modes; slack as in top-40 (near-memory feedthroughs only); gate-level runs 24 of 24; IR drop 6.06% VDD and 7.30% VSS against 2.25%; DRC (475 of 2375 windows) LVS crossings grid power electrical corners macros bench and coverage pass; routing check passes when run alone on the same layout; the whole run ended in SIGNOFF FAIL on levels (stale slice report) and record (no --record) besides the listed items
-slice-24,2026-12-24,msc_slice,final,24.4,0.0,8.2,0,0,5125.0,34572,rebuilt from a clean build folder at commit 0ab00c1 (RTL of the freeze); every figure equals slice-23's; eqcheck of the synthesized netlist equivalent
+slice-24,2026-12-24,msc_slice,final,24.4,0.0,8.2,0,0,5125.0,34572,rebuilt from a clean build folder at commit 0ab00c1 (RTL of the freeze); every figure equals slice-23's; the synthesized netlist proved equivalent to the RTL
 slice-25,2026-12-24,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off of slice-24 with --record at commit 0ab00c1: SIGNOFF OPEN with 26 checks passing (drop 0.53%; power 60.0 mW; gate-level runs 24 of 24; DRC and LVS clean); open: mutants 25 of 30 (83.3% against 85%); renews the slice report that the top's levels check reads
 top-43,2026-12-24,msc_top,final,-37.3,-3033.6,-74.1,306,0,8522.9,61998,rebuilt from a clean build folder at commit e39ba45 with the slice of slice-24: M8 and M9 straps 2 um every 12 um and 16 um bump pads (five supply points each); placement -141.6 ps (calibrated wires) and tree -282.8 ps as in top-39; routed -42.8 ps and hold -73.6 ps (FF -50.3 ps); slices 0 and 7 clocked 78 and 103 ps late after the ECO; SLVT 18.5%
 top-45,2026-12-24,msc_top,final,-13.4,-2220.3,-14.2,360,0,8636.9,60697,slice clock feeds (commit c6fd9bd) on the placement of top-43: tree stage -184.3 ps; routed -29.9 ps and hold -20.4 ps (FF -29.5 ps); ECO with feed trims by threshold voltage and an own hold and setup repair; hold at SS +13.1 ps and at FF -14.2 ps; only near-memory feedthroughs miss (slices 0 1 6 7 late at FF); SLVT 15.0%; the hand-off flow; the sign-off command's slack check alone: setup -7.1 ps at SS and hold -10.6 ps at TT and -26.0 ps at FF (57 of 63 items); electrical passes

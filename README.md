@@ -152,7 +152,7 @@ from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | The test command: what CI runs on every landing |
 | `make synth-slice`, `make place-slice` | Slice synthesis, and the flow through detailed placement |
-| `make eqcheck-slice` | Equivalence of the synthesized slice and its RTL |
+| `make equiv-slice` | Equivalence of the synthesized slice and its RTL |
 | `make synth-top`, `make place-top` | The same for the top, with the slice abstract |
 | `make bench` | Every run of the top-level testbench in Verilator |
 | `make random-seeds` | The random run over seeds 1 to 30 in the simulator (outside CI) |
