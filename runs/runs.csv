@@ -78,3 +78,6 @@ top-51,2026-12-24,msc_top,place,9.0,0.0,5.5,,,6687.3,46750,top-50 with the 11 la
 top-52,2026-12-24,msc_top,final,-15.8,-1079.3,-16.3,,0,8106.5,60159,hand-off layout (flow of commit 601f6d5): placement of top-51 (+9.0 ps) with top-47's feeds; tree -8.1 ps; routed -52.4 ps; 26 slow-edged buffers upsized on 8 late paths; only near-memory feedthroughs of slices 0 and 7 miss (setup -15.8 ps SS and hold -16.3 ps FF); 99.5% of the promoted nets' wire on M6 and M7; port registers within -9.6 and +12.8 ps
 top-53,2026-12-24,msc_top,final,-20.7,-258.2,-21.0,,0,8605.3,63426,top-47's flow with the placed slack read on the measured values (-38.6 ps; -141.6 ps on 0.38 fF/um) and the sizing step; tree and routes as top-47; worse than top-52 on setup and hold; not adopted
 top-49,2026-12-24,msc_top,signoff,-26.3,,-17.1,,0,8600.0,63370,whole sign-off of the layout of top-47 at commit ff085a9 with --record: ended by the kernel for lack of memory after 4 h beside two other sign-off runs; no verdict and no record; 20 checks passed (bench coverage mutants gatesim lvs drc clocks crossings electrical and others); slack equiv rtl placement open as pending; routing power ir levels goals not reported
+slice-27,2026-12-24,msc_slice,final,24.4,0.0,8.2,0,0,5125.0,34572,rebuilt on a new machine from an empty build folder at commit a57687f: every figure equals slice-24's
+slice-28,2026-12-24,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off of slice-27 with --record: SIGNOFF PASS with 27 checks in 35 minutes; the figures written to runs/signoff.csv equal slice-26's
+top-54,2026-12-24,msc_top,final,-15.8,-1079.3,-16.3,,0,8106.5,60159,rebuilt on a new machine from an empty build folder at commit a57687f with slice-27: every figure equals top-52's (placed +9.0 ps; tree -8.1 ps)
