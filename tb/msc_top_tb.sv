@@ -1172,6 +1172,11 @@ module msc_top_tb;
       $display("latency: slice 0 slot %0d, hit command in cycle %0d, fill response in cycle %0d",
                slot, hit_cycles, cycles);
 
+      // a probe's repeat in the slot above must not carry over to its next request
+      if (slot < 7) begin
+        unknown_line_reads(slot, 21'(500 + slot));
+      end
+
       // hold one more slot
       read_line(blocker);
       quiet_with_held(slot + 1);
@@ -1234,6 +1239,7 @@ module msc_top_tb;
     adjacent_sets();
     both_ways_held();
     frame_order_without_credits();
+    write_on_last_sector();
 
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
     $display("FIGURE fill_rsp_cycles %0d", fill_worst);
@@ -1503,6 +1509,64 @@ module msc_top_tb;
     end
     $display("latency: frame order without credits, near read in cycle %0d, far read in cycle %0d",
              near_watch_cycle, u_far.read_watch_cycle);
+  endtask
+
+  // Reads of lines that a probe left unknown on chip, in the slot above the held ones and the
+  // next. A read whose line proves invalid repeats its lookup as a probe. The next request
+  // in that slot is a plain read, so when it waits behind an older read of its line and
+  // repeats its lookup, it still takes one near read of the line, with no probe first.
+  task automatic unknown_line_reads(int slot, bit [20:0] index);
+    int base;
+    preload_page(0, index, 4'd7, ~(64'd1 << 33), '0);
+    read_line(address_of(0, index, 4'd7, 6'd0));
+    quiet_with_held(slot);
+
+    // sector 33 is invalid in near memory, so its read in the upper slot ends as a sector miss
+    read_line(address_of(0, index, 4'd7, 6'd1));
+    read_line(address_of(0, index, 4'd7, 6'd33));
+    quiet_with_held(slot);
+
+    // two reads of one unknown line, the younger one held behind the older
+    base = near_reads[0];
+    read_line(address_of(0, index, 4'd7, 6'd2));
+    read_line(address_of(0, index, 4'd7, 6'd2));
+    quiet_with_held(slot);
+    expect_equal($sformatf("latency: near reads for two reads of an unknown valid line in slots %0d and %0d",
+                           slot, slot + 1), near_reads[0] - base, 2);
+  endtask
+
+  // A page fill in each way of set 236 of slice 0, with a full-line write waiting on the
+  // sector that far memory keeps back until last. The write repeats its lookup right behind
+  // the metadata update of the retiring entry, and the page must then stay complete on chip:
+  // a read of another sector is a hit with one near read and no far read.
+  task automatic write_on_last_sector();
+    for (int way = 0; way < 2; way++) begin
+      bit [20:0] index;
+      bit [45:0] last;
+      int near_before;
+      int far_before;
+      index = 21'(236 + way * 256);
+      last = address_of(0, index, 4'd2, 6'd50);
+      u_far.held_lines[last[39:6]] = 1'b1;
+      read_line(address_of(0, index, 4'd2, 6'd0));
+      write_line(last);
+      quiet_with_held(1);
+      u_far.held_lines.delete();
+      drain();
+      settle(20);
+
+      near_before = near_reads[0];
+      far_before = u_far.reads;
+      read_line(address_of(0, index, 4'd2, 6'd20));
+      drain();
+      expect_equal($sformatf("latency: near reads for a hit after a write on the last sector of a fill in way %0d",
+                             way), near_reads[0] - near_before, 1);
+      expect_equal($sformatf("latency: far reads for a hit after a write on the last sector of a fill in way %0d",
+                             way), u_far.reads - far_before, 0);
+      read_line(last);
+      drain();
+    end
+    $display("latency: writes on the last sector of two fills done");
   endtask
 
   // wait until only the held reads of the blocking line are open, and all else is quiet
