@@ -32,6 +32,7 @@ module msc_far_model (
   int write_delay_extra = 0;
   bit in_order = 1'b0;
   bit held_lines[line_t];
+  bit hold_write_acks = 1'b0;
 
   // first sector read of one page, for ordering checks
   bit [27:0] read_watch_page;
@@ -148,6 +149,9 @@ module msc_far_model (
     int due[$];
     foreach (pending[i]) begin
       if (!pending[i].write && held_lines.exists(pending[i].line)) begin
+        continue;
+      end
+      if (pending[i].write && hold_write_acks) begin
         continue;
       end
       if (pending[i].due <= now) begin

@@ -832,7 +832,16 @@ module msc_top_tb;
   bit far_watch_armed;
   longint far_watch_cycle;
 
+  int write_watch_slice = -1;
+  bit [33:0] write_watch_addr;
+  longint write_watch_cycle;
+
   always @(posedge clk) begin
+    if (write_watch_slice >= 0 && write_watch_cycle < 0 && near_cmd_valid[write_watch_slice]
+        && near_cmd_write[write_watch_slice]
+        && near_cmd_addr[write_watch_slice*34 +: 34] == write_watch_addr) begin
+      write_watch_cycle = now;
+    end
     if (near_watch_slice >= 0 && near_watch_cycle < 0 && near_cmd_valid[near_watch_slice]
         && !near_cmd_write[near_watch_slice]
         && near_cmd_addr[near_watch_slice*34 +: 34] == near_watch_addr) begin
@@ -1239,6 +1248,8 @@ module msc_top_tb;
     adjacent_sets();
     both_ways_held();
     frame_order_without_credits();
+    frame_order_behind_write(0, 6);
+    frame_order_behind_write(1, 0);
     write_on_last_sector();
 
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
@@ -1509,6 +1520,104 @@ module msc_top_tb;
     end
     $display("latency: frame order without credits, near read in cycle %0d, far read in cycle %0d",
              near_watch_cycle, u_far.read_watch_cycle);
+  endtask
+
+  // Older reads of a third page wait on their frame's page miss, which a writeback
+  // acknowledgement that far memory keeps back holds open. A younger full-line write to the
+  // filling page then passes on a landed sector and waits in the given slot for a near
+  // credit, which returns only after 400 cycles. Far memory acknowledges, the entry retires,
+  // and the oldest read becomes a page miss of its own, which must not open its entry, and
+  // so must not reach far memory, before the write has issued its near command (DR-21).
+  task automatic frame_order_behind_write(int slice, int slot);
+    bit [20:0] frame;
+    bit [20:0] other;
+    bit [20:0] spare;
+    bit [45:0] blocker;
+    longint start;
+    int calm;
+    int older;
+    frame = 21'd600;
+    other = 21'd601;
+    spare = 21'd602;
+    preload_page(slice, frame, 4'd1, '1, 64'h8);
+    preload_page(slice, other, 4'd1, '1, '0);
+    read_line(address_of(slice, frame, 4'd1, 6'd0));
+    read_line(address_of(slice, other, 4'd1, 6'd0));
+    settle(20);
+
+    // the page miss to page 2, open until far memory acknowledges its writeback
+    u_far.hold_write_acks = 1'b1;
+    read_line(address_of(slice, frame, 4'd2, 6'd0));
+    drain();
+    start = now;
+    calm = 0;
+    while (calm < 30 && now - start < 4000) begin
+      @(negedge clk);
+      calm = (u_far.outstanding() == 1 && u_far.writes_owed() == 1 && near_idle()) ? calm + 1 : 0;
+    end
+
+    // a sector miss keeps slot 0 while the older read takes slot 1
+    if (slot == 0) begin
+      preload_page(slice, spare, 4'd5, ~(64'd1 << 9), '0);
+      blocker = address_of(slice, spare, 4'd5, 6'd9);
+      u_far.held_lines[blocker[39:6]] = 1'b1;
+      read_line(blocker);
+      while (u_far.held_reads() < 1 && now - start < 6000) begin
+        @(negedge clk);
+      end
+    end
+    older = (slot == 0) ? 1 : slot;
+    for (int i = 0; i < older; i++) begin
+      read_line(address_of(slice, frame, 4'd3, 6'(1 + i)));
+    end
+
+    // use up the near credits with full-line writes to another frame
+    near_credit_delay_min = 400;
+    near_credit_delay_max = 400;
+    for (int sector = 1; sector <= NEAR_CMD_CREDITS; sector++) begin
+      write_line(address_of(slice, other, 4'd1, 6'(sector)));
+    end
+    do @(negedge clk);
+    while ((pending_requests.size() > 0 || host_req_valid || records.size() > older + int'(slot == 0))
+           && now - start < 8000);
+    if (slot == 0) begin
+      u_far.held_lines.delete();
+      while (records.size() > older && now - start < 8000) begin
+        @(negedge clk);
+      end
+      repeat (10) @(posedge clk);
+    end
+
+    // the younger write, on landed sector 7 of page 2
+    write_watch_addr = {1'b0, frame, 6'd7, 6'd0};
+    write_watch_cycle = -1;
+    write_watch_slice = slice;
+    u_far.read_watch_page = {4'd3, frame_of(slice, frame)};
+    u_far.read_watch_cycle = -1;
+    u_far.read_watch_armed = 1'b1;
+    write_line(address_of(slice, frame, 4'd2, 6'd7));
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+    repeat (30) @(posedge clk);
+    if (records.size() != older + 1 || write_watch_cycle >= 0 || u_far.writes_owed() != 1) begin
+      fail($sformatf("latency: slice %0d not set up for the write in slot %0d ahead of a page miss",
+                     slice, slot));
+    end
+    u_far.hold_write_acks = 1'b0;
+    repeat (100) @(posedge clk);
+    near_credit_delay_min = 1;
+    near_credit_delay_max = 4;
+    drain();
+    write_watch_slice = -1;
+    u_far.read_watch_armed = 1'b0;
+    if (u_far.read_watch_cycle < 0 || write_watch_cycle < 0) begin
+      fail($sformatf("latency: slice %0d, page miss or write in slot %0d not seen (far read %0d, near write %0d)",
+                     slice, slot, u_far.read_watch_cycle, write_watch_cycle));
+    end else if (u_far.read_watch_cycle < write_watch_cycle) begin
+      fail($sformatf("latency: slice %0d, page miss reached far memory in cycle %0d, before the younger write in slot %0d issued its near command in cycle %0d",
+                     slice, u_far.read_watch_cycle, slot, write_watch_cycle));
+    end
+    $display("latency: slice %0d, write in slot %0d, near write in cycle %0d, page miss at far memory in cycle %0d",
+             slice, slot, write_watch_cycle, u_far.read_watch_cycle);
   endtask
 
   // Reads of lines that a probe left unknown on chip, in the slot above the held ones and the
