@@ -1250,6 +1250,7 @@ module msc_top_tb;
     frame_order_without_credits();
     frame_order_behind_write(0, 6);
     frame_order_behind_write(1, 0);
+    frame_order_behind_write(2, 1);
     write_on_last_sector();
 
     $display("FIGURE hit_cmd_cycles %0d", hit_worst);
