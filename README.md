@@ -84,9 +84,10 @@ Closed:
   PASS with 27 checks, setup +31.8 ps, hold +8.5 ps, drop 0.53%, DRC and LVS
   clean, all 24 gate-level runs and 27 of 30 mutants, and its figures are
   recorded in `runs/signoff.csv`.
-- Mutation scores with the testbench of commit ccf69ce: the slice catches 27
-  of 30 over all modules (90%) and 16 of 20 in the control group, the top 28
-  of 30 (93.3%) and 15 of 20 (75%).
+- Mutation scores with the testbench of commit c166710: the slice catches 27
+  of 30 over all modules (90%) and 18 of 20 in the control group, the top 28
+  of 30 (93.3%) and 18 of 20 (90%). With that of commit ccf69ce they were 16
+  and 15 of 20 in the control groups.
 - The top, from synthesis to GDS (runs top-47 and top-52). In its whole
   sign-off runs, top-46 (layout of top-45) and top-49 (layout of top-47,
   ended for lack of memory before its last checks), bench, coverage,
@@ -133,11 +134,16 @@ Open (each stands in `signoff/pending` with its figure):
   command, seen again in runs top-46 and top-49); the scan shift simulation of the
   routed netlists stands in.
 - Read-hit bandwidth 76.65 to 76.72 GB/s against 76.8.
-- Three slice mutants survive (0, 15 and 24). No run showed a difference at
-  the ports, so they are thought equivalent, but none is proved.
+- Five slice mutants (0, 15, 24, 97 and 106) and four top mutants (0, 3, 99
+  and 112) survive. Five are thought equivalent and four change only what the
+  specification leaves free (fill lines in use, fill order, write response
+  time and entry retirement time). `tb/README.rst`, section Surviving
+  mutants, gives the reason for each. None is proved.
 - The testbench's twelve runs, with the new checks, took 29.9 s in the
   sign-off command on a lightly loaded machine and 39.4 s on four loaded
-  cores, against the limit of 40 s.
+  cores, against the limit of 40 s. With the checks of commit c166710 they
+  took 18.3 s in the top's sign-off bench check and 21.5 s in the slice's
+  (21.9 s and 18.6 s before them, on the same four cores).
 The slice is signed off (run slice-26); the top is not.
 
 ## Building
