@@ -500,6 +500,25 @@ run top-52 the step upsized 26 buffers on 8 paths, and no path into a top
 register misses. Paths into the slices and to the ports are left to the feed
 trims, since their slack follows the slices' clocks.
 
+Last, each near-memory input buffer gets the threshold voltage that leaves its
+slice pin the most slack, taking setup at the slow corner and hold at both.
+The worst setup and the worst hold into a slice fall on different pins, and
+each pin's own buffer moves that pin alone. A twin keeps the footprint, so no
+wire changes. The feeds are trimmed once more between two such passes. In run
+top-57 the passes gave 624 and 218 buffers another threshold voltage, and the
+least slack of slices 0 and 7 rose from about -16 ps to -11 ps.
+
+No port budget credits the clock path that a slice's registers share with the
+reference register, so on-chip variation takes a tenth of both insertion
+delays from every near-memory window. An SLVT tree shortens them: with every
+clock buffer of run top-54's routed design at SLVT, the sum of setup at the
+slow corner and hold at the fast one on each slice's inputs rose from about 0
+to +22 ps. Built with SLVT buffers from the start, the tree gave the middle
+slices windows of +8 to +15 ps, but the repair after it met timing with only
+6.3% SLVT cells and the routed strip missed by 127.6 ps (run top-55), and
+with a 40 ps repair margin the end slices still missed hold by 24.9 ps (run
+top-56). Neither is adopted.
+
 Checks
 ~~~~~~
 

@@ -81,3 +81,6 @@ top-49,2026-12-24,msc_top,signoff,-26.3,,-17.1,,0,8600.0,63370,whole sign-off of
 slice-27,2026-12-24,msc_slice,final,24.4,0.0,8.2,0,0,5125.0,34572,rebuilt on a new machine from an empty build folder at commit a57687f: every figure equals slice-24's
 slice-28,2026-12-24,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off of slice-27 with --record: SIGNOFF PASS with 27 checks in 35 minutes; the figures written to runs/signoff.csv equal slice-26's
 top-54,2026-12-24,msc_top,final,-15.8,-1079.3,-16.3,,0,8106.5,60159,rebuilt on a new machine from an empty build folder at commit a57687f with slice-27: every figure equals top-52's (placed +9.0 ps; tree -8.1 ps)
+top-55,2026-12-24,msc_top,final,-40.5,-1825.4,-38.7,,0,7964.2,61622,top-54's flow with SLVT clock buffers (root; tree; feeds; the clock pin's repeater): tree +3.3 ps with 6.3% SLVT; routed -127.6 ps on the strip's buses; slices 0 and 7 short on host and near-memory windows; not adopted
+top-56,2026-12-24,msc_top,final,-17.6,-611.5,-24.9,,0,8351.0,62297,top-55 with a 40 ps setup margin in the repair after the tree: tree -4.3 ps (12.5% SLVT); routed -60.8 ps; middle slices' input windows +8 to +15 ps but slice 0 hold -24.9 ps (FF); not adopted
+top-57,2026-12-25,msc_top,final,-6.8,-381.8,-11.5,,0,8106.5,60159,hand-off layout (flow of commit 1fa5e03): top-54 with the ECO's near-memory input buffers given the threshold voltage that leaves each slice pin the most slack (624 then 218 swaps; footprints and wires unchanged); 17.9% SLVT; sign-off slack alone: setup -5.6 ps (SS) and hold -0.8 ps (TT) and -11.5 ps (FF); electrical passes
