@@ -31,3 +31,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: 54% partition utilization gives a slice of 108.702 x 150.930 um
+[[goal]]
+figure = "die_area_um2"
+max = 16407

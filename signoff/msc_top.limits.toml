@@ -82,3 +82,9 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 16000
+
+# outline fixed at RTL freeze: eight slices of 54% utilization in one row, channels of 8.082 um
+# and the measured strip give a die of 942.408 x 243.540 um
+[[goal]]
+figure = "die_area_um2"
+max = 229515
