@@ -14,4 +14,5 @@ ci:
 	  synth-top "$(MAKE) synth-top" \
 	  early-top "signoff run signoff/msc_top.toml --early build/msc_top/synth/msc_top.v --out build/ci/early_top" \
 	  floorplan-check "$(MAKE) check-floorplan" \
-	  floorplan-check-selftest "$(MAKE) check-floorplan-selftest"
+	  floorplan-check-selftest "$(MAKE) check-floorplan-selftest" \
+	  views-selftest "$(MAKE) views-selftest"

@@ -6,6 +6,7 @@ signoff:
 	  layout-slice "$(MAKE) final-slice equiv-slice" \
 	  signoff-slice "signoff run signoff/msc_slice.toml -j 8 --out build/signoff/msc_slice" \
 	  layout-top "$(MAKE) final-top" \
+	  views "$(MAKE) views" \
 	  signoff-top "signoff run signoff/msc_top.toml -j 8 --out build/signoff/msc_top" \
 	  flat-timing "$(MAKE) flat-timing" \
 	  xcheck "$(MAKE) xcheck" \
