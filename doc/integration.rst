@@ -1,22 +1,326 @@
 Integration
 ===========
 
-These notes are for the chip team that places ``msc_top`` between the CXL
+``msc_top`` is a hard block for the chip team that places it between the CXL
 host controller, the eight DDR5 subchannel controllers and the persistent
-media controller. The ports and registers are specified in the Interface
-document, and this page gives what the surrounding blocks and software must
-do so that those rules hold.
+media controller. You place it as one macro from its LEF abstract and time it
+from its Liberty views, and this guide gives what the chip around it must
+provide. The ports and registers are specified in the Interface document.
+
+Figures named after a run come from its record in ``runs/``. Figures of the
+hand-off views come from ``make views`` on the final databases of runs
+slice-27 and top-57, the hand-off layouts of both levels. A figure marked as
+an estimate rests on the SRAMs' typical-only timing views or on the slice's
+abstract and timing views, through which the top is timed.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 942.408 x 243.540 um (229,514 um2), placed R0 in
+the views. Its eight slices, ``u_slice_0`` to ``u_slice_7``, stand west to
+east along the south edge, each 108.702 x 150.930 um at a pitch of 116.784
+um, with slice 0's origin at x = 8.064 um. The top's own logic fills a strip
+over them along the north edge.
+
+Every signal pin lies on an edge, on the layer given below. The hand-off LEF
+has 3,994 signal pins, one for each port of the netlist, and the supply pins
+``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 8 10 46
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Place
+   * - Host request, ``host_req_*``
+     - 633
+     - north
+     - M3, M5
+     - within x = 321.2 to 621.2 um, the middle 300 um of the edge
+   * - Host response, ``host_rsp_*``
+     - 523
+     - north
+     - M3, M5
+     - as the host request
+   * - Far memory, ``far_req_*`` and ``far_rsp_*``
+     - 260
+     - north
+     - M3, M5
+     - as the host request, towards its east end
+   * - Near memory, ``near_*``
+     - 303 for each slice, 2,424 in all
+     - south
+     - M3, M5
+     - under each slice, 33.993 to 74.601 um from the slice's origin, the
+       same in every slice
+   * - Core clock, ``clk``
+     - 1
+     - south
+     - M5
+     - x = 471.180 um, in the channel between slices 3 and 4
+   * - APB, ``apb_*``
+     - 81
+     - west
+     - M4
+     - within y = 162.5 to 240.3 um, beside the strip
+   * - APB clock and reset, ``pclk``, ``presetn``
+     - 2
+     - west
+     - M4
+     - as the APB pins (``pclk`` at y = 175.596 um)
+   * - Core reset, ``rst_n``
+     - 1
+     - west
+     - M4
+     - as the APB pins
+   * - Test, ``test_mode``, ``scan_en``, ``scan_in[31:0]``,
+       ``scan_out[31:0]``
+     - 66
+     - west
+     - M4
+     - as the APB pins
+   * - MBIST, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - 3
+     - west
+     - M4
+     - as the APB pins
+
+Field *s* of a near-memory vector belongs to slice *s* (Interface document,
+section Conventions), so connect each subchannel controller straight below its
+slice.
+
+Layers and keep-outs
+--------------------
+
+Signals route on M2 to M7 inside the block, and its supply mesh takes M8 and
+M9. The abstract blocks the whole outline on every layer from M1 to M9, and on
+the implant and threshold-voltage layers, so you cannot route over the block
+or place cells in it. Bring each wire to its pin from outside the outline on
+the pin's own layer. The abstract sets no halo, and its pins carry no antenna
+figures. The kit has no antenna rules.
+
+Power and bumps
+---------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
+are the M9 straps of its mesh, 156 for each rail, 2 um wide and 6 um apart,
+from y = 1.071 to 241.389 um. ``VDD`` straps are centred at x = 10.08 + 6k um
+and ``VSS`` straps at x = 7.08 + 6k um.
+
+The chip's supply bumps must land on the block's bump pads. Each pad is 16 um
+wide and covers the three straps of its rail that lie wholly under it. The
+pads of each rail stand on a 48 um grid in five rows at y = 24, 72, 120, 168
+and 216 um, ``VDD`` pads centred at x = 16.08 + 48i um (20 a row) and ``VSS``
+pads at x = 37.08 + 48i um (19 a row), which gives 100 ``VDD`` and 95 ``VSS``
+bumps. Sign-off feeds each pad at five points on each of its straps (1,500
+``VDD`` and 1,425 ``VSS`` points, run top-47), and ``make check-bumps`` holds
+those points to the routed M9 straps.
+
+The static drop inside the block is budgeted at 3% of the supply for each
+rail, counted from the bumps, of which each slice takes 0.75% and the top
+2.25%. Drop in the package and in the bumps themselves is outside that
+budget and is yours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Slice
+     - 0.75%
+     - 0.525%
+     - slice-26, sign-off
+   * - Top, ``VDD``
+     - 2.25%
+     - 1.27% (8.92 mV), an estimate
+     - top-47, sign-off drop check
+   * - Top, ``VSS``
+     - 2.25%
+     - 1.12% (7.82 mV), an estimate
+     - top-47, sign-off drop check
+   * - Both levels
+     - 3%
+     - 1.80%
+     - slice-26 and top-47, ``make check-ir-split``
+
+The top's figures are estimates because the top's analysis sees each slice
+through its abstract. The drop check also passed on the layout of run top-52.
+It was not run on that of top-57, which differs from it only in the threshold
+voltage of port buffers and clock feed stages. The block's power at the chip's
+workload is not given here.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Clock
+     - Requirement
+   * - ``clk``
+     - 1.2 GHz (833 ps), the subchannel controllers' clock (DDR5-4800 at 1:2
+       gear). 100 MHz during scan shift. It enters on the south edge.
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``. It enters on the west edge and
+       clocks only the APB registers and their synchronizers.
+
+``clk`` rises from its pin through the channel between slices 3 and 4 to a
+root buffer in the middle of the strip. The top's registers hang on a tree
+below the root, and each slice's clock pin gets a feed of its own, timed so
+that the slices' registers are clocked with the top's. Balance the chip's
+clock tree to the ``clk`` pin with the insertion delay below, so that the
+peers' registers are clocked with the block's.
+
+.. list-table:: Clock insertion delay, from the pin to the top's registers (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, earliest
+     - ``clk``, latest
+     - ``pclk``, earliest
+     - ``pclk``, latest
+   * - slow
+     - 556.7
+     - 618.0
+     - 185.6
+     - 202.7
+   * - typical
+     - 423.8
+     - 474.2
+     - 139.5
+     - 155.4
+   * - fast
+     - 336.1
+     - 390.6
+     - 113.5
+     - 129.1
+
+The figures are the clock tree paths of the top's timing views at the
+sharpest clock edge. The views hold them as tables over the edge rate at the
+pin. A slice's own tree adds 190.6 ps at the slow corner, 142.6 ps at the
+typical and 115.2 ps at the fast one behind its clock pin (the slice's timing
+views).
+
+Port budgets
+------------
+
+Each port's budget is the part of the cycle that the chip may use outside the
+block, given as the external delay of the block's constraints. Every budget
+counts from the mean clock arrival at the block's registers, not from the
+clock pin. The constraints tie each budget to the register whose arrival lies
+nearest that mean, so the hand-off SDC files name it as a reference pin
+(``u_host_port.skid_request[112]`` for ``clk``,
+``u_apb_registers.apb_prdata[25]`` for ``pclk``). If your peers' registers are
+clocked earlier or later than that, the difference comes off the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 22 34
+
+   * - Ports
+     - Clock
+     - Outside delay, max / min (ps)
+     - Notes
+   * - ``host_req_*``, ``host_rsp_*``
+     - ``clk``
+     - 330 / 0
+     -
+   * - ``far_req_*``, ``far_rsp_*``
+     - ``clk``
+     - 375 / 0
+     -
+   * - ``near_*``
+     - ``clk``
+     - 540 / 0
+     - the block keeps 293 ps, 60 of them in the top
+   * - ``apb_*``
+     - ``pclk``
+     - 5,000 / 0
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the period / 0
+     - 4,000 ps in scan shift; in the other modes bounded by 10 ns
+   * - ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - 330 / 0
+     - levels, bounded by 833 ps from the register and without a hold check
+   * - ``rst_n``, ``mbist_start`` (``clk``), ``presetn`` (``pclk``)
+     - as given
+     - 0 / 0
+     - asynchronous, bounded by 833 ps to every register they reach and
+       without a hold check
+
+The minimum delay is 0 at every port, so the block closes hold as if the
+chip added no delay. Every driver is taken as a ``BUFx4_ASAP7_75t_R`` and
+every load as 5 fF. Setup uncertainty is 25 ps and hold uncertainty 8 ps, and
+cells and wires are derated by 5% early and late. In scan shift the
+functional ports are bounded by the 10 ns shift period and have no hold
+check. The budgets document gives the split between the top and the slices.
+
+Timing status
+~~~~~~~~~~~~~
+
+The block is not signed off. Its timing misses only on inputs of slices 0, 6
+and 7 (host request data into slice 0 and near-memory data into slices 0, 6
+and 7). Both figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Setup
+     - Hold
+     - Run
+   * - Top, timed with the slices' views
+     - -5.6 ps (SS, 81 endpoints)
+     - -0.8 ps (TT, 1 endpoint), -11.5 ps (FF, 374 endpoints)
+     - top-57, sign-off slack check
+   * - Both levels flat
+     - -7.8 ps (SS)
+     - -7.5 ps (SS), -18.0 ps (FF)
+     - top-57 with slice-27, ``make flat-timing``
+
+In the same flat run the port flip-flops of the two levels are clocked up to
+120.2 ps apart, against the 30 ps that the script allows. The slice alone
+meets setup by 31.8 ps and hold by 8.5 ps (run slice-26, sign-off).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Reset
+     - Minimum length
+     - Requirement
+   * - ``rst_n``
+     - 16 ``clk`` cycles, ``clk`` running
+     - Active low, asserted asynchronously, released through a synchronizer.
+       It must reset the subchannel controllers and far memory too, which
+       must finish their own reset within the same 16 cycles. Requests are
+       accepted again within 300 cycles of its release.
+   * - ``presetn``
+     - 4 ``pclk`` cycles, ``pclk`` running
+     - Active low, asserted asynchronously. It should reset the APB
+       requester.
+
+Either reset may come while the other domain runs. The Interface document,
+section Resets, gives what each one clears and the state of every port
+during and after it.
 
 Near-memory subchannel controllers
 ----------------------------------
 
-Connect one subchannel controller to each slice's near-memory port, in slice
-order from west to east. Each port sits directly under its slice on the south
-edge, at the same offset in every slice. The controllers sit against the PHY
-and use 540 ps of the 833 ps cycle at each port, so their ports should be
-registered at the block's pins.
-
-Each controller must:
+The controllers sit against the PHY and use 540 ps of the cycle at each port,
+so register their ports at the block's pins. Each controller must:
 
 * carry out commands to one address in the order in which it received them,
   and return read data in the order of the read commands, four beats a line
@@ -25,8 +329,8 @@ Each controller must:
   from 8 after reset;
 * store the 16 metadata bits of each line with the line and return them
   unchanged;
-* be reset by ``rst_n``, complete its reset within 16 ``clk`` cycles and
-  drive ``near_rd_valid`` and ``near_cmd_credit`` low while in reset;
+* be reset by ``rst_n`` and drive ``near_rd_valid`` and ``near_cmd_credit``
+  low while in reset;
 * scrub the 8 GB of its subchannel that the block uses to zero, data and
   metadata, after every core reset and before software sets
   ``cache_enable``.
@@ -51,7 +355,7 @@ The far-memory port carries 128-bit packets for all slices. Far memory must:
 reported with the error bit of its response, and the block answers the
 waiting host requests with an error. The error bit of a write
 acknowledgement is ignored, so far memory must report a failed write by its
-own means. The port uses 375 ps of the cycle outside the block.
+own means.
 
 Host controller
 ---------------
@@ -59,8 +363,7 @@ Host controller
 The host controller must hold every request signal while valid is high and
 ready is low, and must not reuse a tag before its response has been
 accepted. It should be reset with ``rst_n``, because a core reset loses every
-request that has not been answered. The host ports use 330 ps of the cycle
-outside the block.
+request that has not been answered.
 
 Programming
 -----------
@@ -81,22 +384,6 @@ alone you must repeat steps 2 to 5. After an APB reset alone the core sees
 ``cache_enable`` fall and answers new requests with an error, but near memory
 is intact, so writing 1 again is enough.
 
-MBIST
-~~~~~
-
-1. Write ``CONTROL[1]`` to 0 and then to 1, keeping ``CONTROL[0]`` as it is.
-   A rising edge on the ``mbist_start`` pin does the same.
-2. Wait until STATUS[3] (MBIST done) reads 1, or watch the ``mbist_done``
-   pin.
-3. Read STATUS[4], or the ``mbist_fail`` pin, and ``MBIST_RESULT0`` and
-   ``MBIST_RESULT1`` for the failing macros.
-4. Wait until STATUS[1] reads 1 before you expect traffic to flow again.
-
-The block stops accepting requests, drains every request already accepted
-and only then tests its macros, so you may start a run during traffic. The
-host must keep accepting responses during the drain. Near memory is not
-touched, so the cache keeps its data and ``cache_enable`` can stay 1.
-
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
@@ -109,72 +396,183 @@ Counter snapshot
 The counters count from the last core reset and wrap at 2^32, so take the
 difference of two snapshots for a rate.
 
-Clocks and resets
------------------
+Test
+----
+
+Test pins
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 20 10 70
 
-   * - Signal
-     - Requirement
-   * - ``clk``
-     - 1.2 GHz, the subchannel controllers' clock (DDR5-4800 at 1:2 gear).
-       It enters on the south edge in the channel between slices 3 and 4.
-       100 MHz during scan shift.
-   * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``, on the west edge.
-   * - ``rst_n``
-     - At least 16 ``clk`` cycles with ``clk`` running. It must reset the
-       subchannel controllers and far memory too.
-   * - ``presetn``
-     - At least 4 ``pclk`` cycles with ``pclk`` running. It should reset the
-       APB requester.
-   * - ``test_mode``, ``scan_en``
-     - Tied to 0 in functional use and during MBIST.
+   * - Pin
+     - Dir
+     - Use
+   * - ``test_mode``
+     - in
+     - 1 bypasses the reset synchronizers, so that scan controls the resets.
+       Tie it to 0 in functional use and during MBIST.
+   * - ``scan_en``
+     - in
+     - Scan shift enable, and the test enable of every clock gate. Tie it to
+       0 in functional use and during MBIST.
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, out
+     - The 32 scan chains.
    * - ``mbist_start``
-     - Asynchronous, synchronized inside. Hold it low when unused.
+     - in
+     - A rising edge starts an MBIST run. It is synchronized inside, so it
+       may switch at any time. Hold it low when unused.
+   * - ``mbist_done``
+     - out
+     - High from the end of a run until the next run starts.
+   * - ``mbist_fail``
+     - out
+     - With ``mbist_done``, high when any macro failed.
+
+Scan chains
+~~~~~~~~~~~
+
+Shift with ``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz.
+Chain *c* runs from ``scan_in[c]`` through the top's own flip-flops and then
+through chain *c* mod 4 of slice *c* / 4 to ``scan_out[c]``. Chain 0 starts
+with the ``pclk`` flip-flops, and a lock-up latch follows the last of them.
+The kit's scan flip-flops have only an inverted output, so some chains return
+their data inverted, as the table lists.
+
+.. list-table:: Chains of the hand-off netlists (top-57 with slice-27)
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Output
+   * - every *c* with *c* mod 4 of 0, 1 or 2 (24 chains)
+     - 1,847
+     - inverted
+   * - 3, 7, 11, 15, 19, 23 and 27
+     - 1,846
+     - as shifted in
+   * - 31
+     - 1,828
+     - as shifted in
+
+The chains hold 59,078 flip-flops in all, the longest 1,847 against the limit
+of 2,000, so one load takes 1,847 shift cycles, 18.5 us at 100 MHz. The figures
+come from ``make scan-sim-top`` on the netlists of the hand-off views, which
+shifted through all 32 chains and passed.
+
+MBIST
+~~~~~
+
+One run tests all 48 SRAMs in parallel with March C-, first on a solid
+background and then on a checkerboard.
+
+1. Write ``CONTROL[1]`` to 0 and then to 1, keeping ``CONTROL[0]`` as it is,
+   or give ``mbist_start`` a rising edge.
+2. Wait until STATUS[3] (MBIST done) reads 1, or until ``mbist_done`` rises.
+3. Read STATUS[4] or ``mbist_fail``, and ``MBIST_RESULT0`` and
+   ``MBIST_RESULT1`` for the failing macros. Bit 6s + k is macro k of slice s
+   (Interface document, section APB registers).
+4. Wait until STATUS[1] reads 1 before you expect traffic to flow again.
+
+The block stops accepting requests, drains every request already accepted
+and only then tests its macros, so you may start a run during traffic. The
+host must keep accepting responses during the drain. Near memory is not
+touched, so the cache keeps its data and ``cache_enable`` can stay 1.
+
+On an idle block ``mbist_done`` rises 5,160 ``clk`` cycles (4.3 us) after the
+start is sampled, against the limit of 16,000 (the bench's ``test=mbist``
+run, in the sign-off of run slice-26). The metadata sweep then takes about
+265 cycles more before requests are accepted again. During traffic the drain
+adds the time the block needs to answer the requests it holds, which depends
+on far memory and is not bounded here.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with ``make handoff``,
-and writes them to ``build/handoff/``, one folder per level.
+Run ``make views`` after ``make final-slice final-top``. It writes each
+level's views to ``build/views/msc_slice/`` and ``build/views/msc_top/``, and
+``make signoff`` runs it after the top's layout. To build them from other
+databases, set ``SLICE_FINAL`` and ``TOP_FINAL`` to the folders that hold
+each level's final ``.odb``, ``.spef``, ``.v`` and ``.gds``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 28 14 14 28
 
    * - View
-     - Content
+     - File
+     - Slice (MB)
+     - Top (MB)
+     - Corners and content
    * - GDS
-     - ``msc_top`` with the eight slices merged in.
+     - ``LEVEL.gds``
+     - 66.7
+     - 402.0
+     - The top holds the eight slices merged in. The SRAMs are empty cells,
+       since the kit has no layout for them.
    * - LEF
-     - Abstract of ``msc_top`` and of ``msc_slice``, with pins and supply
-       straps.
+     - ``LEVEL.lef``
+     - 0.29
+     - 0.66
+     - Pins, supply straps and the obstructions described above.
    * - Liberty
-     - Timing views of ``msc_top`` at the slow and fast corners, made without
-       the driving cell of the clock port.
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - 4.7, 4.6, 4.8
+     - 10.2, 10.1, 9.9
+     - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C,
+       functional mode. Each is written with only its corner's cell views
+       loaded, the top's with the slices' views of the same corner.
    * - Netlist
-     - The final Verilog netlist of each level.
+     - ``LEVEL.v``
+     - 4.4
+     - 6.9
+     - The final netlist without taps and fillers.
    * - SPEF
-     - Extracted parasitics of each level at each corner.
+     - ``LEVEL.spef``
+     - 52.8
+     - 304.6
+     - One extraction for all three corners (see below).
    * - SDC
-     - The constraints of each mode, ``func``, ``shift`` and ``mbist``.
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - 0.78 each
+     - 3.9, 4.2, 3.9
+     - The constraints of each mode as the layout timed them.
 
-Until sign-off passes at every level, the views come from the best routed
-database, and the README says that the design is not signed off.
+Note the following about the views.
 
-Power
------
+* The kit has one set of extraction rules, so each level has a single SPEF,
+  which serves the slow, typical and fast corners alike. No extraction
+  corner of its own exists for any of them.
+* The SRAMs have only a typical timing view, which every corner loads. Their
+  arcs are derated by 10% early and late, against 5% for the cells, and every
+  slice figure through an SRAM is an estimate. The slice's port arcs begin and
+  end at its port registers.
+* The timing views are written without the input drivers of the
+  constraints, because a driving cell on the clock pin would be counted into
+  every arc. Your own drivers and wires count instead.
+* The top's timing views leave out the exceptions given with ``-to`` or
+  ``-through``, so the MBIST status outputs, the reset paths to the handshake
+  outputs and the crossings into the synchronizers are timed there as ordinary
+  paths and may read tighter than the block's constraints make them.
+* The SDC files are written from ``sdc/`` by a timing session on the final
+  database, so every port budget names its reference register and the
+  drivers name no library, and any corner can read them.
+* The top's timing views rest on the slices' views, so their near-memory arcs
+  are estimates.
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Each slice's
-supply pins are its M6 straps, which the top's M8 and M9 mesh reaches through
-via stacks on M7. The supplies enter the top through bumps on a 48 um grid
-for each rail, each a 16 um pad that lands on the three M9 straps of its rail
-under it, and the chip's bumps must land on those pads. The floorplan
-document gives their positions.
+``make views`` checks each level after writing it and fails on the first
+level that does not pass: every view must exist and have content, the LEF,
+each Liberty view and the SPEF must have exactly the netlist's ports, each
+Liberty view must carry its corner's voltage and temperature and a clock pin
+for ``clk`` (and ``pclk`` at the top), the clock's insertion delay must fall
+from the slow to the fast corner, each SDC file must hold its mode's period
+and test controls, and the GDS must be whole and hold the level's cell, with
+the top placing the slice. The report is ``check.rpt`` in each level's
+folder. On the views of runs slice-27 and top-57 the slice passed 47 checks
+and the top 54, with none failing. ``make views-selftest`` shows the check
+failing on ten bad inputs in ``tests/cases/views``.
 
-The static drop inside the block is held to 3% per rail from those points,
-0.75% in each slice and 2.25% in the top. Drop in the package and the bumps
-is outside that budget.
+The views come from the best routed databases, and the README says which
+level is signed off. The top is not.

@@ -123,6 +123,9 @@ Closed:
   since its wire extraction runs as sign-off's does (1.1 ps in run top-47;
   setup -15.8 ps in the flow against -13.2 ps at sign-off in run top-52,
   -6.8 ps against -5.6 ps in run top-57).
+- Hand-off views of both levels (`make views`), written from the final
+  databases of runs slice-27 and top-57 and checked (47 and 54 checks pass);
+  the scan shift simulation passes all 32 chains of their netlists.
 - Four-state check after reset, scan shift simulation through every chain,
   floorplan, channel, SLVT, bump-source and IR split checks, and flat timing,
   each seen to fail on a bad input.
@@ -182,6 +185,8 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing` | Both levels timed flat from their final netlists and SPEF, every mode at SS and FF |
 | `make check-ir-split` | Both levels' static drop together, from their sign-off reports |
 | `make check-bumps` | The sign-off configuration's bump sources against the routed top's M9 straps |
+| `make views` | Both levels' hand-off views from their final databases, each checked (`SLICE_FINAL` and `TOP_FINAL` name other databases) |
+| `make views-selftest` | The view check on its bad inputs |
 | `make wire-calibration` | The routed top's extracted wires against their placement estimate, net by net (a measurement) |
 | `make signoff` | Every level from a clean checkout to GDS, sign-off, and the checks above |
 | `make model` | The two protocol models (outside CI) |
