@@ -16,8 +16,7 @@ abstract and timing views, through which the top is timed.
 Outline and pins
 ----------------
 
-The block is a rectangle of 942.408 x 243.540 um (229,514 um2), placed R0 in
-the views. Its eight slices, ``u_slice_0`` to ``u_slice_7``, stand west to
+The block is a rectangle of 942.408 x 243.540 um (229,514 um2). Its eight slices, ``u_slice_0`` to ``u_slice_7``, stand west to
 east along the south edge, each 108.702 x 150.930 um at a pitch of 116.784
 um, with slice 0's origin at x = 8.064 um. The top's own logic fills a strip
 over them along the north edge.
@@ -49,7 +48,7 @@ has 3,994 signal pins, one for each port of the netlist, and the supply pins
      - 260
      - north
      - M3, M5
-     - as the host request, towards its east end
+     - as the host request
    * - Near memory, ``near_*``
      - 303 for each slice, 2,424 in all
      - south
@@ -133,7 +132,7 @@ budget and is yours.
      - Run
    * - Slice
      - 0.75%
-     - 0.525%
+     - 0.525%, an estimate
      - slice-26, sign-off
    * - Top, ``VDD``
      - 2.25%
@@ -145,14 +144,20 @@ budget and is yours.
      - top-47, sign-off drop check
    * - Both levels
      - 3%
-     - 1.80%
+     - 1.80%, an estimate
      - slice-26 and top-47, ``make check-ir-split``
 
-The top's figures are estimates because the top's analysis sees each slice
-through its abstract. The drop check also passed on the layout of run top-52.
-It was not run on that of top-57, which differs from it only in the threshold
-voltage of port buffers and clock feed stages. The block's power at the chip's
-workload is not given here.
+Every drop figure is an estimate. The SRAMs' power is the specification's
+value rather than a figure of their views, and the top's analysis sees each
+slice through its abstract. The drop check also passed on the layout of run
+top-52. It was not run on that of top-57, which differs from it only in the
+threshold voltage of port buffers and clock feed stages.
+
+Sign-off's power check, on the activity of the bench's workload run, gives
+60.0 mW for a slice (run slice-26) and 513.5 mW for ``msc_top`` (run top-54,
+the layout of top-52). Both are estimates for the same reason, and the
+record does not split the top's figure between its own cells and the slices.
+The block's power at the chip's own workload is not known.
 
 Clocks
 ------
@@ -203,9 +208,9 @@ peers' registers are clocked with the block's.
 
 The figures are the clock tree paths of the top's timing views at the
 sharpest clock edge. The views hold them as tables over the edge rate at the
-pin. A slice's own tree adds 190.6 ps at the slow corner, 142.6 ps at the
-typical and 115.2 ps at the fast one behind its clock pin (the slice's timing
-views).
+pin. Behind its clock pin a slice's own tree adds up to 190.6 ps at the slow
+corner, 142.6 ps at the typical and 115.2 ps at the fast one (the slice's
+timing views).
 
 Port budgets
 ------------
@@ -215,8 +220,8 @@ block, given as the external delay of the block's constraints. Every budget
 counts from the mean clock arrival at the block's registers, not from the
 clock pin. The constraints tie each budget to the register whose arrival lies
 nearest that mean, so the hand-off SDC files name it as a reference pin
-(``u_host_port.skid_request[112]`` for ``clk``,
-``u_apb_registers.apb_prdata[25]`` for ``pclk``). If your peers' registers are
+(the clock pin of ``u_host_port.skid_request[112]$_DFF_P_`` for ``clk`` and
+that of ``u_apb_registers.apb_prdata[25]$_DFFE_PP_`` for ``pclk``). If your peers' registers are
 clocked earlier or later than that, the difference comes off the budget.
 
 .. list-table::
@@ -246,7 +251,7 @@ clocked earlier or later than that, the difference comes off the budget.
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - 40% of the period / 0
-     - 4,000 ps in scan shift; in the other modes bounded by 10 ns
+     - 4,000 ps in scan shift, and bounded by 10 ns in the other modes
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
      - 330 / 0
@@ -288,7 +293,7 @@ and 7). Both figures below are estimates.
      - top-57 with slice-27, ``make flat-timing``
 
 In the same flat run the port flip-flops of the two levels are clocked up to
-120.2 ps apart, against the 30 ps that the script allows. The slice alone
+120.2 ps apart, against the 30 ps of the specification. The slice alone
 meets setup by 31.8 ps and hold by 8.5 ps (run slice-26, sign-off).
 
 Resets
