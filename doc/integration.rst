@@ -567,17 +567,19 @@ Note the following about the views.
 * The top's timing views rest on the slices' views, so their near-memory arcs
   are estimates.
 
-``make views`` checks each level after writing it and fails on the first
-level that does not pass: every view must exist and have content, the LEF,
-each Liberty view and the SPEF must have exactly the netlist's ports, each
-Liberty view must carry its corner's voltage and temperature and a clock pin
-for ``clk`` (and ``pclk`` at the top), the clock's insertion delay must fall
-from the slow to the fast corner, each SDC file must hold its mode's period
-and test controls, and the GDS must be whole and hold the level's cell, with
-the top placing the slice. The report is ``check.rpt`` in each level's
-folder. On the views of runs slice-27 and top-57 the slice passed 47 checks
-and the top 54, with none failing. ``make views-selftest`` shows the check
-failing on ten bad inputs in ``tests/cases/views``.
+``make views`` checks each level after writing it and stops on the first
+level that does not pass. Every view must exist and have content. The LEF,
+each Liberty view and the SPEF must have exactly the netlist's ports, and the
+LEF must have both supply pins and an obstruction on every layer that holds a
+pin. Each Liberty view must carry its corner's voltage and temperature and a
+clock pin for ``clk`` (and ``pclk`` at the top), and the clock's insertion
+delay must fall from the slow to the fast corner, which a view written with
+another corner's delays would break. Each SDC file must hold its mode's
+period and test controls, and the GDS must be whole and hold the level's
+cell, with the top placing the slice. The report is ``check.rpt`` in each
+level's folder. On the views of runs slice-27 and top-57 the slice passed 47
+checks and the top 54, with none failing. ``make views-selftest`` shows the
+check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
 level is signed off. The top is not.

@@ -84,6 +84,7 @@ views-selftest:
 	expect missing-view 1 "FAIL  Liberty typical: .* is missing" check missing_view; \
 	expect missing-lef-pin 1 "FAIL  LEF pins: 5 pins against 6 ports of the netlist, 1 missing (first data_out\[1\])" \
 		check missing_lef_pin; \
+	expect open-obstruction 1 "FAIL  LEF keep-outs: .*, none on pin layers M5" check open_obstruction; \
 	expect wrong-corner 1 "FAIL  Liberty fast corner: 0.63 V, 100.0 C against 0.77 V, 0.0 C" check wrong_corner; \
 	expect slow-delays-in-fast 1 "FAIL  insertion delay of clk" check slow_delays; \
 	expect no-clock-pin 1 "FAIL  Liberty slow clock clk: no pin with clock : true" check no_clock_pin; \

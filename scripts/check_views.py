@@ -228,8 +228,11 @@ def check_level(arguments, report):
         for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
             report.item(pins.get(supply) == use, f"LEF {supply}", f"USE {pins.get(supply, 'absent')}")
         report.info("LEF pin layers", " ".join(sorted(pin_layers)))
-        report.item(bool(obstruction_layers), "LEF keep-outs",
-                    f"obstructions on {' '.join(obstruction_layers)}" if obstruction_layers else "no OBS")
+        open_layers = sorted(pin_layers - set(obstruction_layers))
+        detail = f"obstructions on {' '.join(obstruction_layers)}" if obstruction_layers else "no OBS"
+        if open_layers:
+            detail += f", none on pin layers {' '.join(open_layers)}"
+        report.item(bool(obstruction_layers) and not open_layers, "LEF keep-outs", detail)
 
     # Timing views: corner, cell, pins and clocks
     insertion = {}

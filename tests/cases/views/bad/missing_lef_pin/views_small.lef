@@ -70,6 +70,14 @@ MACRO views_small
      RECT  0 0 10.8 5.4 ;
     LAYER M2 ;
      RECT  0 0 10.8 5.4 ;
+    LAYER M3 ;
+     RECT  0 0 10.8 5.4 ;
+    LAYER M4 ;
+     RECT  0 0 10.8 5.4 ;
+    LAYER M5 ;
+     RECT  0 0 10.8 5.4 ;
+    LAYER M6 ;
+     RECT  0 0 10.8 5.4 ;
   END
 END views_small
 
