@@ -1,4 +1,4 @@
-# Project checks: unknowns after reset, scan shift and flat timing
+# Project checks: unknowns after reset, scan shift, MBIST and flat timing
 
 CHECKS_BUILD := $(BUILD)/checks
 CASES := tests/cases
@@ -7,7 +7,7 @@ CASES := tests/cases
 XCHECK_SIMULATOR = $(SIM)
 
 .PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing flat-timing-selftest \
-	counter-test counter-test-selftest
+	counter-test counter-test-selftest mbist-sim mbist-sim-selftest
 
 # Four-state run of the top, RTL or the netlists in XCHECK_NETLISTS
 xcheck:
@@ -27,6 +27,15 @@ scan-sim-top: SLICE_NETLIST ?= $(SLICE_BUILD)/place/msc_slice.v
 scan-sim-top:
 	scripts/scan_shift.sh --top msc_top --limit 2000 --chain scan_in:scan_out --block msc_slice \
 		--out $(CHECKS_BUILD)/scan/msc_top $(NETLIST) $(SLICE_NETLIST)
+
+# MBIST of both levels' netlists, all macros passing and then each macro failing alone
+MBIST_SIMULATOR = $(SIM)
+MBIST_TOP_NETLIST ?= $(TOP_BUILD)/final/msc_top.v
+MBIST_SLICE_NETLIST ?= $(SLICE_BUILD)/final/msc_slice.v
+MBIST_RUN = env SIMULATOR="$(MBIST_SIMULATOR)" scripts/mbist_sim.sh
+mbist-sim:
+	@test -n "$(MBIST_SIMULATOR)" || { echo "mbist-sim: FAIL the tool include defines no SIM"; exit 2; }
+	$(MBIST_RUN) --out $(CHECKS_BUILD)/mbist $(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST)
 
 # Flat timing of the top and the slices from the sign-off outputs, one session per corner and mode
 FLAT_TIMING_SHELL ?= sta -no_splash -threads 2 -exit
@@ -90,6 +99,28 @@ flat-timing-selftest:
 		FLAT_OUT=$(CHECKS_BUILD)/flat_timing_selftest $(FLAT_TIMING_SHELL) scripts/flat_timing.tcl; \
 	expect unknown-corner 1 "flat-timing: FAIL unknown corner typical" env FLAT_CORNER=typical \
 		FLAT_OUT=$(CHECKS_BUILD)/flat_timing_selftest $(FLAT_TIMING_SHELL) scripts/flat_timing.tcl; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# A fault must be found in its own macro alone, within the cycle limit and the time limit
+MBIST_SELFTEST = $(CHECKS_BUILD)/mbist_selftest
+mbist-sim-selftest:
+	@test -n "$(MBIST_SIMULATOR)" || { echo "mbist-sim-selftest: FAIL the tool include defines no SIM"; exit 2; }
+	@passed=0; failed=0; \
+	expect() { $(expect_check); }; \
+	expect good-fault 0 "mbist: PASS 1 runs" $(MBIST_RUN) --runs 33 --out $(MBIST_SELFTEST)/good \
+		$(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
+	expect wrong-macro 1 "expected 00000004_00000000" $(MBIST_RUN) --runs 33 --expect 33=34 \
+		--out $(MBIST_SELFTEST)/wrong_macro $(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
+	expect two-macros 1 "the fault reached 2 macros" $(MBIST_RUN) --runs 33 \
+		--name 33=dut.u_slice_5.u_pipeline.u_sector_way --out $(MBIST_SELFTEST)/two_macros \
+		$(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
+	expect over-limit 1 "over the limit of 5000" $(MBIST_RUN) --runs clean --limit 5000 \
+		--out $(MBIST_SELFTEST)/over_limit $(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
+	expect time-out 1 "timed out after 4 s" $(MBIST_RUN) --runs clean --timeout 4 \
+		--out $(MBIST_SELFTEST)/time_out $(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
+	expect missing-netlist 2 "cannot read netlist" $(MBIST_RUN) --out $(MBIST_SELFTEST)/missing \
+		$(MBIST_SELFTEST)/no_such_netlist.v $(MBIST_SLICE_NETLIST); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
