@@ -158,7 +158,7 @@ module msc_top_mbist_tb;
     apb_penable <= 1'b0;
   endtask
 
-  // poll STATUS until a bit reads the wanted value
+  // poll STATUS until a bit is set
   task automatic wait_status(input int bit_index, input int polls, input string what,
                              output logic [31:0] status);
     for (int poll = 0; poll < polls; poll++) begin
@@ -205,12 +205,13 @@ module msc_top_mbist_tb;
     end
 
     // Raise the pin inside a cycle, so that the next edge samples it. That edge is
-    // cycle 0 of the run.
+    // cycle 0 of the run, and each cycle is judged at its falling edge to avoid a race
+    // with the cycle count.
     @(posedge clk);
     #0.3 mbist_start = 1'b1;
     start = cycle + 1;
     while (mbist_done !== 1'b1 && cycle - start < 3 * limit) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle > start && (cycle - start) % 2000 == 0) $display("mbist: cycle %0d of the run", cycle - start);
     end
     cycles = cycle - start;
