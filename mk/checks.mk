@@ -121,6 +121,8 @@ mbist-sim-selftest:
 		--out $(MBIST_SELFTEST)/time_out $(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
 	expect missing-netlist 2 "cannot read netlist" $(MBIST_RUN) --out $(MBIST_SELFTEST)/missing \
 		$(MBIST_SELFTEST)/no_such_netlist.v $(MBIST_SLICE_NETLIST); \
+	expect no-runs 2 "no runs given" $(MBIST_RUN) --runs "" --out $(MBIST_SELFTEST)/no_runs \
+		$(MBIST_TOP_NETLIST) $(MBIST_SLICE_NETLIST); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

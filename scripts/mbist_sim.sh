@@ -106,6 +106,7 @@ judge() {
 
 # Run each case, the clean run and one fault a macro
 count=$(wc -w <<< "$runs")
+[ "$count" -gt 0 ] || fail "no runs given"
 passed=0
 failed=0
 misses=""
