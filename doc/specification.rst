@@ -892,7 +892,11 @@ crossings and the rest at each level. The project's own scripts add the scan
 shift simulation through every chain, a short four-state simulation in which
 no control output is unknown after reset, flat timing across both levels,
 and the floorplan check (``scripts/check_floorplan.py``) for utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers.
+keep-outs, pin sides, macro orientation, chains and routing layers. The final
+netlists of both levels are also run through MBIST together
+(``scripts/mbist_sim.sh``), once with every macro passing and once with a
+fault in each of the 48 macros, which must show in that macro's result bit
+alone and on ``mbist_fail``.
 
 The protocol between host, slice, near memory and far memory, and the
 metadata pipeline, are model-checked before the slice control RTL. The

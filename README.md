@@ -55,7 +55,7 @@ top-54 (see the list below). Its whole sign-off is still to run.
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
 | Read-hit bandwidth | at least 76.8 GB/s | 76.65 to 76.72 | bench `test=workload` | open |
-| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 | bench `test=mbist` | met |
+| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists) | bench `test=mbist`; top-57 with slice-27, `make mbist-sim` | met |
 | Static IR drop, slice share | 0.75% | 0.53% | slice-26, sign-off | met |
 | Static IR drop, top share | 2.25% | VDD 1.27%, VSS 1.12% (top-47); top-52 passes (solver logs 0.77% and 0.58%) | top-47 and top-52, sign-off drop check | met |
 | Static IR drop, both levels | 3% | 1.80% (0.525% + 1.275%) | slice-26, top-47, IR split check | met |
@@ -123,9 +123,14 @@ Closed:
   since its wire extraction runs as sign-off's does (1.1 ps in run top-47;
   setup -15.8 ps in the flow against -13.2 ps at sign-off in run top-52,
   -6.8 ps against -5.6 ps in run top-57).
+- The final netlists of top-57 and slice-27 simulated together: MBIST passes
+  all 48 macros in 5,158 cycles, and a fault in each macro in turn shows in
+  that macro's result bit alone and on `mbist_fail` (48 of 48). No control
+  output is unknown after reset, and all 32 chains shift. `make signoff` now
+  runs these three on the final netlists (`runs/netlist-sims.rst`).
 - Four-state check after reset, scan shift simulation through every chain,
-  floorplan, channel, SLVT, bump-source and IR split checks, and flat timing,
-  each seen to fail on a bad input.
+  MBIST of the netlists, floorplan, channel, SLVT, bump-source and IR split
+  checks, and flat timing, each seen to fail on a bad input.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -178,6 +183,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make bench` | Every run of the top-level testbench in Verilator |
 | `make random-seeds` | The random run over seeds 1 to 30 in the simulator (outside CI) |
 | `make xcheck`, `make scan-sim-slice` | Four-state check after reset, scan shift simulation |
+| `make mbist-sim` | MBIST of the top's and slice's final netlists, all macros passing and then a fault in each macro in turn |
 | `make check-floorplan` | Placed design and settings against the floorplan and scan targets |
 | `make flat-timing` | Both levels timed flat from their final netlists and SPEF, every mode at SS and FF |
 | `make check-ir-split` | Both levels' static drop together, from their sign-off reports |
