@@ -16,7 +16,7 @@ BENCH_MODELS := $(sort $(wildcard sim/macros/*.v) $(wildcard sim/cells/*.v))
 
 # Testbench sources in compile order
 BENCH_TB := model/msc_ref_model.sv tb/msc_tb_pkg.sv tb/msc_apb_master.sv tb/msc_far_model.sv \
-	tb/msc_near_model.sv tb/msc_protocol_checker.sv tb/msc_top_tb.sv
+	tb/msc_near_model.sv tb/msc_protocol_checker.sv tb/msc_bandwidth_probe.sv tb/msc_top_tb.sv
 
 # Runs, one plusargs entry a line
 BENCH_RUNS := $(BENCH_DIR)/runs.txt

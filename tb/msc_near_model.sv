@@ -27,6 +27,7 @@ module msc_near_model #(
     bit [511:0] data;
     bit [15:0] meta;
     int beats;
+    int draw;
   } command_t;
 
   command_t queue[$];
@@ -72,6 +73,7 @@ module msc_near_model #(
       // take a command
       if (cmd_valid) begin
         command_t command;
+        int latency;
         if (outstanding >= NEAR_CMD_CREDITS) begin
           report($sformatf("command with no credit left (%0d outstanding)", outstanding));
         end
@@ -81,16 +83,22 @@ module msc_near_model #(
         outstanding++;
         command.write = cmd_write;
         command.line = {5'd0, cmd_addr[32:6]};
-        command.due = now + (cmd_write ? 1 : pick(near_read_latency_min, near_read_latency_max));
+        latency = cmd_write ? 1 : pick(near_read_latency_min, near_read_latency_max);
+        command.due = now + latency;
         command.data = '0;
         command.meta = '0;
         command.beats = 0;
-        queue.push_back(command);
+        command.draw = near_draw_count[SLICE] % NEAR_DRAWS;
         if (cmd_write) begin
           near_writes[SLICE]++;
         end else begin
           near_reads[SLICE]++;
+          near_draw_cycle[SLICE][command.draw] = now;
+          near_draw_latency[SLICE][command.draw] = latency;
+          near_draw_start[SLICE][command.draw] = -1;
+          near_draw_count[SLICE]++;
         end
+        queue.push_back(command);
       end
 
       // take a write beat for the oldest write short of beats
@@ -138,6 +146,7 @@ module msc_near_model #(
           stream_data = store.get_data(line);
           stream_meta = store.get_meta(line);
           stream_beat = 4;
+          near_draw_start[SLICE][queue[0].draw] = now;
           void'(queue.pop_front());
           credit_due.push_back(now + 4 + pick(near_credit_delay_min, near_credit_delay_max));
         end

@@ -78,6 +78,29 @@ package msc_tb_pkg;
   int near_reads[SLICE_COUNT];
   int near_writes[SLICE_COUNT];
 
+  // near read latencies drawn, the last few of each subchannel
+  localparam int NEAR_DRAWS = 8;
+  longint near_draw_cycle[SLICE_COUNT][NEAR_DRAWS];
+  int near_draw_latency[SLICE_COUNT][NEAR_DRAWS];
+  longint near_draw_start[SLICE_COUNT][NEAR_DRAWS];
+  int near_draw_count[SLICE_COUNT];
+
+  // response path state copied by the probes, where they are bound
+  bit probe_bound;
+  bit [SLICE_COUNT-1:0] probe_register_valid;
+  bit [SLICE_COUNT-1:0] probe_loading;
+  bit [SLICE_COUNT-1:0] probe_respond_valid;
+  int probe_near_credits[SLICE_COUNT];
+  int probe_host_credits[SLICE_COUNT];
+  bit probe_output_valid;
+  int probe_queued;
+  bit probe_landing;
+  bit probe_take_allowed;
+  bit [SLICE_COUNT:0] probe_enable;
+  bit [SLICE_COUNT:0] probe_select;
+  bit probe_take;
+  bit [SLICE_COUNT-1:0] probe_valid_received;
+
   function automatic bit near_idle();
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (near_outstanding[s] != 0 || near_queued[s] != 0) begin

@@ -883,6 +883,131 @@ module msc_top_tb;
     end
   end
 
+  // Idle response cycles of the steady reads, logged with +bandwidth_log. The log runs from the
+  // first steady response until the last request is accepted, and every bin of responses is
+  // summed up, so the backlog can be followed into and through the measuring window.
+  localparam int BANDWIDTH_BIN = 250;
+  bit bandwidth_log;
+  bit bandwidth_logging;
+  bit bandwidth_window_seen;
+  int bandwidth_base;
+  int bandwidth_bin_idle;
+  int bandwidth_bin_stalls;
+  longint bandwidth_bin_start;
+  string bandwidth_history[$];
+
+  function automatic string slice_list(bit [SLICE_COUNT-1:0] bits);
+    string text;
+    text = "";
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      if (bits[s]) begin
+        text = {text, (text == "") ? "" : ",", $sformatf("%0d", s)};
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  function automatic string near_draws(int slice, int cycles);
+    string text;
+    int first;
+    text = "";
+    first = (near_draw_count[slice] > NEAR_DRAWS) ? near_draw_count[slice] - NEAR_DRAWS : 0;
+    for (int n = first; n < near_draw_count[slice]; n++) begin
+      int k;
+      k = n % NEAR_DRAWS;
+      if (near_draw_cycle[slice][k] >= now - cycles) begin
+        text = {text, " ", $sformatf("%0d:%0d", near_draw_cycle[slice][k], near_draw_latency[slice][k])};
+        if (near_draw_start[slice][k] >= 0) begin
+          text = {text, $sformatf("+%0d", near_draw_start[slice][k] - near_draw_cycle[slice][k]
+                                         - near_draw_latency[slice][k])};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void log_idle_cycle();
+    string phase;
+    string host;
+    string near_used;
+    int per_slice[SLICE_COUNT];
+    phase = measuring ? "window" : (bandwidth_window_seen ? "after" : "before");
+    foreach (records[tag]) begin
+      per_slice[slice_of(records[tag].request.address)]++;
+    end
+    host = "";
+    near_used = "";
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      host = {host, $sformatf(" %0d", probe_bound ? HOST_REQ_CREDITS - probe_host_credits[s] : per_slice[s])};
+      near_used = {near_used, $sformatf(" %0d", probe_bound ? NEAR_CMD_CREDITS - probe_near_credits[s]
+                                                            : near_outstanding[s])};
+    end
+    $display("bandwidth: cycle %0d idle, %s, response %0d, %0d outstanding, host_req_ready %0d",
+             now, phase, answered_count - bandwidth_base, records.size(), host_req_ready);
+    if (probe_bound) begin
+      $display("bandwidth:   finished %s, more waiting %s, loading %s, host credits used%s, near credits used%s",
+               slice_list(probe_register_valid), slice_list(probe_respond_valid),
+               slice_list(probe_loading), host, near_used);
+      $display("bandwidth:   centre output %0d queue %0d landing %0d take_allowed %0d take %0d, enable %s, select %s, valid seen %s",
+               probe_output_valid, probe_queued, probe_landing, probe_take_allowed, probe_take,
+               slice_list(probe_enable[SLICE_COUNT-1:0]), slice_list(probe_select[SLICE_COUNT-1:0]),
+               slice_list(probe_valid_received));
+    end else begin
+      $display("bandwidth:   outstanding per slice%s, near credits used%s (no probes bound)", host, near_used);
+    end
+    foreach (bandwidth_history[i]) begin
+      $display("bandwidth:   %s", bandwidth_history[i]);
+    end
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      $display("bandwidth:   near reads of slice %0d in the last 40 cycles (cycle:latency+wait):%s",
+               s, near_draws(s, 40));
+    end
+  endfunction
+
+  // keep the centre's state of the last eight cycles
+  function automatic void keep_history();
+    if (!probe_bound) begin
+      return;
+    end
+    bandwidth_history.push_back($sformatf("cycle %0d: finished %s, valid seen %s, enable %s, select %s, take %0d, output %0d queue %0d",
+                                          now, slice_list(probe_register_valid),
+                                          slice_list(probe_valid_received),
+                                          slice_list(probe_enable[SLICE_COUNT-1:0]),
+                                          slice_list(probe_select[SLICE_COUNT-1:0]), probe_take,
+                                          probe_output_valid, probe_queued));
+    if (bandwidth_history.size() > 8) begin
+      void'(bandwidth_history.pop_front());
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (bandwidth_logging) begin
+      bandwidth_window_seen |= measuring;
+      if (!host_rsp_valid && answered_count > bandwidth_base) begin
+        bandwidth_bin_idle++;
+        log_idle_cycle();
+      end
+      keep_history();
+      bandwidth_bin_stalls += int'(host_req_valid && !host_req_ready);
+      if (host_rsp_valid && host_rsp_ready && (answered_count + 1 - bandwidth_base) % BANDWIDTH_BIN == 0) begin
+        $display("bandwidth: responses %0d to %0d in %0d cycles, %0d idle, %0d request stalls, %0d outstanding",
+                 answered_count + 1 - bandwidth_base - BANDWIDTH_BIN, answered_count - bandwidth_base,
+                 now + 1 - bandwidth_bin_start, bandwidth_bin_idle, bandwidth_bin_stalls, records.size());
+        bandwidth_bin_idle = 0;
+        bandwidth_bin_stalls = 0;
+        bandwidth_bin_start = now + 1;
+      end
+
+      // stop at the last request, after which the port runs dry
+      if (pending_requests.size() == 0 && !host_req_valid) begin
+        $display("bandwidth: last request accepted in cycle %0d, %0d idle and %0d request stalls since response %0d",
+                 now, bandwidth_bin_idle, bandwidth_bin_stalls,
+                 answered_count - bandwidth_base - (answered_count - bandwidth_base) % BANDWIDTH_BIN);
+        bandwidth_logging = 1'b0;
+      end
+    end
+  end
+
   // mbist_done edges
   longint mbist_done_fell;
   longint mbist_done_rose;
@@ -974,6 +1099,8 @@ module msc_top_tb;
     near_credit_delay_max = 3;
     total = 4000;
     window = 3000;
+    void'($value$plusargs("workload_reads=%d", total));
+    bandwidth_log = $test$plusargs("bandwidth_log");
     power_up();
 
     // warm eight pages in every slice, a quarter of their lines dirty
@@ -1006,6 +1133,9 @@ module msc_top_tb;
       issued[s]++;
     end
     base = answered_count;
+    bandwidth_base = base;
+    bandwidth_bin_start = now;
+    bandwidth_logging = bandwidth_log;
     wait (answered_count >= base + (total - window) / 2);
     window_start = now;
     request_stalls = 0;
