@@ -326,9 +326,17 @@ Throughput
 Each slice returns one 64-byte read hit every 8 cycles, so with all eight busy
 the top delivers one response a cycle, 64 bytes at 1.2 GHz or 76.8 GB/s. A
 read hit uses half of its subchannel's read-data slots (four beats in eight
-cycles). The top takes a response from a slice at most once every three
-cycles, because of the acknowledge loop across the strip, which is well above
-the one in eight that a slice needs.
+cycles). The acknowledge loop across the strip lets the top take a response
+from a slice at most once every three cycles, but a slice that holds further
+responses reloads its response register only in the sixth cycle after a take,
+and a grant of the response network reaches the new response two cycles
+later. Under load the grants therefore serve each slice once every eight
+cycles at most, exactly the rate that it needs. Only a catch, which takes a
+response in the cycle in which it appears, is faster, and a catch takes
+nothing when two responses appear together. With one request a cycle the host
+response port can then idle while responses wait, and every idle cycle adds
+one request to those outstanding. The idle cycles grow rare as that backlog
+builds, but they do not stop, as the run record Bench bandwidth shows.
 
 Miss bandwidth per slice is bounded twice. The entries bound the pages in
 flight, and each outstanding far read holds a line-buffer line, so at most 31
@@ -843,11 +851,11 @@ prints ``FIGURE hit_gbps``, ``FIGURE hit_cmd_cycles``,
    * - Run
      - Covers
    * - ``test=workload``
-     - Sustained read hits spread over all slices with some writes, and
-       ``host_rsp_ready`` high. Measures ``hit_gbps`` as 64 bytes times the
-       responses accepted in a window of 4,096 cycles after 512 cycles of
-       warm-up, at 1.2 GHz. Gives the activity for power. Takes snapshots
-       while counting.
+     - Sustained read hits spread over all slices, one request a cycle, and
+       ``host_rsp_ready`` high. Of 4,000 reads after the metadata warm-up,
+       responses 500 to 3,500 form the window, and ``hit_gbps`` is 64 bytes
+       times its 3,000 responses over its cycles, at 1.2 GHz. Gives the
+       activity for power. Takes snapshots while counting.
    * - ``test=latency``
      - One uncontended read hit and one fill. Measures ``hit_cmd_cycles``
        and ``fill_rsp_cycles``.

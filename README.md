@@ -54,7 +54,7 @@ top-54 (see the list below). Its whole sign-off is still to run.
 | Flat timing, both levels | 833 ps | setup -7.8 ps, hold -7.5 ps (SS) and -18.0 ps (FF); clock offset 120.2 ps against 30 | top-57 with slice-27, flat-timing script | open |
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
-| Read-hit bandwidth | at least 76.8 GB/s | 76.65 to 76.72 | bench `test=workload` | open |
+| Read-hit bandwidth | at least 76.8 GB/s | 76.70 (seeds 1 to 20: 76.60 to 76.75) | bench `test=workload` | open |
 | MBIST run over all 48 macros | at most 16,000 cycles | 5,160 | bench `test=mbist` | met |
 | Static IR drop, slice share | 0.75% | 0.53% | slice-26, sign-off | met |
 | Static IR drop, top share | 2.25% | VDD 1.27%, VSS 1.12% (top-47); top-52 passes (solver logs 0.77% and 0.58%) | top-47 and top-52, sign-off drop check | met |
@@ -148,7 +148,13 @@ Open (each stands in `signoff/pending` with its figure):
   by scan stitching, which `[[inserted]]` cannot name (a fault of the
   command, seen again in runs top-46 and top-49); the scan shift simulation of the
   routed netlists stands in.
-- Read-hit bandwidth 76.65 to 76.72 GB/s against 76.8.
+- Read-hit bandwidth 76.70 GB/s against 76.8 (seed 1, commit 0a424f7). Under
+  load the response network's grants serve each slice once every eight
+  cycles at most, the rate it needs, and a catch takes nothing when two
+  responses appear together, so the host port idles now and then while
+  responses wait. The idle cycles grow rare as the backlog builds but do not
+  stop. Three changes to the enable decision did not reach the goal and were
+  not kept (run record Bench bandwidth).
 - Five slice mutants (0, 15, 24, 97 and 106) and four top mutants (0, 3, 99
   and 112) survive. Five are thought equivalent and four change only what the
   specification leaves free (fill lines in use, fill order, write response
