@@ -883,9 +883,7 @@ module msc_top_tb;
     end
   end
 
-  // Idle response cycles of the steady reads, logged with +bandwidth_log. The log runs from the
-  // first steady response until the last request is accepted, and every bin of responses is
-  // summed up, so the backlog can be followed into and through the measuring window.
+  // idle response cycles of the steady reads, with +bandwidth_log
   localparam int BANDWIDTH_BIN = 250;
   bit bandwidth_log;
   bit bandwidth_logging;
@@ -896,6 +894,7 @@ module msc_top_tb;
   longint bandwidth_bin_start;
   string bandwidth_history[$];
 
+  // slices of a mask as a list
   function automatic string slice_list(bit [SLICE_COUNT-1:0] bits);
     string text;
     text = "";
@@ -907,6 +906,7 @@ module msc_top_tb;
     return (text == "") ? "none" : text;
   endfunction
 
+  // near reads drawn in the last cycles
   function automatic string near_draws(int slice, int cycles);
     string text;
     int first;
@@ -926,6 +926,7 @@ module msc_top_tb;
     return text;
   endfunction
 
+  // log one idle cycle with the state around it
   function automatic void log_idle_cycle();
     string phase;
     string host;
@@ -980,6 +981,7 @@ module msc_top_tb;
     end
   endfunction
 
+  // log from the first steady response, and sum up every bin of responses
   always @(posedge clk) begin
     if (bandwidth_logging) begin
       bandwidth_window_seen |= measuring;
