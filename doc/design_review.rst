@@ -4,9 +4,10 @@ Design review
 The architecture plan was reviewed against the statement of work before any
 design work, by working concrete cases through it and recomputing its
 budgets. Findings DR-01 to DR-15 come from that review, DR-16 to DR-20
-from a second review of the plan, and DR-21 to DR-23 from the protocol
-models. Every finding was adopted, and the
-specification carries each fix. The last column names the testbench run,
+from a second review of the plan, DR-21 to DR-23 from the protocol
+models, and DR-24 from the top's sign-off slack check after RTL freeze.
+Every finding but DR-24 was adopted, and the specification carries each
+fix. The last column names the testbench run,
 sign-off check or project script that fails if the fault comes back.
 
 .. list-table::
@@ -110,8 +111,9 @@ sign-off check or project script that fails if the fault comes back.
      - serious
      - The top's tree counts each slice pin's insertion delay from the
        slice's timing view, so both levels' registers are clocked together.
-     - Flat timing across both levels (30 ps at both corners), sign-off
-       ``clocks`` check
+     - Flat timing across both levels (30 ps at both corners; 120.2 ps at
+       the slow corner and 89.7 ps at the fast one in run top-57, open),
+       sign-off ``clocks`` check (passes in runs top-54 and top-58)
    * - DR-11
      - Macros alone draw about 1.1 W/mm2 in a slice. One source per bump on
        the top's mesh gives about 2.0% drop before any cell current, against
@@ -226,6 +228,22 @@ sign-off check or project script that fails if the fault comes back.
      - serious
      - A landing update only sets sector-valid bits.
      - Pipeline model variant 4; slice smoke test; ``test=far_error``
+
+   * - DR-24
+     - The plan gave the top 60 ps of the near-memory inputs' 293 ps for the
+       feedthrough to each slice pin and the offset of the slice registers'
+       clock. The budgets count from the mean clock arrival, so the on-chip
+       variation of both full clock paths falls inside that window: about
+       87 ps on 615 to 680 ps of insertion at the slow corner and 300 to
+       360 ps at the fast one. Run top-57 missed hold by 11.5 ps at the fast
+       corner and setup by 5.6 ps at the slow one, and slice 7's window was
+       17.5 ps short in run top-58.
+     - serious
+     - Open. The windows are derived term by term in the Slice timing
+       budgets document, section Near-memory windows. Registering the
+       inputs in the near band was laid out in runs top-59 to top-64 and
+       not adopted (best routed result 59 ps short).
+     - Sign-off ``slack`` check of the top (run top-58), flat timing
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles then, 7 since the request broadcast register) and fill
