@@ -216,3 +216,37 @@ check-floorplan-selftest:
 		--lengths $(FLOORPLAN_CASES)/wire_calibration/unknown_net.txt --spef $(FLOORPLAN_CASES)/wire_calibration/small.spef; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Annotated floorplan of the final top for the README, from its DEF and the slice abstract. KLayout's
+# Python module draws it, so the interpreter must be one that imports klayout.
+.PHONY: floorplan-picture floorplan-picture-selftest
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOORPLAN_DEF ?= $(TOP_BUILD)/final/msc_top.def
+FLOORPLAN_PNG ?= doc/images/msc_top_floorplan.png
+floorplan-picture: $(FLOORPLAN_DEF) $(TOP_SLICE_LEF)
+	@test -n "$(FLOORPLAN_RUN)" || { echo "floorplan-picture: name the layout run of the DEF, as in FLOORPLAN_RUN=top-58"; exit 2; }
+	@mkdir -p $(dir $(FLOORPLAN_PNG))
+	$(PINNED) $(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) --lef $(TOP_SLICE_LEF) \
+		--run $(FLOORPLAN_RUN) --out $(FLOORPLAN_PNG)
+
+# The good case must give a picture, and a DEF without slices or without feeds an error
+PICTURE_CASES := tests/cases/floorplan_picture
+PICTURE_SELFTEST := $(BUILD)/selftest/floorplan_picture
+PICTURE_RUN = $(PICTURE_PYTHON) scripts/floorplan_picture.py --lef $(PICTURE_CASES)/slice.lef --run selftest
+floorplan-picture-selftest:
+	@mkdir -p $(PICTURE_SELFTEST)
+	@rm -f $(PICTURE_SELFTEST)/*.png
+	@passed=0; failed=0; \
+	expect() { $(expect_check); }; \
+	expect good 0 "wrote $(PICTURE_SELFTEST)/good.png (1200 x 707 px)" \
+		$(PICTURE_RUN) --def $(PICTURE_CASES)/good.def --out $(PICTURE_SELFTEST)/good.png; \
+	if [ "$$(head -c 4 $(PICTURE_SELFTEST)/good.png 2>/dev/null | tail -c 3)" != PNG ]; then \
+		echo "selftest good: WRONG, $(PICTURE_SELFTEST)/good.png is no PNG"; failed=$$((failed + 1)); fi; \
+	expect no-slices 1 "has no component of master msc_slice" \
+		$(PICTURE_RUN) --def $(PICTURE_CASES)/no_slices.def --out $(PICTURE_SELFTEST)/no_slices.png; \
+	expect no-feeds 1 "has no component named slice_clock_feed" \
+		$(PICTURE_RUN) --def $(PICTURE_CASES)/no_feeds.def --out $(PICTURE_SELFTEST)/no_feeds.png; \
+	expect missing-def 1 "no_such.def: No such file" \
+		$(PICTURE_RUN) --def $(PICTURE_CASES)/no_such.def --out $(PICTURE_SELFTEST)/missing.png; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
