@@ -85,8 +85,9 @@ top-55,2026-12-24,msc_top,final,-40.5,-1825.4,-38.7,,0,7964.2,61622,top-54's flo
 top-56,2026-12-24,msc_top,final,-17.6,-611.5,-24.9,,0,8351.0,62297,top-55 with a 40 ps setup margin in the repair after the tree: tree -4.3 ps (12.5% SLVT); routed -60.8 ps; middle slices' input windows +8 to +15 ps but slice 0 hold -24.9 ps (FF); not adopted
 top-57,2026-12-25,msc_top,final,-6.8,-381.8,-11.5,,0,8106.5,60159,hand-off layout (flow of commit 1fa5e03): top-54 with the ECO's near-memory input buffers given the threshold voltage that leaves each slice pin the most slack (624 then 218 swaps; footprints and wires unchanged); 17.9% SLVT; sign-off slack alone: setup -5.6 ps (SS) and hold -0.8 ps (TT) and -11.5 ps (FF); electrical passes
 top-58,2026-12-25,msc_top,final,-6.8,-381.8,-11.5,,0,8106.5,60159,top-57's routed design with the final stage of commit 466db26: rows at every height of the core cut by the slices and their halos under one hard placement blockage; no cell moves; sign-off placement legality passes (was a 'tool:' row)
-top-59,2026-12-25,msc_top,route,-95.4,-9732.1,-43.4,,0,8236.5,62055,branch exp9: near-memory inputs registered in the near band (RTL commit 1042c8b) and clocked from each slice's feed by one drop buffer; scan at the chains' tails; tree 0.0 ps but band registers 81.7 ps ahead of the mean at SS (sign-off allows 30); stopped before the ECO
-top-60,2026-12-25,msc_top,eco,-61.7,-9967.1,2.1,,0,8937.2,71421,branch exp11: three drop buffers trimmed to 25 ps ahead of the mean; chains end on a clk flip-flop; tree 0.0 ps with port registers -45.4 to +43.4 ps off the mean; routed -72.7 ps; port-to-band setup misses after hold padding at the tree; not adopted
-top-61,2026-12-25,msc_top,cts,0.0,0.0,9.7,,,8745.6,60677,branch exp12: band leaves with equal shares; the drop trim ran out of slower cells 37 ps short of its aim; stopped at the tree
-top-62,2026-12-25,msc_top,eco,-59.0,-24302.1,-4.9,,0,8887.2,69574,branch exp13: five drop stages; tree 0.0 ps with band registers within 8.9 ps of the mean; routed -76.8 ps: outer feeds up to 40 ps later than estimated; slice 0's strip paths and band inputs short after the ECO; not adopted
-top-63,2026-12-25,msc_top,cts,-42.6,-513.7,9.4,,,8475.2,64865,branch exp14: band registers on the top's own tree without a placement group; tree insertion 463 to 695 ps (top-54: 379 to 590); stopped at the tree
+top-59,2026-12-25,msc_top,route,-95.4,-9732.1,-43.4,,0,8236.5,62055,near band patch: near-memory inputs registered in the near band (RTL commit 1042c8b) and clocked from each slice's feed by one drop buffer; scan at the chains' tails; tree 0.0 ps but band registers 81.7 ps ahead of the mean at SS (sign-off allows 30); stopped before the ECO
+top-60,2026-12-25,msc_top,eco,-61.7,-9967.1,2.1,,0,8937.2,71421,near band patch: three drop buffers trimmed to 25 ps ahead of the mean; chains end on a clk flip-flop; tree 0.0 ps with port registers -45.4 to +43.4 ps off the mean; routed -72.7 ps; port-to-band setup misses after hold padding at the tree; not adopted
+top-61,2026-12-25,msc_top,cts,0.0,0.0,9.7,,,8745.6,60677,near band patch: band leaves with equal shares; the drop trim ran out of slower cells 37 ps short of its aim; stopped at the tree
+top-62,2026-12-25,msc_top,eco,-59.0,-24302.1,-4.9,,0,8887.2,69574,near band patch: five drop stages; tree 0.0 ps with band registers within 8.9 ps of the mean; routed -76.8 ps: outer feeds up to 40 ps later than estimated; slice 0's strip paths and band inputs short after the ECO; not adopted
+top-63,2026-12-25,msc_top,cts,-42.6,-513.7,9.4,,,8475.2,64865,near band patch: band registers on the top's own tree without a placement group; tree insertion 463 to 695 ps (top-54: 379 to 590); stopped at the tree
+top-64,2026-12-25,msc_top,eco,-56.1,-21292.0,-3.9,,0,8850.0,69076,near band patch: top-62 with the ECO trimming each band's drop again on the routed wires and taking back 56 surplus hold buffers; 2.9 ps gained; not adopted
