@@ -170,3 +170,21 @@ random-seeds: bench-files
 		printf 'random seed %-3s %s\n' "$$seed" "$$last"; \
 		[ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Equivalence proofs of the mutants that the bench leaves alive, against the synthesized slice
+# A result other than proved fails unless tests/mutants/open.txt lists the mutant.
+MUTANT_PROOFS ?= base slice-0 slice-15 slice-24 slice-97 top-3
+MUTANT_BUDGET_S ?= 900
+MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs: $(SLICE_BUILD)/synth/msc_slice.v
+	tools/mutant_proofs.sh $(SLICE_BUILD) $(MUTANT_PROOF_DIR) tests/mutants/open.txt $(MUTANT_BUDGET_S) $(MUTANT_PROOFS)
+
+# Mutant slice-1 inverts part of cfg_idle and is caught by the bench, so its proof must fail.
+mutant-proofs-selftest: $(SLICE_BUILD)/synth/msc_slice.v
+	@if tools/mutant_proofs.sh $(SLICE_BUILD) $(MUTANT_PROOF_DIR)/selftest tests/mutants/open.txt 300 slice-1; then \
+		echo "mutant proofs selftest: FAIL, the known difference passed"; exit 1; fi
+	@grep -q '^slice-1 disproved .* FAIL' $(MUTANT_PROOF_DIR)/selftest/summary.txt \
+		|| { echo "mutant proofs selftest: FAIL, no disproof recorded"; exit 1; }
+	@echo "mutant proofs selftest: PASS, the known difference was disproved and the run failed"
