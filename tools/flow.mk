@@ -173,9 +173,11 @@ random-seeds: bench-files
 
 # Equivalence proofs of the mutants that the bench leaves alive, against the synthesized slice
 # A result other than proved fails unless tests/mutants/open.txt lists the mutant.
-MUTANT_PROOFS ?= base slice-0 slice-15 slice-24 slice-97 top-3
+# A name with :functional holds mbist_enable at 0.
+MUTANT_PROOFS ?= base slice-0 slice-15 slice-24 slice-97 top-3 \
+	slice-0:functional slice-24:functional slice-97:functional top-3:functional
 MUTANT_BUDGET_S ?= 900
-MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+MUTANT_PROOF_DIR ?= $(BUILD)/mutant-proofs
 
 .PHONY: mutant-proofs mutant-proofs-selftest
 mutant-proofs: $(SLICE_BUILD)/synth/msc_slice.v

@@ -33,8 +33,10 @@ done
     || { echo "mutant proofs: no synthesized slice in $synth"; exit 1; }
 [ -f "$open_list" ] || { echo "mutant proofs: no open list $open_list"; exit 1; }
 for name in "$@"; do
-    [ "$name" = base ] || [ -f "tests/mutants/$name.patch" ] \
-        || { echo "mutant proofs: no patch tests/mutants/$name.patch"; exit 1; }
+    mutant=${name%%:*}
+    case $name in *:*) [ "${name#*:}" = functional ] || { echo "mutant proofs: unknown variant in $name"; exit 1; } ;; esac
+    [ "$mutant" = base ] || [ -f "tests/mutants/$mutant.patch" ] \
+        || { echo "mutant proofs: no patch tests/mutants/$mutant.patch"; exit 1; }
 done
 
 mkdir -p "$out_dir"
@@ -44,15 +46,16 @@ summary=$out_dir/summary.txt
 status=0
 
 for name in "$@"; do
-    work=$out_dir/$name
+    mutant=${name%%:*}
+    work=$out_dir/${name/:/-}
     rm -rf "$work"
     mkdir -p "$work/in/lib" "$work/rtl"
     echo "mutant proofs: $name: reference"
 
     # copy the sources that synthesis read and apply the mutant
     (cd "$synth/rtl" && cp -r rtl "$work/rtl/")
-    if [ "$name" != base ]; then
-        if ! (cd "$work/rtl" && patch -p1 -s < "$repo/tests/mutants/$name.patch"); then
+    if [ "$mutant" != base ]; then
+        if ! (cd "$work/rtl" && patch -p1 -s < "$repo/tests/mutants/$mutant.patch"); then
             echo "mutant proofs: $name: patch does not apply"
             echo "$name error patch does not apply" >> "$summary"
             status=1
@@ -90,6 +93,8 @@ for name in "$@"; do
         echo "mode: reset"
         echo "reset: {rst_n: 0}"
         echo "reset_cycles: 1"
+        # the functional variant holds MBIST off, as the top does outside a run
+        [ "$mutant" = "$name" ] || echo "constants: {mbist_enable: 0}"
         echo "golden_x: free"
         echo "coarse_cells: true"
         echo "clock: ['clk']"
@@ -98,6 +103,7 @@ for name in "$@"; do
         echo "threads: 1"
         echo "report_json: 'report.json'"
         echo "log_file: 'eqcheck.log'"
+        echo "trace_vcd: 'difference.vcd'"
     } > "$work/job.yaml"
 
     echo "mutant proofs: $name: proof, budget $budget s"
@@ -110,7 +116,8 @@ for name in "$@"; do
     why=$(python3 - "$work/report.json" <<'EOF' 2>/dev/null
 import json, sys
 report = json.load(open(sys.argv[1]))
-print(report.get("verdict", "?"), "|", " ".join(str(report.get("why", "")).split())[:400])
+reason = report.get("why") or report.get("claim") or ""
+print(report.get("verdict", "?"), "|", " ".join(str(reason).split())[:400])
 EOF
 )
     [ -n "$why" ] || why="? | no report"
