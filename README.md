@@ -153,7 +153,11 @@ Open (each stands in `signoff/pending` with its figure):
   and 112) survive. Five are thought equivalent and four change only what the
   specification leaves free (fill lines in use, fill order, write response
   time and entry retirement time). `tb/README.rst`, section Surviving
-  mutants, gives the reason for each. None is proved.
+  mutants, gives the reason for each. None is proved: `make mutant-proofs`
+  disproved slices 15 and 24 through the slice's free MBIST pins and left
+  the other three undecided at its time limit, since each argument needs
+  inputs that only the top and a correct near memory give the slice (see
+  `runs/mutant-proofs.rst`).
 - The testbench's twelve runs, with the new checks, took 29.9 s in the
   sign-off command on a lightly loaded machine and 39.4 s on four loaded
   cores, against the limit of 40 s. With the checks of commit c166710 they
@@ -185,6 +189,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make wire-calibration` | The routed top's extracted wires against their placement estimate, net by net (a measurement) |
 | `make signoff` | Every level from a clean checkout to GDS, sign-off, and the checks above |
 | `make model` | The two protocol models (outside CI) |
+| `make mutant-proofs` | Each surviving mutant thought equivalent, proved against the synthesized slice (outside CI, about two hours) |
 
 Outputs go to `build/`, which you can make a link to a scratch folder.
 
