@@ -189,7 +189,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make wire-calibration` | The routed top's extracted wires against their placement estimate, net by net (a measurement) |
 | `make signoff` | Every level from a clean checkout to GDS, sign-off, and the checks above |
 | `make model` | The two protocol models (outside CI) |
-| `make mutant-proofs` | Each surviving mutant thought equivalent, proved against the synthesized slice (outside CI, about two hours) |
+| `make mutant-proofs`, `make mutant-proofs-selftest` | Each surviving mutant thought equivalent, proved against the synthesized slice (outside CI, about two hours), and the proof of a caught mutant, which must fail |
 
 Outputs go to `build/`, which you can make a link to a scratch folder.
 
