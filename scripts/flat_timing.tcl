@@ -94,6 +94,11 @@ set json $out_dir/$mode.$corner.boundary.json
 # Clock gates are left out: a gate is clocked early on purpose, ahead of the registers behind it.
 set flip_flop_clocks [all_registers -edge_triggered -clock_pins]
 set flip_flop_data [all_registers -edge_triggered -data_pins]
+# Take the derates off for the offset alone
+# On a setup path the launch clock is late and the capture clock early by 5% of each insertion, about
+# 83 ps between the payload registers and slice 7 at the slow corner (run top-58). That is on-chip
+# variation, which the slack above already holds, not an offset between the two clocks.
+unset_timing_derate
 report_checks -from $flip_flop_clocks -through $boundary -to $flip_flop_data -path_delay min_max \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format json > $json
 set handle [open $json]
