@@ -813,9 +813,10 @@ filled or written back at once.
      - 9,170 um2 of 16,800 um2 (8,704.5 of 16,119.4 at RTL freeze)
      - 54% utilization
    * - Block cells
-     - about 238,000 (estimate). At RTL freeze 29,060 a slice from
-       synthesis, and 338,100 after layout (eight slices of 34,572 in run
-       slice-23, the top's 61,524 in run top-39)
+     - about 238,000 (estimate). At RTL freeze 29,060 a slice and 25,364
+       for the top from synthesis, and 336,735 in the hand-off layouts
+       (eight slices of 34,572 in run slice-24, the top's 60,159 in run
+       top-58)
      - the outline of section Die size
    * - North edge pins, die
      - 1,416 in about 80 um
@@ -833,8 +834,16 @@ filled or written back at once.
      - 6,343 (first synthesis)
      - 6,400
    * - Top-level chain length
-     - at most 1,853
+     - at most 1,853 (1,847 in the netlist of run top-57)
      - 2,000
+
+The block holds 336,735 cells in its hand-off layouts, against the plan's
+238,000. A slice grows from 29,060 cells after synthesis to 34,572 after
+layout, with the clock tree, timing repair and hold padding. The top's own
+logic came out of synthesis at 25,364 cells, against the plan's 14,000, and
+grows to 60,159 after layout, most of it in the repeaters of the strip's long
+buses, the port buffers, the clock tree and the feeds, and the hold padding.
+The split of the top's cells by unit has not been counted.
 
 Verification
 ------------

@@ -91,3 +91,4 @@ top-61,2026-12-25,msc_top,cts,0.0,0.0,9.7,,,8745.6,60677,near band patch: band l
 top-62,2026-12-25,msc_top,eco,-59.0,-24302.1,-4.9,,0,8887.2,69574,near band patch: five drop stages; tree 0.0 ps with band registers within 8.9 ps of the mean; routed -76.8 ps: outer feeds up to 40 ps later than estimated; slice 0's strip paths and band inputs short after the ECO; not adopted
 top-63,2026-12-25,msc_top,cts,-42.6,-513.7,9.4,,,8475.2,64865,near band patch: band registers on the top's own tree without a placement group; tree insertion 463 to 695 ps (top-54: 379 to 590); stopped at the tree
 top-64,2026-12-25,msc_top,eco,-56.1,-21292.0,-3.9,,0,8850.0,69076,near band patch: top-62 with the ECO trimming each band's drop again on the routed wires and taking back 56 surplus hold buffers; 2.9 ps gained; not adopted
+top-65,2026-12-25,msc_top,route,-134.8,-18734.7,-29.2,,0,7294.8,52955,scan patch: top-58's flow with the top's flip-flops stitched at the tails of the chains (runs/patches/scan-tails.patch); tree -2.4 ps; routed -134.8 ps on the strip's response buses; ECO stopped for memory; sign-off equiv and rtl pass on its routed netlist; not adopted
