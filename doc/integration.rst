@@ -9,7 +9,9 @@ provide. The ports and registers are specified in the Interface document.
 
 Figures named after a run come from its record in ``runs/``. Figures of the
 hand-off views come from ``make views`` on the final databases of runs
-slice-27 and top-57, the hand-off layouts of both levels. A figure marked as
+slice-27 and top-58, the hand-off layouts of both levels. Run top-58 has the
+cells, wires and netlist of run top-57, with rows added under a placement
+blockage, so figures of top-57 hold for it. A figure marked as
 an estimate rests on the SRAMs' typical-only timing views or on the slice's
 abstract and timing views, through which the top is timed.
 
@@ -136,22 +138,22 @@ budget and is yours.
      - slice-26, sign-off
    * - Top, ``VDD``
      - 2.25%
-     - 1.27% (8.92 mV), an estimate
-     - top-47, sign-off drop check
+     - 2.07% (14.5 mV), an estimate
+     - top-58, sign-off drop check
    * - Top, ``VSS``
      - 2.25%
-     - 1.12% (7.82 mV), an estimate
-     - top-47, sign-off drop check
+     - 2.24% (15.7 mV), an estimate
+     - top-58, sign-off drop check
    * - Both levels
      - 3%
-     - 1.80%, an estimate
-     - slice-26 and top-47, ``make check-ir-split``
+     - 2.77%, an estimate
+     - slice-26 and top-58, ``make check-ir-split``
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
 value rather than a figure of their views, and the top's analysis sees each
-slice through its abstract. The drop check also passed on the layout of run
-top-52. It was not run on that of top-57, which differs from it only in the
-threshold voltage of port buffers and clock feed stages.
+slice through its abstract. The drop check passed on the layouts of runs
+top-47, top-52 and top-58. Run top-47 read 1.27% and 1.12%, and the rise to
+top-58's figures has not been traced.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
 60.0 mW for a slice (run slice-26) and 513.5 mW for ``msc_top`` (run top-54,
@@ -286,14 +288,15 @@ and 7). Both figures below are estimates.
    * - Top, timed with the slices' views
      - -5.6 ps (SS, 81 endpoints)
      - -0.8 ps (TT, 1 endpoint), -11.5 ps (FF, 374 endpoints)
-     - top-57, sign-off slack check
+     - top-58, whole sign-off
    * - Both levels flat
      - -7.8 ps (SS)
      - -7.5 ps (SS), -18.0 ps (FF)
-     - top-57 with slice-27, ``make flat-timing``
+     - top-58 with slice-27, ``make flat-timing``
 
 In the same flat run the port flip-flops of the two levels are clocked up to
-120.2 ps apart, against the 30 ps of the specification. The slice alone
+57.0 ps apart at the slow corner with the derates off (37.2 ps between the
+nominal clocks of the worst pair), against the 30 ps of the specification. The slice alone
 meets setup by 31.8 ps and hold by 8.5 ps (run slice-26, sign-off).
 
 Resets
@@ -577,8 +580,8 @@ delay must fall from the slow to the fast corner, which a view written with
 another corner's delays would break. Each SDC file must hold its mode's
 period and test controls, and the GDS must be whole and hold the level's
 cell, with the top placing the slice. The report is ``check.rpt`` in each
-level's folder. On the views of runs slice-27 and top-57 the slice passed 47
-checks and the top 54, with none failing. ``make views-selftest`` shows the
+level's folder. On the views of runs slice-27 and top-57, and again on those of top-58, the
+slice passed 47 checks and the top 54, with none failing. ``make views-selftest`` shows the
 check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which

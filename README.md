@@ -77,6 +77,9 @@ Open (each stands in `signoff/pending` with its figure and reason):
 - Flat timing and the clock offset across the boundary (`runs/top-58.rst`).
 - Read-hit bandwidth, 0.1 GB/s short: the response network serves a busy
   slice at most once in eight cycles (`runs/bench-bandwidth.rst`).
+- The top's static drop passes with little margin: 2.24% (VSS) against its
+  2.25% share in run top-58, where run top-47 read 1.12%. The cause of the
+  rise has not been traced.
 - The split of the top's 25,364 synthesized cells by unit against the plan's
   14,000 (the specification's section Sizing gives the totals).
 - Surviving mutants: of the five thought equivalent, the equivalence tool
