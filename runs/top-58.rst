@@ -108,6 +108,21 @@ still counts the spread of early and late slews, about 20 ps, and misses the
 feed the slices balanced to the slices' own registers, which has not been
 done.
 
+Host request data into slice 0
+------------------------------
+
+The worst setup path of the sign-off slack check, -5.6 ps at the slow corner,
+runs from ``u_host_port.g_half[0].main_payload[515]`` to
+``u_slice_0/host_req_data[451]``. Its launch clock reaches the payload
+register at 680.0 ps, behind the payload clock gate and three levels of gated
+tree (125 ps after the gate), against slice 0's pin at 421.2 ps and a mean of
+about 615 ps, and its data take 552.7 ps along the strip through eight small
+repeaters (``load_slew`` buffers of x2 to x5 at the slow corner's 70 to
+114 ps each). Both causes lie on the strip: the gated branch of the payload
+registers clocked after the mean, and the broadcast to the far end of the
+strip's west half driven through weak repeaters. Neither was changed in this
+session.
+
 Scan at the chains' tails
 -------------------------
 
