@@ -21,11 +21,13 @@ slice's in `doc/images/msc_slice.png` (run slice-23).
 ## Targets and results
 
 The slice's hand-off layout is that of run slice-24, rebuilt as slice-27 and
-signed off in run slice-28: SIGNOFF PASS, 27 checks. The top's hand-off
+signed off in run slice-28: SIGNOFF PASS, 27 checks. The die-area goal, added
+to the limits since, passes in run slice-29 (placement and goals alone). The top's hand-off
 layout is that of run top-58 (flow of commit 466db26, RTL of freeze at commit
 228efb7), whose whole sign-off, run alone with `--record` at commit
-14e8bf2, ends in SIGNOFF OPEN: 25 checks pass, and equiv, rtl, slack and goals are open. Each figure names its run; `runs/runs.csv`
-lists every run and `runs/` holds their records.
+14e8bf2, ends in SIGNOFF OPEN: 25 checks pass, and equiv, rtl, slack and
+goals are open. Each figure names its run; `runs/runs.csv` lists every run
+and `runs/` holds their records. The figures are those of commit ae4aa7d.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
