@@ -93,3 +93,4 @@ top-63,2026-12-25,msc_top,cts,-42.6,-513.7,9.4,,,8475.2,64865,near band patch: b
 top-64,2026-12-25,msc_top,eco,-56.1,-21292.0,-3.9,,0,8850.0,69076,near band patch: top-62 with the ECO trimming each band's drop again on the routed wires and taking back 56 surplus hold buffers; 2.9 ps gained; not adopted
 top-65,2026-12-25,msc_top,route,-134.8,-18734.7,-29.2,,0,7294.8,52955,scan patch: top-58's flow with the top's flip-flops stitched at the tails of the chains (runs/patches/scan-tails.patch); tree -2.4 ps; routed -134.8 ps on the strip's response buses; ECO stopped for memory; sign-off equiv and rtl pass on its routed netlist; not adopted
 slice-29,2026-12-25,msc_slice,signoff,,,,,,5125.0,34572,sign-off placement and goals alone (--record) on the layout of slice-27 after the die-area goal was added to the limits: placement passes and die_area_um2 16406 meets 16407
+slice-30,2026-12-25,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off (--record) on the layout of slice-27 under the current limits with the die-area goal: SIGNOFF PASS with 28 checks; figures as slice-28

@@ -21,8 +21,9 @@ slice's in `doc/images/msc_slice.png` (run slice-23).
 ## Targets and results
 
 The slice's hand-off layout is that of run slice-24, rebuilt as slice-27 and
-signed off in run slice-28: SIGNOFF PASS, 27 checks. The die-area goal, added
-to the limits since, passes in run slice-29 (placement and goals alone). The top's hand-off
+signed off again under the current limits, with their die-area goal, in run
+slice-30 (whole sign-off at commit bc2d9ec, `--record`): SIGNOFF PASS, 28
+checks. The top's hand-off
 layout is that of run top-58 (flow of commit 466db26, RTL of freeze at commit
 228efb7), whose whole sign-off, run alone with `--record` at commit
 14e8bf2, ends in SIGNOFF OPEN: 25 checks pass, and equiv, rtl, slack and
@@ -31,7 +32,7 @@ and `runs/` holds their records. The figures are those of commit ae4aa7d.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +31.8 ps, hold +8.5 ps | slice-26, slice-28, sign-off | met |
+| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +31.8 ps, hold +8.5 ps | slice-30, whole sign-off | met |
 | Core clock, top | 833 ps | setup -5.6 ps (SS), hold -0.8 ps (TT) and -11.5 ps (FF), inputs of slices 0, 6 and 7 only | top-58, whole sign-off | open |
 | Core clock, top, placed | within 5% at placement | +9.0 ps | top-52 | met |
 | Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup -7.8 ps, hold -7.5 ps (SS) and -18.0 ps (FF); offset 57.0 ps (SS) and 51.8 ps (FF) | top-58 with slice-27, flat-timing script | open |
@@ -44,7 +45,7 @@ and `runs/` holds their records. The figures are those of commit ae4aa7d.
 | Static IR drop, both levels | 3% | 2.77% | slice-26 and top-58, IR split check | met |
 | SLVT share | at most 28% of cells | slice 3.7%, top 17.9% | slice-24, top-57 | met |
 | Scan chains | at most 32, none over 2,000 | 32, longest 1,847 | scan shift simulation, top-57 netlist | met |
-| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,510 | slice-29, top-58, sign-off | met |
+| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,510 | slice-30, top-58, sign-off | met |
 | Partition utilization | 54% | 54% at the floorplan | slice-23 | met |
 | Channels between partitions | at most 12 um | 8.08 um | floorplan check | met |
 | Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-28, top-58, sign-off | met |
@@ -57,7 +58,8 @@ Closed:
   DR-24) and integration guide in `doc/`, protocol models (`make model`).
 - RTL of both levels at full size, frozen at commit 228efb7. The testbench
   passes all twelve runs, in CI and in the sign-off command.
-- The slice, signed off (slice-26, slice-28).
+- The slice, signed off (slice-26, slice-28, and slice-30 under the current
+  limits).
 - Of the top's sign-off checks on run top-58, every check but slack, equiv
   and rtl passes, placement legality among them since the rows fill the core.
 - The hand-off views of both levels (`make views`), checked; the MBIST, scan
