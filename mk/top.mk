@@ -22,7 +22,8 @@ TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/t
 	$(wildcard $(LAYOUT_HOOKS)/top_place*.tcl)
 TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_cts*.tcl)
 TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl flow/top/extract.tcl $(wildcard $(LAYOUT_HOOKS)/top_route*.tcl)
-TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
+TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl flow/top/clock_eco.tcl flow/top/port_hold.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
+TOP_PORTS_SCRIPTS := $(TOP_SETTINGS) flow/top/ports.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl flow/top/port_hold.tcl
 TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/merge_gds.py flow/top/layout_picture.py
 
 # Slice views: the routed slice's once they exist, else the floorplan abstract without timing
@@ -40,13 +41,14 @@ TOP_SLICE_LEF := $(TOP_BUILD)/floorplan/msc_slice.lef
 TOP_PICTURE = PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
 	openroad -gui -no_init -no_splash flow/top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top ports-top final-top clean-top
 synth-top: $(TOP_BUILD)/synth/msc_top.v
 floorplan-top: $(TOP_BUILD)/floorplan/2_pdn.odb
 place-top: $(TOP_BUILD)/place/3_place.def
 cts-top: $(TOP_BUILD)/cts/4_cts.def
 route-top: $(TOP_BUILD)/route/5_route.def
 eco-top: $(TOP_BUILD)/eco/5_eco.def
+ports-top: $(TOP_BUILD)/ports/5_ports.def
 final-top: $(TOP_BUILD)/final/msc_top.gds
 
 clean-top:
@@ -109,6 +111,15 @@ $(TOP_BUILD)/eco/5_eco.def: $(TOP_BUILD)/eco/inputs.sha256
 	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/eco.tcl 2>&1 | tee $(@D)/eco.log
 	cat $(@D)/reports/summary.rpt
 
+# Port buffers balanced once more on the ECO's final routes
+$(TOP_BUILD)/ports/inputs.sha256: $(TOP_BUILD)/eco/5_eco.def FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION),$(TOP_BUILD)/eco/5_eco.odb $(TOP_BUILD)/eco/5_eco.spef $(TOP_SLICE_VIEWS) \
+		$(TOP_SDC) $(TOP_PORTS_SCRIPTS))
+
+$(TOP_BUILD)/ports/5_ports.def: $(TOP_BUILD)/ports/inputs.sha256
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/ports.tcl 2>&1 | tee $(@D)/ports.log
+	cat $(@D)/reports/summary.rpt
+
 # Final DEF and netlist, GDS with the slice's own GDS in place of its abstract, and a picture
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_CELL_GDS := $(addprefix $(TOP_KIT)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
@@ -117,8 +128,8 @@ TOP_CELL_GDS := $(addprefix $(TOP_KIT)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc
 # GDS layers left out of the picture: wells, implants, threshold marks, boundary and the supply mesh
 TOP_PICTURE_HIDDEN := 1 2 7 8 10 11 12 13 16 17 18 88 97 98 99 100 110 235 75 80 85 90 95
 
-$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/eco/5_eco.def FORCE
-	$(call stamp,$(TOP_LAYOUT_VERSION); klayout -v,$(TOP_BUILD)/eco/5_eco.odb $(TOP_SLICE_VIEWS) $(TOP_SLICE_GDS) \
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/ports/5_ports.def FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION); klayout -v,$(TOP_BUILD)/ports/5_ports.odb $(TOP_SLICE_VIEWS) $(TOP_SLICE_GDS) \
 		$(TOP_SDC) $(TOP_FINAL_SCRIPTS))
 
 $(TOP_BUILD)/final/msc_top.gds: $(TOP_BUILD)/final/inputs.sha256

@@ -16,6 +16,35 @@ read_constraints
 read_spef $build_dir/route/5_route.spef
 report_stage $report_dir/before.rpt
 
+# Give the top's clock tree its SLVT twins, delay it ahead of its first level against the slices'
+# feeds, trim the feeds to the new aim and for each slice's own paths, and route what changed
+# In the timer on run top-58's routed design this took the worst near-memory setup plus hold of
+# slices 0, 6 and 7 from -16.1, -11.6 and -17.5 ps to +11.7, +9.3 and +17.7 ps, with every pin's
+# setup and hold then within about 5 ps of balance (see clock_tree_to_slvt and delay_top_tree).
+source $flow_dir/slice_clocks.tcl
+source $flow_dir/clock_eco.tcl
+if {$clock_tree_vt_swap} {
+    clock_tree_to_slvt
+    delay_top_tree $tree_delay_cell $tree_delay_stages
+    unset -nocomplain ::slice_feed_estimate
+    set feed_aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
+    puts [format "Slice feeds: aim %.1f ps at WC with the SLVT tree" $feed_aim]
+    trim_slice_feeds WC [dict create 0 $feed_aim 1 $feed_aim 2 $feed_aim 3 $feed_aim 4 $feed_aim \
+        5 $feed_aim 6 $feed_aim 7 $feed_aim] $slice_feed_tolerance 0
+    trim_slice_windows 16
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_tree.rpt
+    detailed_route -output_drc $report_dir/route_drc_tree.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    extract_wires $stage_dir/tree
+    read_spef $stage_dir/tree.spef
+    report_stage $report_dir/tree.rpt
+    report_slice_feeds $report_dir/slice_feeds_tree.rpt
+}
+
 # Repair on the extracted wires
 # The buses along the strip carry up to twice the capacitance that placement estimated, so the
 # merge chains and broadcasts that met after the tree miss once routed. The layout tool's own
@@ -81,7 +110,6 @@ filler_placement $filler_cells
 global_connect
 
 # Trim the slices' feeds by threshold voltage on the extracted wires, which keeps every wire
-source $flow_dir/slice_clocks.tcl
 extract_wires $stage_dir/trim
 read_spef $stage_dir/trim.spef
 set feed_aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
@@ -161,6 +189,27 @@ proc trim_near_buffers {} {
 trim_near_buffers
 trim_slice_windows 16
 trim_near_buffers
+
+# Mend the slice pins whose hold is still short at their port buffers, on extracted wires, three times
+# (see port_hold.tcl); each pass legalizes the new footprints and routes their nets again.
+source $flow_dir/port_hold.tcl
+set port_buffer_cells {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {SL L R} { lappend port_buffer_cells ${size}_ASAP7_75t_$vt }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    remove_fillers
+    global_route -start_incremental
+    resize_short_port_buffers 5.0 $port_buffer_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_ports$pass.rpt
+    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    extract_wires $stage_dir/ports$pass
+    read_spef $stage_dir/ports$pass.spef
+    report_stage $report_dir/ports$pass.rpt
+}
 
 # Count what the router left, where it wrote a report
 set violations "not measured"

@@ -7,8 +7,8 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 set_thread_count $thread_count
 
-# Read the routed design after its ECO
-read_db $build_dir/eco/5_eco.odb
+# Read the routed design after its ECO and the port buffers' last balance
+read_db $build_dir/ports/5_ports.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
