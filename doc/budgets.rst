@@ -180,6 +180,23 @@ and the best routed and repaired result (run top-62) missed setup by 59 ps,
 so the feedthroughs of run top-58 stay. The record of runs top-59 to top-64
 gives the figures.
 
+The windows of the table also carry how differently each clock path slows
+down between the corners. The feeds are trimmed to the reference at the slow
+corner; on top-58 the tree to the reference register, in LVT with an RVT
+clock gate, was 1.67 times slower at the slow corner than at the fast one,
+the wire-loaded feeds of slices 0 and 7 only 1.44 to 1.47 times and slice 3's
+stacked RVT feed 1.70 times, so the outer slices' pins came about 23 ps late
+at the fast corner against the middle ones'. A faster cell slows down less
+between the corners: with the top's tree and clock gates in SLVT the feeds
+and the tree track each other, every window of the table turns positive in
+the flow's timer (slices 0, 6 and 7: +11.7, +9.3 and +17.7 ps for their
+worst setup and hold pins, with two SLVT buffers ahead of the tree that bring
+the reference back within reach of the outer feeds), and per pin every
+near-memory window of slices 0 and 1 is at least +6.8 ps. The ECO stage now
+does that on the routed design, and gives each slice port pin whose hold is
+still short the port buffer that balances it (runs top-66 to top-70, whose
+record gives the trials and the figures).
+
 Clock and margins
 -----------------
 

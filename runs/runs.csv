@@ -94,3 +94,11 @@ top-64,2026-12-25,msc_top,eco,-56.1,-21292.0,-3.9,,0,8850.0,69076,near band patc
 top-65,2026-12-25,msc_top,route,-134.8,-18734.7,-29.2,,0,7294.8,52955,scan patch: top-58's flow with the top's flip-flops stitched at the tails of the chains (runs/patches/scan-tails.patch); tree -2.4 ps; routed -134.8 ps on the strip's response buses; ECO stopped for memory; sign-off equiv and rtl pass on its routed netlist; not adopted
 slice-29,2026-12-25,msc_slice,signoff,,,,,,5125.0,34572,sign-off placement and goals alone (--record) on the layout of slice-27 after the die-area goal was added to the limits: placement passes and die_area_um2 16406 meets 16407
 slice-30,2026-12-25,msc_slice,signoff,31.8,0.0,8.5,,0,5125.0,34572,whole sign-off (--record) on the layout of slice-27 under the current limits with the die-area goal: SIGNOFF PASS with 28 checks; figures as slice-28
+top-66,2026-12-25,msc_top,eco,-2.4,-7.7,-14.8,,0,8053.0,59346,ECO stage on top-57's routed design with the top's tree and clock gates given their SLVT twins (784 cells) and two SLVT buffers ahead of the tree's first level; feeds trimmed to the new aim; sign-off slack and clocks alone: setup passes at every corner and hold misses only on slice 0's near-memory pins (-14.5 ps FF; -3.1 ps TT); every near-memory pin of slices 0 and 1 has a window of at least +6.8 ps
+top-67,2026-12-25,msc_top,eco,-842.6,-23956.8,-6.8,,0,8058.7,59426,top-66 with a delay buffer at each hold-short slice input pin: the near band under slice 0 is full and legalizing moved the buffers up to 200 um away; not adopted
+top-68,2026-12-25,msc_top,eco,-2.4,-10.5,-6.8,,0,8048.8,59346,top-66 with each hold-short slice input pin's port buffer given the best of 15 cells in two passes (158 then 7 changed): slice 0's near-memory hold -6.8 ps; slice 4's near-memory outputs now the worst
+top-69,2026-12-25,msc_top,eco,-2.4,-10.5,-1.9,,0,8042.3,59346,top-68 with the slices' output pins' port buffers too (370 changed): hold -1.9 ps at the fast corner on slice 0's near-memory pins, between the cells offered
+top-70,2026-12-25,msc_top,eco,-5.0,-72.6,0.8,,0,8047.0,59346,one ECO stage on top-57's routed design (commit bf831da): top-66's tree and feeds then three passes that give each hold-short slice port pin the best of 30 port buffer cells with a 5 ps margin (453 then 10 then 0 changed); legalizing and routing the new footprints left slice 0's near-memory pins up to 5.0 ps short of setup
+top-71,2026-12-25,msc_top,ports,-6.6,-47.1,0.6,,0,8045.0,59346,top-70 with two more footprint passes over the pins short on either side: the same drift after routing; not adopted
+top-72,2026-12-25,msc_top,ports,-5.0,-58.1,0.8,,,8047.0,59346,top-70 with the pins short on either side given only their port buffer's threshold voltage twin (134 changed; no wire changed): the twins' steps are too coarse for windows of 1.7 to 4.6 ps
+top-73,2026-12-25,msc_top,ports,-2.4,-9.8,0.8,,,8047.0,59346,top-72 with the feeds trimmed once more for each slice's own paths (slice 0 one stage slower) and the twins again (the ports stage of commit bf831da): flow timer setup -2.4 ps on the reset release to far_req_valid (passed at +1.2 ps by sign-off in top-66) and -1.9 ps on slice 0's outputs; hold +0.8 ps
