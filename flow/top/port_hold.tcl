@@ -82,3 +82,45 @@ proc resize_short_port_buffers {margin cells {sides hold}} {
     puts "Port buffers: $changed of $tried slice pins short on $sides given another cell"
     return $changed
 }
+
+# Endpoints short of setup whose paths carry hold buffers: each such buffer gets the threshold
+# voltage twin that leaves the endpoint the most of its least slack, footprints and wires kept
+# The ports stage of run top-73 left two of slice 0's response paths into the west relay 1.2 and
+# 1.4 ps short of setup at the slow corner in sign-off, behind three RVT hold buffers that add
+# 113 ps there.
+proc balance_hold_buffers {margin} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set changed 0
+    set ends 0
+    foreach path [find_timing_paths -corner WC -path_delay max -group_path_count 500 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set end [get_property $path endpoint]
+        if {[$end is_top_level_port]} continue
+        incr ends
+        set buffers {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || ![string match hold* [$inst getName]]} continue
+            lappend buffers $inst
+        }
+        foreach inst $buffers {
+            set master [$inst getMaster]
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt]} continue
+            set best [list [tcl::mathfunc::min {*}[pin_window_slacks $end]] $master]
+            foreach twin_vt {SL L R} {
+                set twin [$db findMaster $stem$twin_vt]
+                if {$twin eq "NULL" || $twin eq $master} continue
+                $inst swapMaster $twin
+                set least [tcl::mathfunc::min {*}[pin_window_slacks $end]]
+                if {$least > [lindex $best 0] + 0.3} { set best [list $least $twin] }
+            }
+            $inst swapMaster [lindex $best 1]
+            if {[lindex $best 1] ne $master} { incr changed }
+        }
+    }
+    puts "Hold buffers: $changed given another threshold voltage on $ends endpoints short of setup"
+    return $changed
+}

@@ -29,6 +29,9 @@ report_stage $report_dir/before.rpt
 resize_short_port_buffers 5.0 vt both
 trim_slice_windows 16
 resize_short_port_buffers 5.0 vt both
+# Register paths short of setup that carry hold buffers get those buffers' twins (see
+# balance_hold_buffers), with 3 ps kept in hand.
+balance_hold_buffers 3.0
 set violations ""
 check_placement -verbose
 
