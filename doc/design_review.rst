@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed against the statement of work before any
 design work, by working concrete cases through it and recomputing its
-budgets. Findings DR-01 to DR-15 come from that review, DR-16 to DR-20
+budgets. Findings DR-01 to DR-15 come from that review and are its
+findings R1 to R15 in order (DR-10 is R10, the clock offset across the
+boundary), DR-16 to DR-20
 from a second review of the plan, DR-21 to DR-23 from the protocol
 models, and DR-24 from the top's sign-off slack check after RTL freeze.
 Every finding but DR-24 was adopted, and the specification carries each
@@ -111,8 +113,9 @@ sign-off check or project script that fails if the fault comes back.
      - serious
      - The top's tree counts each slice pin's insertion delay from the
        slice's timing view, so both levels' registers are clocked together.
-     - Flat timing across both levels (30 ps at both corners; 120.2 ps at
-       the slow corner and 89.7 ps at the fast one in run top-57, open),
+     - Flat timing across both levels (offset held to 30 ps at both
+       corners; with derates off 57.0 ps at the slow corner and 51.8 ps at
+       the fast one on the layouts of runs top-58 and slice-27, open),
        sign-off ``clocks`` check (passes in runs top-54 and top-58)
    * - DR-11
      - Macros alone draw about 1.1 W/mm2 in a slice. One source per bump on
@@ -242,8 +245,15 @@ sign-off check or project script that fails if the fault comes back.
      - Open. The windows are derived term by term in the Slice timing
        budgets document, section Near-memory windows. Registering the
        inputs in the near band was laid out in runs top-59 to top-64 and
-       not adopted (best routed result 59 ps short).
-     - Sign-off ``slack`` check of the top (run top-58), flat timing
+       not adopted (best routed result 59 ps short). The top's LVT tree
+       also slowed down more between the corners than the outer slices'
+       feeds; with the tree in SLVT and each slice port pin balanced at its
+       port buffer (ECO and ports stages, runs top-66 to top-74) every
+       near-memory pin's window is positive, and run top-74's slack check
+       alone gives the figures in the README. Its whole sign-off has not
+       been run.
+     - Sign-off ``slack`` check of the top (runs top-58 and top-74), flat
+       timing
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles then, 7 since the request broadcast register) and fill

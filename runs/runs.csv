@@ -102,3 +102,4 @@ top-70,2026-12-25,msc_top,eco,-5.0,-72.6,0.8,,0,8047.0,59346,one ECO stage on to
 top-71,2026-12-25,msc_top,ports,-6.6,-47.1,0.6,,0,8045.0,59346,top-70 with two more footprint passes over the pins short on either side: the same drift after routing; not adopted
 top-72,2026-12-25,msc_top,ports,-5.0,-58.1,0.8,,,8047.0,59346,top-70 with the pins short on either side given only their port buffer's threshold voltage twin (134 changed; no wire changed): the twins' steps are too coarse for windows of 1.7 to 4.6 ps
 top-73,2026-12-25,msc_top,ports,-2.4,-9.8,0.8,,,8047.0,59346,top-72 with the feeds trimmed once more for each slice's own paths (slice 0 one stage slower) and the twins again (the ports stage of commit bf831da): flow timer setup -2.4 ps on the reset release to far_req_valid (passed at +1.2 ps by sign-off in top-66) and -1.9 ps on slice 0's outputs; hold +0.8 ps
+top-74,2026-12-25,msc_top,ports,-2.4,-6.6,0.8,,,8047.0,59346,top-73 with hold buffers on register paths short of setup given their threshold voltage twins (8 changed; commit 7619f37; the flow on main): sign-off slack check alone meets every setup and hold item in every mode and corner (setup +2.2 ps SS; hold +1.8 ps FF and +10.8 ps TT); flat timing setup -3.7 ps SS and hold -6.1 ps FF with offsets 59.1 and 73.4 ps; whole sign-off not run

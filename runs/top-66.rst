@@ -168,7 +168,14 @@ Runs
        (slice 0's feed one stage slower) and the twins again: the ports
        stage of commit bf831da
      - -2.4 / +0.8
-     - the flow's candidate; sign-off checks below
+     - sign-off checks below: two register paths 1.4 and 1.2 ps short of
+       setup at SS, behind RVT hold buffers
+   * - top-74
+     - top-73 with the hold buffers on register paths short of setup given
+       their threshold voltage twins (8 changed): the ports stage of commit
+       7619f37, the flow on main
+     - -2.4 / +0.8
+     - sign-off slack check below
 
 Flow timer figures are OpenROAD's on its own extraction, as in earlier
 records. It reads setup at the slow corner 2.4 ps short on one path (the
@@ -186,3 +193,47 @@ tree in SLVT); slack passes setup in every mode and corner and misses hold
 only on slice 0's near-memory pins, -14.5 ps at FF (134 endpoints) and
 -3.1 ps at TT (2 endpoints), the pins that the port buffer passes of runs
 top-68 to top-73 then balance.
+
+Run top-73's sign-off checks
+----------------------------
+
+``signoff run signoff/msc_top.toml --only slack,clocks,electrical,placement``
+on top-73's final database (excerpt ``runs/excerpts/top-73-partial.txt``):
+placement and electrical pass; slack misses setup at SS only, on two
+endpoints, ``u_slice_0/host_rsp_valid`` into
+``u_response_relay_west.chain_out[20]`` and ``[13]``, by 1.4 and 1.2 ps, in
+func and mbist; hold is met at every corner (least +1.8 ps at FF and
++10.8 ps at TT). The clocks check of that run had not ended when the session
+closed and has no verdict; top-66, with the same tree, passed it.
+
+Run top-74
+----------
+
+``signoff run signoff/msc_top.toml --only slack`` on top-74's final database
+(excerpt ``runs/excerpts/top-74-slack.txt``): every setup and hold item in
+every mode and corner is met, least setup +2.2 ps at SS and least hold
++1.8 ps at FF (+10.8 ps at TT). The check reports only that nothing fails
+under the pending slack row, which is removed. This is the top's slack
+check alone: the whole sign-off of top-74 has not been run.
+
+Flat timing of top-73 and top-74 with slice-27 (``make flat-timing``, the
+same figures for both): func and mbist setup -3.7 ps at SS and hold -6.1 ps
+at FF, on slice 0's near-memory inputs, which the slice's timing view
+times 6 to 7 ps more kindly than its netlist; shift meets both. The clock
+offset between port registers across the boundary is 59.1 ps at SS and
+73.4 ps at FF (slice 4's MBIST fail flag against the MBIST controller's
+fail register), against 57.0 and 51.8 ps on top-58: the SLVT tree left the
+MBIST controller's branch late (the flow reads its registers up to 42.8 ps
+after the mean at FF, against 21.9 ps on top-58). Both stay listed.
+
+Weaknesses
+----------
+
+- The port buffer passes leave windows of 1.7 to 4.6 ps on some of slice
+  0's near-memory pins (top-72), so the flat figure and the slice view
+  disagree by more than those windows; a margin for that difference is not
+  in the flow.
+- Footprint changes in the full near band drift after legalizing and
+  routing (top-70, top-71); only threshold voltage twins are exact.
+- The whole sign-off of top-74 has not been run: drc, lvs, routing, ir,
+  power, equiv, rtl and the rest are those of top-58's layout.

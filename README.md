@@ -27,15 +27,24 @@ checks. The top's hand-off
 layout is that of run top-58 (flow of commit 466db26, RTL of freeze at commit
 228efb7), whose whole sign-off, run alone with `--record` at commit
 14e8bf2, ends in SIGNOFF OPEN: 25 checks pass, and equiv, rtl, slack and
-goals are open. Each figure names its run; `runs/runs.csv` lists every run
-and `runs/` holds their records. The figures are those of commit ae4aa7d.
+goals are open. The flow on main (commit 7619f37) now builds run top-74
+from the same routed design: its ECO stage puts the top's clock tree in
+SLVT, which tracks the slices' feeds between the corners, and a new ports
+stage balances each slice port pin at its port buffer (`runs/top-66.rst`).
+Its sign-off checks so far were run alone (slack, and on run top-73 clocks,
+electrical and placement); its whole sign-off has not been run, so top-58
+stays the hand-off layout until it has. Each figure names its run;
+`runs/runs.csv` lists every run and `runs/` holds their records. The figures
+are those of commit 7619f37.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +31.8 ps, hold +8.5 ps | slice-30, whole sign-off | met |
 | Core clock, top | 833 ps | setup -5.6 ps (SS), hold -0.8 ps (TT) and -11.5 ps (FF), inputs of slices 0, 6 and 7 only | top-58, whole sign-off | open |
+| Core clock, top, flow on main | 833 ps | setup +2.2 ps (SS), hold +1.8 ps (FF), every mode and corner | top-74, sign-off slack check alone | met (whole sign-off not run) |
 | Core clock, top, placed | within 5% at placement | +9.0 ps | top-52 | met |
 | Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup -7.8 ps, hold -7.5 ps (SS) and -18.0 ps (FF); offset 57.0 ps (SS) and 51.8 ps (FF) | top-58 with slice-27, flat-timing script | open |
+| Flat timing, flow on main | as above | setup -3.7 ps (SS), hold -6.1 ps (FF, slice 0's near-memory inputs, 6 to 7 ps below the slice view's figure); offset 59.1 ps (SS) and 73.4 ps (FF) | top-74 with slice-27, flat-timing script | open |
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
 | Read-hit bandwidth | at least 76.8 GB/s | 76.70 (seeds 1 to 20: 76.60 to 76.75) | bench `test=workload` | open |
@@ -43,7 +52,7 @@ and `runs/` holds their records. The figures are those of commit ae4aa7d.
 | Static IR drop, slice share | 0.75% | 0.53% | slice-26, sign-off | met |
 | Static IR drop, top share | 2.25% | VDD 2.07%, VSS 2.24% | top-58, sign-off | met |
 | Static IR drop, both levels | 3% | 2.77% | slice-26 and top-58, IR split check | met |
-| SLVT share | at most 28% of cells | slice 3.7%, top 17.9% | slice-24, top-57 | met |
+| SLVT share | at most 28% of cells | slice 3.7%, top 17.9% (top-57) and 20.2% (top-74) | slice-24, top-57, top-74 | met |
 | Scan chains | at most 32, none over 2,000 | 32, longest 1,847 | scan shift simulation, top-57 netlist | met |
 | Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,510 | slice-30, top-58, sign-off | met |
 | Partition utilization | 54% | 54% at the floorplan | slice-23 | met |
@@ -62,6 +71,9 @@ Closed:
   limits).
 - Of the top's sign-off checks on run top-58, every check but slack, equiv
   and rtl passes, placement legality among them since the rows fill the core.
+- The top's slack check on the flow of main (run top-74, check alone):
+  every setup and hold item met in every mode and corner. Its clocks,
+  electrical and placement checks passed on runs top-66 and top-73.
 - The hand-off views of both levels (`make views`), checked; the MBIST, scan
   shift and four-state simulations of the final netlists; the floorplan,
   channel, SLVT, bump and IR split checks. Each project check is seen to
@@ -69,12 +81,16 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure and reason):
 
-- Slack of the top: near-memory inputs of slices 0, 6 and 7 and host
-  request data into slice 0. The window of each near-memory pin is derived
-  in the Slice timing budgets document, section Near-memory windows: about
-  87 ps of the 260 ps go to on-chip variation, which the plan's 60 ps share
-  left out (finding DR-24). Registering the inputs in the near band was laid
-  out in runs top-59 to top-64 and not adopted (`runs/top-59.rst`).
+- Slack of the top's hand-off layout top-58: near-memory inputs of slices
+  0, 6 and 7 and host request data into slice 0. The window of each
+  near-memory pin is derived in the Slice timing budgets document, section
+  Near-memory windows: about 87 ps of the 260 ps go to on-chip variation,
+  which the plan's 60 ps share left out (finding DR-24), and the LVT tree
+  slowed down more between the corners than the outer slices' feeds.
+  Registering the inputs in the near band (runs top-59 to top-64) was not
+  adopted; the SLVT tree and the port buffer balance of runs top-66 to
+  top-74 were (figures in the table above), and their whole sign-off is
+  the next step.
 - Equivalence and RTL checks of the top: open on top-58 because head
   stitching rewires the slices' `scan_in` pins. Stitching at the chains'
   tails (run top-65) passes both, but that layout's timing is not closed.
