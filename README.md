@@ -72,8 +72,9 @@ Closed:
 - Of the top's sign-off checks on run top-58, every check but slack, equiv
   and rtl passes, placement legality among them since the rows fill the core.
 - The top's slack check on the flow of main (run top-74, check alone):
-  every setup and hold item met in every mode and corner. Its clocks,
-  electrical and placement checks passed on runs top-66 and top-73.
+  every setup and hold item met in every mode and corner. The clocks,
+  electrical and placement checks passed alone on run top-73, which differs
+  from top-74 only in the threshold voltage of eight hold buffers.
 - The hand-off views of both levels (`make views`), checked; the MBIST, scan
   shift and four-state simulations of the final netlists; the floorplan,
   channel, SLVT, bump and IR split checks. Each project check is seen to
