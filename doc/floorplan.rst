@@ -523,8 +523,9 @@ Checks
 ~~~~~~
 
 Run ``make check-floorplan`` to hold both placed levels to the rules below,
-and ``make check-slvt`` and ``make check-channels`` for the SLVT share and the
-channel widths. Each script prints what it checked and every failure, and
+and ``make check-channels`` for the channel widths. ``make check-slvt`` counts
+the SLVT share in the final DEF of each level, since the top's ECO and ports
+stages add SLVT cells after placement. Each script prints what it checked and every failure, and
 exits non-zero on a failure or on an input it cannot read.
 ``make check-floorplan-selftest`` shows each check failing on the bad inputs
 in ``tests/cases``.

@@ -155,7 +155,7 @@ wire-calibration: $(TOP_BUILD)/final/msc_top.gds
 	set -o pipefail; python3 scripts/wire_calibration.py --lengths $(TOP_BUILD)/final/reports/wire_lengths.txt \
 		--spef $(TOP_BUILD)/final/msc_top.spef | tee $(TOP_BUILD)/final/reports/wire_calibration.rpt
 
-# Floorplan, scan, SLVT and channel checks on the placed levels
+# Floorplan, scan and channel checks on the placed levels, SLVT on the hand-off databases
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-slvt check-channels check-ir-split check-bumps \
 	check-floorplan-selftest
 check-floorplan: check-floorplan-slice check-floorplan-top
@@ -172,7 +172,8 @@ check-floorplan-top: $(TOP_BUILD)/place/3_place.def
 check-channels: $(TOP_BUILD)/place/3_place.def
 	python3 scripts/check_channels.py $< $(addprefix --lef ,$(TOP_SLICE_LEF))
 
-check-slvt: $(SLICE_BUILD)/place/msc_slice.def $(TOP_BUILD)/place/3_place.def
+# The ECO and ports stages add SLVT cells, so the share is counted in the final DEF of each level.
+check-slvt: $(SLICE_BUILD)/final/msc_slice.def $(TOP_BUILD)/final/msc_top.def
 	status=0; for design in $^; do python3 scripts/check_slvt.py $$design || status=1; done; exit $$status
 
 # The bumps' supply points of the sign-off configuration against the routed top's M9 straps
@@ -209,6 +210,8 @@ check-floorplan-selftest:
 		python3 scripts/check_channels.py $(FLOORPLAN_CASES)/floorplan_top_channel.def --lef $(FLOORPLAN_CASES)/floorplan_cells.lef; \
 	expect slvt-share 1 "FAIL  SLVT share 37.5%" \
 		python3 scripts/check_slvt.py $(FLOORPLAN_CASES)/floorplan_slvt.v; \
+	expect slvt-share-final 1 "FAIL  SLVT share 37.5%" \
+		python3 scripts/check_slvt.py $(FLOORPLAN_CASES)/floorplan_slvt_final.def; \
 	expect ir-split-good 0 "ok    slice and top together" python3 scripts/check_ir_split.py \
 		--slice $(FLOORPLAN_CASES)/ir_split/slice_good.json --top $(FLOORPLAN_CASES)/ir_split/top_good.json; \
 	expect ir-split-over 1 "FAIL  slice and top together: 3.130%" python3 scripts/check_ir_split.py \
