@@ -434,7 +434,8 @@ Test pins
        may switch at any time. Hold it low when unused.
    * - ``mbist_done``
      - out
-     - High from the end of a run until the next run starts.
+     - High from the end of a run until the test of the next run begins,
+       after its drain.
    * - ``mbist_fail``
      - out
      - With ``mbist_done``, high when any macro failed.

@@ -151,7 +151,8 @@ Far-memory ports (north edge)
    * - ``far_req_valid``
      - out
      - 1
-     - A beat of a request packet is offered.
+     - A beat of a request packet is offered. It is held with its beat until
+       accepted.
    * - ``far_req_ready``
      - in
      - 1
@@ -441,9 +442,9 @@ The core takes ``cache_enable`` through a synchronizer into its own copy,
 which STATUS[0] shows. ``rst_n`` clears the core's copy, and the copy is set
 again only after the core, out of reset, has seen ``cache_enable`` at 0 and
 then at 1. After a core reset you must therefore write 0 and then, once near
-memory has been scrubbed, 1. The core's copy follows ``CONTROL`` within 6
-``clk`` cycles of the ``pclk`` edge that completes the write. Section Where
-requests meet gives what happens to requests around a change.
+memory has been scrubbed, 1. The core's copy follows ``CONTROL`` from the
+sixth ``clk`` edge after the ``pclk`` edge that completes the write. Section
+Where requests meet gives what happens to requests around a change.
 
 MBIST start
 ~~~~~~~~~~~
@@ -452,7 +453,8 @@ A run starts on a rising edge of ``mbist_run`` or of the ``mbist_start`` pin,
 as seen by the core after its synchronizer. A level that is already high when
 the core leaves reset is not an edge, so to start again you write 0 and then
 1. An edge seen during a run, during the drain before it or while the core is
-in reset is ignored.
+in reset is ignored. An edge seen during the sweep after a core reset starts a
+run once the sweep is done.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -460,9 +462,9 @@ Counter snapshot
 Each slice has a hit counter and a miss counter of 32 bits, counted in
 ``clk``. They are cleared by ``rst_n``, are not cleared by a snapshot, and wrap
 at 2^32. Each request answered by a slice counts once. It is a miss when it
-waited for far-memory data, its own fill or another request's, or when the
-slice answered it with an error. Otherwise it is a hit. Requests that the top
-answers with an error count in neither.
+opens an in-flight entry that fills from far memory or meets such an entry of
+its own page, or when the slice answers it with an error. Otherwise it is a
+hit. Requests that the top answers with an error count in neither.
 
 To read the counters, write 1 to SNAPSHOT[0] and wait for STATUS[5]. The core
 copies all 16 counters on one ``clk`` edge, and they then hold still until
@@ -475,9 +477,9 @@ Errors
 
 A request completes with ``host_rsp_error`` and touches no memory when its
 address bits [45:40] are not zero or when the core's copy of ``cache_enable``
-is 0 in the cycle in which it is accepted. It also does so when it reaches a
-slice while that slice sees ``cfg_enable`` at 0 and it would need a new
-in-flight entry (a probe, a sector miss or a page miss).
+is 0 in the cycle in which it is accepted. It also does so when its lookup in
+a slice, first or repeated, would need a new in-flight entry (a probe, a
+sector miss or a page miss) while that slice sees ``cfg_enable`` at 0.
 
 A read or a partial write that needs a sector whose far read returned an
 error completes with ``host_rsp_error``, both when it was held on that sector
@@ -578,13 +580,14 @@ and checks only the data.
      - Section Errors. The line is written invalid and occupied, the entry
        retires and dirty lines of the frame are kept.
    * - ``cache_enable`` falls
-     - Requests accepted 6 or more ``clk`` cycles after the ``pclk`` edge that
-       completed the write of 0 get an error. Earlier ones are served, or get
-       an error if they need a new in-flight entry after their slice has seen
-       ``cfg_enable`` at 0. Open entries run to completion.
+     - Requests accepted at the sixth ``clk`` edge after the ``pclk`` edge
+       that completed the write of 0, or later, get an error. Earlier ones are
+       served, or get an error if they need a new in-flight entry while their
+       slice sees ``cfg_enable`` at 0. Open entries run to completion.
    * - ``cache_enable`` rises (core armed)
-     - Requests accepted 6 or more ``clk`` cycles after the completing
-       ``pclk`` edge are served. Earlier ones get an error or are served.
+     - Requests accepted at the sixth ``clk`` edge after the ``pclk`` edge
+       that completed the write, or later, are served. Earlier ones get an
+       error or are served.
    * - MBIST start during traffic
      - ``host_req_ready`` falls at the start edge. Every accepted request
        completes with correct data, every queue, entry, near command and far
@@ -635,8 +638,9 @@ Both figures count the cycle in which the first transfer is accepted as cycle
      - 9
      - 10
 
-Each slice returns one 64-byte read hit every 8 cycles, so with all eight
-slices busy the host response port delivers one response a cycle, 76.8 GB/s.
+Each slice returns at least one 64-byte read hit every 8 cycles, so with all
+eight slices busy the host response port delivers one response a cycle,
+76.8 GB/s.
 
 Resets
 ------
@@ -676,17 +680,17 @@ No port accepts a transfer while the logic behind it is in reset.
 ``host_req_ready`` and ``far_rsp_ready`` are low at every ``clk`` edge at
 which ``rst_n`` is low, and stay low until every slice has finished its sweep.
 They rise within 300 ``clk`` cycles after ``rst_n`` rises. ``host_rsp_valid``
-and ``far_req_valid`` are low from the third ``clk`` edge after ``rst_n``
-falls, and ``near_cmd_valid`` and ``near_wr_valid`` from the sixth. Between
-those edges the peers, which are in reset too, ignore them. Near-memory
-inputs are ignored while a slice is in reset. ``apb_pready`` is low at every
-``pclk`` edge at which ``presetn`` is low, and rises at most 2 ``pclk``
-cycles after ``presetn`` rises.
+and ``far_req_valid`` are low at every ``clk`` edge after the third that
+follows the fall of ``rst_n``, and ``near_cmd_valid`` and ``near_wr_valid`` at
+every edge after the sixth. Between those edges the peers, which are in
+reset too, ignore them. Near-memory inputs are ignored while a slice is in
+reset. ``apb_pready`` is low at every ``pclk`` edge at which ``presetn`` is
+low, and rises at most 2 ``pclk`` cycles after ``presetn`` rises.
 
 A request offered in the first cycle after ``rst_n`` rises is accepted once
 the sweep is done, and gets an error, because the core is not yet enabled. An
-APB access begun in the first cycle after ``presetn`` rises completes normally
-after at most 2 wait cycles.
+APB access whose setup phase is sampled at the second ``pclk`` edge after
+``presetn`` rises, or later, completes normally after at most 2 wait cycles.
 
 .. list-table::
    :header-rows: 1
@@ -737,12 +741,13 @@ Test ports (west edge)
    * - ``mbist_start``
      - in
      - 1
-     - Asynchronous. A rising edge starts an MBIST run.
+     - Asynchronous. A rising edge starts an MBIST run. It must stay low, and
+       then high, for at least 3 ``clk`` cycles.
    * - ``mbist_done``
      - out
      - 1
-     - High from the end of a run until the next run starts. Cleared by
-       ``rst_n``.
+     - High from the end of a run until the test of the next run begins,
+       after its drain. Cleared by ``rst_n``.
    * - ``mbist_fail``
      - out
      - 1

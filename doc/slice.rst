@@ -538,8 +538,8 @@ Differences from the architecture plan
   leaves in cycle 5.
 * Writeback reads run from the lowest sector upward, not from the critical
   sector.
-* A writeback packet waits up to 3 cycles after its grant while a near
-  write burst finishes on the line buffer's read port.
+* A writeback header follows 2 to 5 cycles after the grant reaches the pin
+  register, after any near write burst on the line buffer's read port.
   ``far_req_pending`` stays high until the header's cycle, so the top must
   not grant again before it has seen the header.
 
@@ -559,6 +559,9 @@ Integration notes
        and holds from the cycle after a write reaches the port register.
    * - Far read grant
      - The header follows one cycle after the grant reaches the pin register.
+   * - Far write grant
+     - The header follows 2 to 5 cycles after the grant reaches the pin
+       register.
    * - Reads in flight
      - At most 8 near reads wait for data, even when near memory returns
        credits before the data.

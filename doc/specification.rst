@@ -323,25 +323,25 @@ Both paths keep one cycle of margin on their limits.
 Throughput
 ~~~~~~~~~~
 
-Each slice returns one 64-byte read hit every 8 cycles, so with all eight busy
-the top delivers one response a cycle, 64 bytes at 1.2 GHz or 76.8 GB/s. A
-read hit uses half of its subchannel's read-data slots (four beats in eight
-cycles). The acknowledge loop across the strip lets the top take a response
-from a slice at most once every three cycles, but a slice that holds further
-responses reloads its response register only in the sixth cycle after a take,
-and a grant of the response network reaches the new response two cycles
-later. Under load the grants therefore serve each slice once every eight
-cycles at most, exactly the rate that it needs. Only a catch, which takes a
-response in the cycle in which it appears, is faster, and a catch takes
-nothing when two responses appear together. With one request a cycle the host
-response port can then idle while responses wait, and every idle cycle adds
-one request to those outstanding. The idle cycles grow rare as that backlog
-builds, but they do not stop, as the run record Bench bandwidth shows.
+Each slice returns at least one 64-byte read hit every 8 cycles, so with all
+eight busy the top delivers one response a cycle, 64 bytes at 1.2 GHz or
+76.8 GB/s. A read hit uses half of its subchannel's read-data slots (four
+beats in eight cycles). The acknowledge loop across the strip lets the top
+take a response from a slice at most once every three cycles, but a slice that
+holds further responses reloads its response register only in the sixth cycle
+after a take, and a grant of the response network reaches the new response two
+cycles later. Under load the grants therefore serve each slice once every
+eight cycles at most, exactly the rate that it needs. Only a catch, which
+takes a response in the cycle in which it appears, is faster, and a catch
+takes nothing when two responses appear together. With one request a cycle the
+host response port can then idle while responses wait, and every idle cycle
+adds one request to those outstanding. The idle cycles grow rare as that
+backlog builds, but they do not stop, as the run record Bench bandwidth shows.
 
 Miss bandwidth per slice is bounded twice. The entries bound the pages in
-flight, and each outstanding far read holds a line-buffer line, so at most 31
+flight, and each outstanding far read holds a line-buffer line, so at most 20
 sector reads are outstanding in a slice. With a far round trip of T cycles a
-slice fills at most 31 x 64 bytes per T cycles, whatever the entry count. The
+slice fills at most 20 x 64 bytes per T cycles, whatever the entry count. The
 far port itself carries at most four data beats in five, 15.4 GB/s of fill
 data for all slices.
 
