@@ -7,7 +7,7 @@ CASES := tests/cases
 XCHECK_SIMULATOR = $(SIM)
 
 .PHONY: xcheck xcheck-selftest scan-sim-slice scan-sim-top scan-sim-selftest flat-timing flat-timing-selftest \
-	counter-test counter-test-selftest mbist-sim mbist-sim-selftest
+	counter-test counter-test-selftest mbist-sim mbist-sim-selftest status-test reset-read-test unit-tests
 
 # Four-state run of the top, RTL or the netlists in XCHECK_NETLISTS
 xcheck:
@@ -141,4 +141,37 @@ counter-test-selftest:
 	expect broken-carry 1 "expected 00000100" sh -c "cd $(CHECKS_BUILD)/counter_selftest && \
 		$(COUNTER_TEST) $(CURDIR)/$(CASES)/bad_event_counter.sv $(CURDIR)/tests/unit/msc_event_counter_tb.sv"; \
 	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Clock-crossing tests of the APB registers, on this tree's RTL or on the RTL under UNIT_RTL_DIR
+UNIT_RTL_DIR ?= $(CURDIR)/rtl
+UNIT_BUILD = $(CHECKS_BUILD)/unit
+UNIT_SOURCE = $(abspath $(UNIT_RTL_DIR))
+UNIT_RTL = $(UNIT_SOURCE)/msc_pkg.sv $(sort $(wildcard $(UNIT_SOURCE)/lib/*.sv)) \
+	$(CURDIR)/sim/cells/ICGx1_ASAP7_75t_R.v \
+	$(addprefix $(UNIT_SOURCE)/top/,msc_reset_control.sv msc_event_counter.sv msc_statistics.sv \
+	msc_mbist_sequencer.sv msc_mbist_control.sv msc_apb_registers.sv)
+
+# Run one testbench into its own log, which must hold its PASS line
+define unit_test
+	@mkdir -p $(UNIT_BUILD)/$(1)
+	@echo "$(1): $(2) on $(UNIT_SOURCE)"
+	@cd $(UNIT_BUILD)/$(1) && set -o pipefail && \
+		$(SIM) --top $(2) $(UNIT_RTL) $(CURDIR)/tests/unit/$(2).sv 2>&1 | tee run.log && \
+		grep -q '^$(1): PASS' run.log || { echo "$(1): FAIL, log in $(UNIT_BUILD)/$(1)/run.log"; exit 1; }
+endef
+
+# MBIST done and fail in STATUS with unequal routes from the core
+status-test:
+	$(call unit_test,status,msc_status_crossing_tb)
+
+# Counter snapshot and MBIST results held while STATUS qualifies them, through rst_n alone
+reset-read-test:
+	$(call unit_test,reset-read,msc_core_reset_read_tb)
+
+unit-tests:
+	@failed=0; \
+	$(MAKE) -s status-test || failed=$$((failed + 1)); \
+	$(MAKE) -s reset-read-test || failed=$$((failed + 1)); \
+	echo "$$((2 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
