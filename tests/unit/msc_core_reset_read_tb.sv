@@ -145,31 +145,8 @@ module msc_core_reset_read_tb;
     .snapshot_misses(snapshot_misses)
   );
 
-  msc_apb_registers u_apb_registers (
-    .pclk(pclk),
-    .apb_rst_n(apb_rst_n),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .mbist_run(mbist_run),
-    .snapshot_request(snapshot_request),
-    .clk(clk),
-    .core_rst_n(core_rst_n),
-    .core_enable(core_enable),
-    .core_ready(core_ready),
-    .mbist_busy(mbist_busy),
-    .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail),
-    .mbist_results(mbist_results),
-    .snapshot_ack(snapshot_ack),
-    .snapshot_hits(snapshot_hits),
-    .snapshot_misses(snapshot_misses)
-  );
+  // connect by name, so the registers may take the fail bit or derive it from the results
+  msc_apb_registers u_apb_registers (.*);
 
   // stand in for the slices
   // One macro sets its fail bit at the first read of a run. Ready falls a few cycles after the

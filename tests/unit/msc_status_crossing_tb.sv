@@ -81,13 +81,13 @@ module msc_status_crossing_tb;
   logic [SLICE_COUNT-1:0]                       slice_ready;
   logic [SLICE_COUNT-1:0]                       slice_idle;
   logic [SLICE_COUNT-1:0][MACROS_PER_SLICE-1:0] slice_mbist_fail;
-  logic [MACRO_COUNT-1:0]                       mbist_results;
+  logic [MACRO_COUNT-1:0]                       core_results;
   logic                                         mbist_busy;
+  logic                                         core_done;
+  logic                                         core_fail;
+  logic [MACRO_COUNT-1:0]                       mbist_results;
   logic                                         mbist_done;
   logic                                         mbist_fail;
-  logic [MACRO_COUNT-1:0]                       results_routed;
-  logic                                         done_routed;
-  logic                                         fail_routed;
 
   msc_reset_control u_reset_control (
     .clk(clk),
@@ -123,38 +123,20 @@ module msc_status_crossing_tb;
     .slice_mbist_value(mbist_value),
     .slice_mbist_background(mbist_background),
     .slice_mbist_fail(slice_mbist_fail),
-    .results(mbist_results),
+    .results(core_results),
     .busy(mbist_busy),
-    .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail)
+    .mbist_done(core_done),
+    .mbist_fail(core_fail)
   );
 
   // delay the status routes unequally, both within one clk period
-  always @(mbist_done) done_routed <= #DONE_ROUTE mbist_done;
-  always @(mbist_fail) fail_routed <= #FAIL_ROUTE mbist_fail;
-  always @(mbist_results) results_routed <= #FAIL_ROUTE mbist_results;
+  always @(core_done) mbist_done <= #DONE_ROUTE core_done;
+  always @(core_fail) mbist_fail <= #FAIL_ROUTE core_fail;
+  always @(core_results) mbist_results <= #FAIL_ROUTE core_results;
 
+  // connect by name, so the registers may take the fail bit or derive it from the results
   msc_apb_registers u_apb_registers (
-    .pclk(pclk),
-    .apb_rst_n(apb_rst_n),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .mbist_run(mbist_run),
-    .snapshot_request(snapshot_request),
-    .clk(clk),
-    .core_rst_n(core_rst_n),
-    .core_enable(core_enable),
-    .core_ready(core_ready),
-    .mbist_busy(mbist_busy),
-    .mbist_done(done_routed),
-    .mbist_fail(fail_routed),
-    .mbist_results(results_routed),
+    .*,
     .snapshot_ack(1'b0),
     .snapshot_hits('0),
     .snapshot_misses('0)
@@ -201,11 +183,11 @@ module msc_status_crossing_tb;
   int split_clears = 0;
   logic last_move;
 
-  always @(done_routed) last_move = done_routed;
-  always @(fail_routed) last_move = fail_routed;
+  always @(mbist_done) last_move = mbist_done;
+  always @(mbist_fail) last_move = mbist_fail;
 
   always @(posedge pclk) begin
-    if (done_routed !== fail_routed && !$isunknown({done_routed, fail_routed})) begin
+    if (mbist_done !== mbist_fail && !$isunknown({mbist_done, mbist_fail})) begin
       if (last_move) begin
         split_loads++;
       end else begin
