@@ -9,10 +9,12 @@ module msc_core_reset_read_tb;
 
   localparam int MACRO_COUNT = SLICE_COUNT * MACROS_PER_SLICE;
   localparam int FAILING_MACRO = 33;
-  localparam int RUNS = 8;
+  localparam int PHASES = 8;
+  localparam int RUNS = 2 * PHASES;
   localparam realtime PHASE_STEP = 2.5;
   localparam int RESET_DELAY = 30;
-  localparam int RESET_CYCLES = 60;
+  localparam int SHORT_RESET = 16;
+  localparam int LONG_RESET = 60;
   localparam int RESET_READS = 12;
   localparam int READ_LIMIT = 1000;
   localparam logic [11:0] STATUS = 12'h008;
@@ -284,6 +286,7 @@ module msc_core_reset_read_tb;
   logic [31:0] value;
   logic [31:0] status;
   bit          cleared;
+  int          reset_cycles;
 
   initial begin
     // reset both domains
@@ -330,15 +333,18 @@ module msc_core_reset_read_tb;
       end
 
       // reset the core alone while STATUS is read back to back
+      // The short reset ends before pclk can see the acknowledge fall, and the long one lets
+      // STATUS show both qualifiers low.
       cleared = 1'b0;
-      align_phase = 0.1 + run * PHASE_STEP;
+      reset_cycles = run < PHASES ? SHORT_RESET : LONG_RESET;
+      align_phase = 0.1 + (run % PHASES) * PHASE_STEP;
       align_pending = 1'b1;
       @(aligned);
       fork
         begin
           repeat (RESET_DELAY) @(posedge clk);
           #0.2 rst_n = 1'b0;
-          repeat (RESET_CYCLES) @(posedge clk);
+          repeat (reset_cycles) @(posedge clk);
           #0.2 rst_n = 1'b1;
         end
         begin
@@ -351,13 +357,13 @@ module msc_core_reset_read_tb;
           apb_idle();
         end
       join
-      if (!cleared) begin
+      if (reset_cycles == LONG_RESET && !cleared) begin
         $error("reset-read: FAIL run %0d never read STATUS[5] and STATUS[3] at 0 during the core reset", run);
         $finish;
       end
 
-      $display("reset-read: run %0d, pclk %0.1f ns after clk, %0d STATUS reads, %0d moved snapshots, %0d moved results",
-               run, align_phase, status_reads, moved_counts, moved_results);
+      $display("reset-read: run %0d, reset of %0d cycles, pclk %0.1f ns after clk, %0d STATUS reads, %0d moved snapshots, %0d moved results",
+               run, reset_cycles, align_phase, status_reads, moved_counts, moved_results);
     end
 
     // judge
