@@ -303,9 +303,17 @@ that has to wait in its access phase while the domain is in reset reads 0.
 
 The snapshot request that goes to the core rises only once the last
 acknowledge has fallen in ``pclk``, and falls as soon as software clears
-``SNAPSHOT[0]``. ``STATUS[5]`` is the request AND the synchronized acknowledge.
-The counter registers read 0 while it is low, and ``MBIST_RESULT0`` and
-``MBIST_RESULT1`` read 0 while the synchronized MBIST done is low.
+``SNAPSHOT[0]``. It also falls for one ``pclk`` cycle when the synchronized
+acknowledge falls while the request is high, which happens only when the core
+is reset, because the core copies only on a request that it has seen low since
+its last acknowledge. ``STATUS[5]`` is the request AND the synchronized
+acknowledge. The counter registers read 0 while it is low, and
+``MBIST_RESULT0`` and ``MBIST_RESULT1`` read 0 while the synchronized MBIST
+done is low.
+
+``STATUS[4]`` has no synchronizer of its own. It is the OR of the 48 result
+bits AND the synchronized MBIST done (``STATUS[3]``), so a read that shows done
+always shows the fail bit of the same run, and fail is never read without done.
 
 Clock domain crossings
 ----------------------
@@ -334,26 +342,36 @@ Clock domain crossings
    * - Snapshot request
      - ``pclk``
      - ``clk``
-     - Synchronizer, a level. The core copies the counters when it first sees
-       the request high and then raises its acknowledge
+     - Synchronizer, a level. The core copies the counters and raises its
+       acknowledge when it sees the request high, once it has seen the
+       request low since its last acknowledge
    * - Snapshot acknowledge
      - ``clk``
      - ``pclk``
-     - Synchronizer, a level
+     - Synchronizer, a level. A fall under a high request drops the request
+       for one ``pclk`` cycle
    * - Hit and miss snapshot (512 bits)
      - ``clk``
      - ``pclk``
      - Qualified data, read only while the request and the synchronized
-       acknowledge are high. The snapshot changes only on a rising request
-   * - ``STATUS[4:0]``
+       acknowledge are high. The snapshot changes only on a request that
+       rose after ``pclk`` saw the acknowledge low, and holds through a core
+       reset
+   * - ``STATUS[3:0]``
      - ``clk``
      - ``pclk``
      - One synchronizer per bit, each bit from a register
+   * - ``STATUS[4]``
+     - ``clk``
+     - ``pclk``
+     - The OR of the MBIST results, read as qualified data under the
+       synchronized MBIST done
    * - MBIST results (48 bits)
      - ``clk``
      - ``pclk``
      - Qualified data, read only while the synchronized MBIST done is high.
-       The results are loaded once, before done rises
+       The results are loaded on the edge at which done rises and have no
+       reset, so they hold until the end of the next run
    * - ``rst_n``, ``presetn``
      - asynchronous
      - ``clk``, ``pclk``
@@ -380,6 +398,12 @@ hit and miss events, the MBIST fail flags and the AND of every slice's
 in reset, and the reset lasts far longer than the few cycles the receive
 registers need to sample the cleared values.
 
+The MBIST result register and the arm of the snapshot copy have no reset
+either. After ``rst_n`` falls, ``pclk`` can still read the results and the
+snapshot until the synchronized MBIST done and acknowledge have fallen, so
+neither may change in reset. The results change only at the end of a run, and
+the copy is armed only by a request seen low.
+
 .. list-table::
    :header-rows: 1
 
@@ -389,8 +413,9 @@ registers need to sample the cleared values.
      - Effect on the other domain
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
-     - Every core register of the top and the slices, every credit, the core's
-       copy of ``cache_enable``, the counters, MBIST state and results
+     - Every core register of the top and the slices but the MBIST results
+       and the arm of the snapshot copy, every credit, the core's copy of
+       ``cache_enable``, the counters and MBIST state
      - The APB registers keep their values. ``STATUS`` shows the core not
        ready and not enabled. Software must write ``CONTROL[0]`` to 0 and then
        to 1 after the near memory has been scrubbed
@@ -463,7 +488,7 @@ the per-half copies. They are estimates without the strip's wires.
      - 1,630
      - Output register and two queue entries, 521 bits each
    * - Statistics
-     - 1,091
+     - 1,092
      - 16 counters of 32 bits with three carry registers each, 16 snapshot
        registers of 32 bits
    * - Far-memory arbiter
@@ -474,7 +499,7 @@ the per-half copies. They are estimates without the strip's wires.
      - 181
      - Results and fail receive registers (48 each), sequencer (35)
    * - APB registers
-     - 52
+     - 51
      - Read data register (32)
    * - Reset control
      - 16
@@ -492,7 +517,7 @@ the per-half copies. They are estimates without the strip's wires.
 
 Synthesis keeps every register, the eleven copies of the core reset and the
 two of the take allowance included, which gives 8,066 flip-flops and 18 clock
-gates. Of these flip-flops, 24 are in synchronizers. In the netlist of the RTL
+gates. Of these flip-flops, 22 are in synchronizers. In the netlist of the RTL
 before the relays, which had 4,808 flip-flops and 12 clock gates, about 3,700
 of the cells were inverters, most of them behind flip-flops, because the ASAP7
 flip-flops have only an inverted output and synthesis keeps the polarity of

@@ -154,9 +154,10 @@ set_false_path -hold -from [get_clocks clk] -to $into_apb
 
 # Qualified data from clk into pclk
 set apb_read [get_pins {u_apb_registers.apb_prdata*/D}]
-# The counter snapshot and the MBIST results are read into apb_prdata only while their qualifier
-# (the synchronized acknowledge or MBIST done) is high, at least two pclk edges after they last
-# changed. Half a pclk period bounds them with margin.
+# The counter snapshot and the MBIST results, whose OR also gives STATUS[4], are read into apb_prdata
+# only while their qualifier (the synchronized acknowledge or MBIST done) is high. Neither changes
+# from two pclk edges before its qualifier rises in pclk until the qualifier has fallen there, core
+# reset included. Half a pclk period bounds them with margin.
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to $apb_read
 # No hold check on the qualified data, which is still while it is read.
 set_false_path -hold -from [get_clocks clk] -to $apb_read

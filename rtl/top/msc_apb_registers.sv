@@ -27,7 +27,6 @@ module msc_apb_registers
   input  logic                                    core_ready,
   input  logic                                    mbist_busy,
   input  logic                                    mbist_done,
-  input  logic                                    mbist_fail,
   input  logic [SLICE_COUNT*MACROS_PER_SLICE-1:0] mbist_results,
   input  logic                                    snapshot_ack,
   input  logic [SLICE_COUNT-1:0][31:0]            snapshot_hits,
@@ -47,10 +46,13 @@ module msc_apb_registers
   logic       snapshot_bit;
   logic       enable_synced;
   logic       enable_armed;
-  logic [4:0] status_synced;
+  logic [3:0] status_synced;
   logic       ack_synced;
+  logic       ack_last;
+  logic       ack_fell;
   logic       snapshot_ready;
   logic       results_ready;
+  logic       results_failed;
   logic [9:0] word;
   logic       setup;
   logic       write;
@@ -82,19 +84,26 @@ module msc_apb_registers
   end
 
   // raise the request only after the last acknowledge has fallen
-  // A request set again before that would let the core copy while pclk still reads.
+  // A request set again before that would let the core copy while pclk still reads. An acknowledge
+  // that falls under a high request means the core was reset, and the request then drops for one
+  // cycle, because the core copies again only after it has seen the request low. The core clock is
+  // over ten times faster, so its synchronizer never misses that cycle.
+  assign ack_fell = ack_last && !ack_synced;
+
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       snapshot_request <= 1'b0;
+      ack_last <= 1'b0;
     end else begin
-      snapshot_request <= snapshot_bit && (snapshot_request || !ack_synced);
+      snapshot_request <= snapshot_bit && (snapshot_request ? !ack_fell : !ack_synced);
+      ack_last <= ack_synced;
     end
   end
 
   // bring core state into pclk
-  msc_sync #(.WIDTH(5)) u_status_sync (
+  msc_sync #(.WIDTH(4)) u_status_sync (
     .clk(pclk),
-    .d({mbist_fail, mbist_done, mbist_busy, core_ready, core_enable}),
+    .d({mbist_done, mbist_busy, core_ready, core_enable}),
     .q(status_synced)
   );
 
@@ -105,8 +114,11 @@ module msc_apb_registers
   );
 
   // read core data only while its qualifier says it is still
+  // STATUS[4] is taken from the results under the synchronized done instead of through a
+  // synchronizer of its own, so that no read shows done without the fail bit of that run.
   assign snapshot_ready = snapshot_request && ack_synced;
   assign results_ready = status_synced[3];
+  assign results_failed = results_ready && |mbist_results;
   assign counter_slice = apb_paddr[5:3];
 
   always_comb begin
@@ -119,7 +131,7 @@ module msc_apb_registers
       unique case (word)
         WORD_ID: read_value = ID_VALUE;
         WORD_CONTROL: read_value = {30'd0, mbist_run, cache_enable};
-        WORD_STATUS: read_value = {26'd0, snapshot_ready, status_synced};
+        WORD_STATUS: read_value = {26'd0, snapshot_ready, results_failed, status_synced};
         WORD_SNAPSHOT: read_value = {31'd0, snapshot_bit};
         WORD_RESULT0: read_value = results_ready ? mbist_results[31:0] : 32'd0;
         WORD_RESULT1: read_value = results_ready ? {16'd0, mbist_results[47:32]} : 32'd0;

@@ -68,6 +68,7 @@ module msc_mbist_control
   logic                                         sequencer_busy;
   logic                                         sequencer_done;
   logic                                         sequencer_done_last;
+  logic                                         run_finished;
   logic                                         sequencer_enable;
   logic                                         sequencer_clear;
   logic                                         sequencer_write;
@@ -128,7 +129,6 @@ module msc_mbist_control
       state <= STATE_IDLE;
       wait_count <= '0;
       sequencer_done_last <= 1'b0;
-      results <= '0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
@@ -166,10 +166,9 @@ module msc_mbist_control
 
         STATE_SETTLE: begin
           wait_count <= wait_count + 1'b1;
-          if (wait_count == SETTLE_CYCLES) begin
+          if (run_finished) begin
             state <= STATE_SWEEP;
             wait_count <= '0;
-            results <= fail_received;
             mbist_done <= 1'b1;
             mbist_fail <= |fail_received;
           end
@@ -187,6 +186,18 @@ module msc_mbist_control
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  assign run_finished = state == STATE_SETTLE && wait_count == SETTLE_CYCLES;
+
+  // load the results with done
+  // The results have no reset, so they hold through a core reset while pclk may still read them
+  // under its synchronized done. They change only at the end of a run, over 5,000 cycles after
+  // done fell.
+  always_ff @(posedge clk) begin
+    if (run_finished) begin
+      results <= fail_received;
     end
   end
 

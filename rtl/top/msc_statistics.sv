@@ -19,6 +19,7 @@ module msc_statistics
   logic [SLICE_COUNT-1:0][31:0] hits;
   logic [SLICE_COUNT-1:0][31:0] misses;
   logic                         request_synced;
+  logic                         copy_armed;
   logic                         copy;
   logic                         snapshot_clk;
 
@@ -53,13 +54,25 @@ module msc_statistics
     .q(request_synced)
   );
 
-  assign copy = request_synced && !snapshot_ack;
+  // arm the copy once the request has been seen low
+  // The arm has no reset and only the acknowledge clears it. A core reset drops the acknowledge
+  // while pclk may still read the snapshot, so no copy is made until pclk has seen the acknowledge
+  // fall and dropped the request in answer.
+  always_ff @(posedge clk) begin
+    if (snapshot_ack) begin
+      copy_armed <= 1'b0;
+    end else if (!request_synced) begin
+      copy_armed <= 1'b1;
+    end
+  end
+
+  assign copy = request_synced && copy_armed && !snapshot_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_ack <= 1'b0;
     end else begin
-      snapshot_ack <= request_synced;
+      snapshot_ack <= request_synced && (snapshot_ack || copy);
     end
   end
 

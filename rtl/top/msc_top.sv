@@ -560,7 +560,6 @@ module msc_top
     .core_ready(core_ready),
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail),
     .mbist_results(mbist_results),
     .snapshot_ack(snapshot_ack),
     .snapshot_hits(snapshot_hits),
