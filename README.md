@@ -124,6 +124,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make equiv-slice` | Equivalence of the synthesized slice and its RTL |
 | `make synth-top`, `make place-top` | The same for the top, with the slice abstract |
 | `make bench` | Every run of the top-level testbench in Verilator |
+| `make unit-tests` | The unit tests of the STATUS crossings: MBIST done and fail under skewed routes, and qualified reads through a core reset |
 | `make random-seeds` | The random run over seeds 1 to 30 in the simulator (outside CI) |
 | `make xcheck`, `make scan-sim-slice` | Four-state check after reset, scan shift simulation |
 | `make mbist-sim` | MBIST of the top's and slice's final netlists, all macros passing and then a fault in each macro in turn |
