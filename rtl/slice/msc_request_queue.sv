@@ -169,6 +169,7 @@ module msc_request_queue
   logic [SLOTS-1:0] wake;
   logic [SLOTS-1:0] failed;
   logic         failed_release;
+  logic         refused_release;
   logic [SLOTS-1:0] ready_slots;
   logic [SLOTS-1:0] oldest_ready;
   logic         replay_found;
@@ -386,7 +387,13 @@ module msc_request_queue
   assign move_data = staging_data[staging_beat * 128 +: 128];
   assign move_last = move_valid && move_taken && (staging_beat == 2'd3);
   assign failed_release = staging_busy && !staging_moving && failed[staging_owner];
-  assign staging_release = move_last || (merge_done_valid && !merge_done_good) || failed_release;
+
+  // Free the staging register of a write refused at its lookup, and stop its move, because the
+  // slot may be answered and given to another request before a move at the lowest priority ends.
+  assign refused_release = staging_busy && outcome_valid && outcome_kind == OUTCOME_ERROR
+                           && outcome_slot == staging_owner;
+  assign staging_release = move_last || (merge_done_valid && !merge_done_good) || failed_release
+                           || refused_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
