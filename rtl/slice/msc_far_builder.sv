@@ -131,6 +131,7 @@ module msc_far_builder
   logic [4:0]                 fill_pick;
   logic                       writeback_ready_found;
   logic [1:0]                 writeback_ready_index;
+  logic [WRITEBACK_LINES-1:0] writeback_after;
   logic [1:0]                 writeback_free_index;
   logic                       build_writeback;
   logic                       build_read;
@@ -236,12 +237,17 @@ module msc_far_builder
     end
   end
 
-  // writeback lines
+  // writeback lines, the ready ones sent in turn from the line after the last one sent
   always_comb begin
+    logic found_after;
+    logic [1:0] ready_after;
+    logic [1:0] ready_any;
     writeback_line_free = 1'b0;
     writeback_free_index = '0;
     writeback_ready_found = 1'b0;
-    writeback_ready_index = '0;
+    found_after = 1'b0;
+    ready_after = '0;
+    ready_any = '0;
     for (int i = WRITEBACK_LINES - 1; i >= 0; i--) begin
       if (writeback_state[i] == LINE_FREE) begin
         writeback_line_free = 1'b1;
@@ -249,7 +255,22 @@ module msc_far_builder
       end
       if (writeback_state[i] == LINE_READY) begin
         writeback_ready_found = 1'b1;
-        writeback_ready_index = 2'(i);
+        ready_any = 2'(i);
+        if (writeback_after[i]) begin
+          found_after = 1'b1;
+          ready_after = 2'(i);
+        end
+      end
+    end
+    writeback_ready_index = found_after ? ready_after : ready_any;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_after <= '0;
+    end else if (build_writeback) begin
+      for (int i = 0; i < WRITEBACK_LINES; i++) begin
+        writeback_after[i] <= 2'(i) > writeback_ready_index;
       end
     end
   end

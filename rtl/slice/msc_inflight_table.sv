@@ -145,6 +145,50 @@ module msc_inflight_table
   logic [ENTRY_BITS-1:0] waiting_index;
   logic              attach_waiting;
   logic              writeback_evictor;
+  logic              writeback_turn;
+  logic [ENTRIES-1:0] far_read_requests;
+  logic [ENTRIES-1:0] waiting;
+
+  // entries from the one whose turn it is, and after the last winner
+  logic [ENTRIES-1:0] far_read_turn;
+  logic               far_read_last;
+  logic [ENTRIES-1:0] waiting_after;
+  logic [ENTRIES-1:0] retire_after;
+
+  // find the lowest set bit with a prefix OR, so the depth grows with the log of the width
+  function automatic logic [ENTRY_BITS-1:0] first_entry(input logic [ENTRIES-1:0] requests);
+    logic [ENTRIES-1:0] below;
+    logic [ENTRIES-1:0] first;
+    below = requests << 1;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    first = requests & ~below;
+    first_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (first[e]) begin
+        first_entry = first_entry | ENTRY_BITS'(e);
+      end
+    end
+  endfunction
+
+  // take the first request in the turn mask, else the first of all
+  function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRIES-1:0] requests,
+                                                       input logic [ENTRIES-1:0] turn);
+    next_entry = (|(requests & turn)) ? first_entry(requests & turn) : first_entry(requests);
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] entries_after(input logic [ENTRY_BITS-1:0] winner);
+    for (int e = 0; e < ENTRIES; e++) begin
+      entries_after[e] = ENTRY_BITS'(e) > winner;
+    end
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] entries_from(input logic [ENTRY_BITS-1:0] winner);
+    for (int e = 0; e < ENTRIES; e++) begin
+      entries_from[e] = ENTRY_BITS'(e) >= winner;
+    end
+  endfunction
 
   // search by frame and by set
   always_comb begin
@@ -198,17 +242,15 @@ module msc_inflight_table
     end
   end
 
-  // an entry found occupied by another page waits for an evictor
+  // an entry found occupied by another page waits for an evictor, taken in turn
   always_comb begin
-    waiting_found = 1'b0;
-    waiting_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (valid[e] && state[e] == ENTRY_WAIT_EVICTOR) begin
-        waiting_found = 1'b1;
-        waiting_index = ENTRY_BITS'(e);
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      waiting[e] = valid[e] && state[e] == ENTRY_WAIT_EVICTOR;
     end
   end
+
+  assign waiting_found = |waiting;
+  assign waiting_index = next_entry(waiting, waiting_after);
 
   assign attach_waiting = waiting_found && (!evictor_valid[0] || !evictor_valid[1]) && !(allocate_valid && allocate_evict);
 
@@ -226,23 +268,24 @@ module msc_inflight_table
   end
 `endif
 
-  // next far sector read, critical sector first
+  // Give the far reads to one fill at a time, from its critical sector on, and pass the turn on
+  // after its last read. Fills taking turns read by read would all finish late together.
   always_comb begin
-    far_read_valid = 1'b0;
-    far_read_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (valid[e] && state[e] == ENTRY_FILL && issued[e] != (page[e] ? 7'd64 : 7'd1)) begin
-        far_read_valid = 1'b1;
-        far_read_entry = ENTRY_BITS'(e);
-      end
+    for (int e = 0; e < ENTRIES; e++) begin
+      far_read_requests[e] = valid[e] && state[e] == ENTRY_FILL && issued[e] != (page[e] ? 7'd64 : 7'd1);
     end
   end
+
+  assign far_read_valid = |far_read_requests;
+  assign far_read_entry = next_entry(far_read_requests, far_read_turn);
+  assign far_read_last = issued[position(far_read_entry)] == (page[position(far_read_entry)] ? 7'd63 : 7'd0);
 
   assign far_read_sector = sector[position(far_read_entry)] + issued[position(far_read_entry)][5:0];
   assign far_read_frame = frame[position(far_read_entry)];
   assign far_read_tag = new_tag[position(far_read_entry)];
 
-  // next writeback read, lowest sector of the first busy evictor, registered and skipped for a cycle after each issue
+  // next writeback read, lowest sector of the evictor whose turn it is, registered and skipped for a
+  // cycle after each issue
   // find the lowest set bit with a prefix OR, so the depth grows with the log of the width
   function automatic logic [5:0] lowest_set(input logic [63:0] vector);
     logic [63:0] below;
@@ -263,14 +306,24 @@ module msc_inflight_table
   logic       next_writeback_valid;
   logic       next_writeback_evictor;
 
-  assign next_writeback_evictor = !(evictor_valid[0] && (|evictor_vector[0]));
-  assign next_writeback_valid = (evictor_valid[0] && (|evictor_vector[0])) || (evictor_valid[1] && (|evictor_vector[1]));
+  logic       writeback_wanted [EVICTORS];
+
+  assign writeback_wanted[0] = evictor_valid[0] && (|evictor_vector[0]);
+  assign writeback_wanted[1] = evictor_valid[1] && (|evictor_vector[1]);
+  assign next_writeback_evictor = writeback_wanted[writeback_turn] ? writeback_turn : !writeback_turn;
+  assign next_writeback_valid = writeback_wanted[0] || writeback_wanted[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
+      writeback_turn <= 1'b0;
     end else begin
       writeback_valid <= next_writeback_valid && !writeback_issued;
+
+      // keep the turn until the vector is empty, so a reattached evictor cannot take it back
+      if (next_writeback_valid) begin
+        writeback_turn <= next_writeback_evictor;
+      end
     end
   end
 
@@ -298,21 +351,18 @@ module msc_inflight_table
     end
   end
 
-  // retirement once every fill has landed and every writeback is acknowledged
+  // retirement once every fill has landed and every writeback is acknowledged, entries in turn
   always_comb begin
-    retire_pick = '0;
-    retire_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       logic all_landed;
       all_landed = page[e] ? (&landed[e]) : landed[e][sector[e]];
       retire_ready[e] = valid[e] && ((state[e] == ENTRY_DONE)
                         || (state[e] == ENTRY_FILL && all_landed && writeback_count[e] == 7'd0 && !attached[e]));
-      if (retire_ready[e]) begin
-        retire_found = 1'b1;
-        retire_pick = ENTRY_BITS'(e);
-      end
     end
   end
+
+  assign retire_found = |retire_ready;
+  assign retire_pick = next_entry(retire_ready, retire_after);
 
   // offer the retiring entry from a register, and none in the cycle after one is taken
   always_ff @(posedge clk) begin
@@ -428,6 +478,25 @@ module msc_inflight_table
         if (update_taken && retire_index == ENTRY_BITS'(e)) begin
           valid[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // advance the turns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_read_turn <= '0;
+      waiting_after <= '0;
+      retire_after <= '0;
+    end else begin
+      if (far_read_issued) begin
+        far_read_turn <= far_read_last ? entries_after(far_read_entry) : entries_from(far_read_entry);
+      end
+      if (attach_waiting) begin
+        waiting_after <= entries_after(waiting_index);
+      end
+      if (update_taken) begin
+        retire_after <= entries_after(retire_index);
       end
     end
   end
