@@ -91,7 +91,8 @@ module msc_slice
     if (!reset_n) begin
       enable <= 1'b0;
       test_enable <= 1'b0;
-      test_clear <= 1'b0;
+      // hold the collars' clear, so the fail bits read 0 from early in a reset
+      test_clear <= 1'b1;
       test_write <= 1'b0;
       test_read <= 1'b0;
     end else begin
