@@ -923,6 +923,7 @@ output register at the end of the cycle after the take.
      - out
      - 6
      - Sticky fail bit of each macro, numbered as in section APB registers.
+       Cleared by ``rst_n``.
    * - ``test_mode``, ``scan_en``
      - in
      - 1

@@ -46,7 +46,8 @@ Units
 The wrappers in ``rtl/mem/`` hold the macros, their test multiplexers and
 MBIST collars. The slice registers the MBIST inputs at its pins and passes
 them to all six wrappers. The ``mbist_fail`` outputs come straight from the
-collars' sticky flip-flops. The slice uses no clock gates, so ``test_mode``
+collars' sticky flip-flops, which the registered clear holds at 0 through
+``rst_n``, so they read 0 from the third ``clk`` edge of a reset. The slice uses no clock gates, so ``test_mode``
 and ``scan_en`` are not used, and ``scan_out`` is tied to zero until the
 chains are stitched.
 
@@ -180,7 +181,10 @@ A probe reads the requested line and decides from its metadata.
      - Page fill without writeback.
 
 A page fill reads sectors from far memory in order, starting at the
-critical sector. Each far read holds a fill line. When all four beats are
+critical sector. Open fills take the far reads in turn: a fill keeps the
+turn from its critical sector to its last read, and the turn then passes to
+the next entry with reads left, so no fill waits longer than the other
+fills' remaining reads. Each far read holds a fill line. When all four beats are
 in the line, the write engine writes it to near memory with metadata
 {new page tag, valid unless the response had the error bit, not dirty,
 occupied}. A sector counts as landed when that near write is issued. The
@@ -191,13 +195,16 @@ writeback read sees the old line.
 An evictor holds a 64-bit vector of sectors to read back, taken from the
 dirty bits (or the dirty and not-valid bits when the entry was not
 complete). It issues one writeback read at a time, lowest sector first,
-into a writeback line. The data arrive through the FIFO; a line that is
+into a writeback line. The evictor that has the writeback turn keeps it
+until its vector is empty, and ready writeback packets leave in turn. The data arrive through the FIFO; a line that is
 marked, valid, dirty and of the old page becomes a far write packet, any
 other line is dropped. The entry counts writeback reads issued, minus
 drops and acknowledgements, and retires when every sector has landed,
 its evictor is free and that count is zero.
 
-At retirement the entry sends one late update through the pipeline. The
+Entries waiting for an evictor are attached, and entries ready to retire
+are taken, in turn from the entry after the last one served. At retirement
+the entry sends one late update through the pipeline. The
 update compares the frame in both ways and is dropped when neither way
 holds it.
 
@@ -382,8 +389,9 @@ Policy
      - Probe decision; fill lines written with occupied set, invalid on error.
    * - Lines that host writes never take
      - Host data use only the 8 slot lines. The write-data credit returns
-       when the staging register has moved its line, or when a partial
-       write fails.
+       when the staging register has moved its line, when a partial write
+       fails, or when the write is refused at its lookup. A refused write
+       stops its move, so none of its beats lands after its response.
    * - Far response with the error bit
      - The fill line is written invalid but occupied, the sector lands, and
        the entry is marked bad. A read or partial write held on the sector
