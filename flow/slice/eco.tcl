@@ -76,6 +76,35 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_slack >= 0} {
     global_connect
 }
 
+# Reroute the nets that the router left in violation, from their guides
+# The whole-design route can stall on an end-of-line conflict at a macro pin, which a route of only
+# the nets concerned clears.
+set drc_nets {}
+if {[file exists $drc_file]} {
+    set file [open $drc_file]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        if {$name ni $drc_nets} { lappend drc_nets $name }
+    }
+    close $file
+}
+if {[llength $drc_nets]} {
+    puts "ECO: rerouting [llength $drc_nets] nets in violation: $drc_nets"
+    set block [ord::get_db_block]
+    remove_fillers
+    global_route -start_incremental
+    foreach name $drc_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_reroute.rpt
+    set drc_file $report_dir/route_drc_reroute.rpt
+    detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+    global_connect
+}
+
 # Count what the router left
 set violations 0
 if {[file exists $drc_file]} {

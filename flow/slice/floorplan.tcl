@@ -36,12 +36,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core at the target utilization with a fixed height
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Keep the frozen outline and report the utilization that the netlist reaches in it
+# The top's floorplan and die area are built around this outline, so a grown netlist must not widen it.
 set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-puts [format "Cells %.1f um2 (%d flops as scan flops), macros %.1f um2, core %.1f um2: %d rows of %d sites" \
-    $cell_area $flop_count $macro_area $core_area $rows $sites]
+set sites $core_sites
+set core_area [expr {$rows * $row_height * $sites * $site_width}]
+puts [format "Cells %.1f um2 (%d flops as scan flops), macros %.1f um2, core %.1f um2 (%d rows of %d sites): utilization %.1f%%" \
+    $cell_area $flop_count $macro_area $core_area $rows $sites [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

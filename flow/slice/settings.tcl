@@ -45,6 +45,8 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set utilization 0.54
+# Outline fixed at the RTL freeze, the 108.702 um die of the area goal
+set core_sites 1993
 set core_height 149.85
 set core_margin 0.54
 set south_band 8.1
