@@ -1,6 +1,6 @@
-// Response path probes for the bandwidth log
+// Probes bound into the RTL
 
-// slice response register, its reload and the near command credits
+// slice response register, its reload, the near command credits and the MBIST fail bits
 module msc_slice_probe
   import msc_pkg::*;
   import msc_tb_pkg::*;
@@ -10,7 +10,8 @@ module msc_slice_probe
   input logic                     register_valid,
   input logic                     loading,
   input logic                     respond_valid,
-  input logic [3:0]               near_credits
+  input logic [3:0]               near_credits,
+  input logic [MACROS_PER_SLICE-1:0] mbist_fail
 );
 
   initial begin
@@ -24,6 +25,7 @@ module msc_slice_probe
     probe_loading[slice] = loading;
     probe_respond_valid[slice] = respond_valid;
     probe_near_credits[slice] = near_credits;
+    probe_mbist_fail[slice] = mbist_fail;
   end
 
 endmodule
@@ -69,7 +71,8 @@ bind msc_slice msc_slice_probe u_bandwidth_probe (
   .register_valid(host_rsp_valid),
   .loading(u_response.busy),
   .respond_valid(u_queue.respond_valid),
-  .near_credits(u_near.credits)
+  .near_credits(u_near.credits),
+  .mbist_fail(mbist_fail)
 );
 
 bind msc_top msc_network_probe u_bandwidth_probe (

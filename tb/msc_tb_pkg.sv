@@ -101,6 +101,9 @@ package msc_tb_pkg;
   bit probe_take;
   bit [SLICE_COUNT-1:0] probe_valid_received;
 
+  // MBIST fail bits at each slice's port, four-state so that unknown bits show
+  logic [MACROS_PER_SLICE-1:0] probe_mbist_fail[SLICE_COUNT];
+
   function automatic bit near_idle();
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (near_outstanding[s] != 0 || near_queued[s] != 0) begin

@@ -256,6 +256,7 @@ module msc_top_tb;
     bit [45:0] address;
     bit [511:0] data;
     bit [63:0] enable;
+    bit may_fail;
   } request_t;
 
   typedef struct {
@@ -281,6 +282,7 @@ module msc_top_tb;
   longint last_accept;
   int last_tag;
   longint answer_first_valid[int];
+  bit answer_error[int];
 
   // core reset bookkeeping
   longint reset_release;
@@ -364,9 +366,18 @@ module msc_top_tb;
           fail("testbench issued a write while cache_enable was changing");
         end
         record.request = offered;
-        record.expected = model().apply(offered.write, offered.address, offered.data,
-                                        offered.enable, core_enabled || enable_uncertain);
-        if (enable_uncertain) begin
+
+        // A write that may be refused reaches the host view only with its success response, so
+        // the runs send no other request to its line.
+        if (offered.may_fail && offered.write) begin
+          record.expected.error = 1'b0;
+          record.expected.data = '0;
+        end else begin
+          record.expected = model().apply(offered.write, offered.address, offered.data,
+                                          offered.enable,
+                                          core_enabled || enable_uncertain || offered.may_fail);
+        end
+        if (enable_uncertain || offered.may_fail) begin
           record.expected.error_any = 1'b1;
         end
         record.accepted = now;
@@ -411,7 +422,12 @@ module msc_top_tb;
       tag = host_rsp_tag;
       if (records.exists(tag)) begin
         check_response(tag, records[tag], host_rsp_error, host_rsp_data);
+        if (records[tag].request.may_fail && records[tag].request.write && !host_rsp_error) begin
+          void'(model().apply(1'b1, records[tag].request.address, records[tag].request.data,
+                              records[tag].request.enable, 1'b1));
+        end
         answer_first_valid[tag] = records[tag].first_valid;
+        answer_error[tag] = host_rsp_error;
         records.delete(tag);
         answered_count++;
         error_count += int'(host_rsp_error);
@@ -579,6 +595,16 @@ module msc_top_tb;
 
   // request helpers
 
+  function automatic string describe_line(bit write, bit [45:0] address);
+    string kind;
+    if (write) begin
+      kind = "write";
+    end else begin
+      kind = "read";
+    end
+    return $sformatf("%s of page %h sector %0d", kind, address[39:12], address[11:6]);
+  endfunction
+
   function automatic void issue(bit write, bit [45:0] address, bit [511:0] data, bit [63:0] enable);
     request_t request;
     request.write = write;
@@ -599,6 +625,36 @@ module msc_top_tb;
   function automatic void write_part(bit [45:0] address);
     issue(1'b1, address, random_line(), random_enable());
   endfunction
+
+  // a request that may be answered with an error
+  function automatic void issue_may_fail(bit write, bit [45:0] address, bit [511:0] data,
+                                         bit [63:0] enable);
+    issue(write, address, data, enable);
+    pending_requests[$].may_fail = 1'b1;
+  endfunction
+
+  // the request is still waiting to be sent or answered
+  function automatic bit unanswered(bit write, bit [45:0] address);
+    foreach (pending_requests[i]) begin
+      if (pending_requests[i].write == write && pending_requests[i].address == address) begin
+        return 1'b1;
+      end
+    end
+    if (host_req_valid && offered.write == write && offered.address == address) begin
+      return 1'b1;
+    end
+    foreach (records[tag]) begin
+      if (records[tag].request.write == write && records[tag].request.address == address) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // wait until every request has been taken by host_req
+  task automatic wait_sent();
+    do @(negedge clk); while (pending_requests.size() > 0 || host_req_valid);
+  endtask
 
   function automatic void random_access(bit [45:0] address);
     case ($urandom_range(9))
@@ -1022,6 +1078,34 @@ module msc_top_tb;
       mbist_done_fell = now;
     end
     mbist_done_last <= mbist_done;
+  end
+
+  // slice MBIST fail bits through a core reset, where the probes are bound
+  // Slice outputs reach their reset values by the sixth clk edge of a core reset, and the fail
+  // bits are given two edges more.
+  localparam int MBIST_CLEAR_CYCLES = 8;
+  bit mbist_clear_armed = 1'b0;
+  bit mbist_clear_reset_seen;
+  int reset_edges = 0;
+  bit [SLICE_COUNT-1:0] mbist_clear_reported;
+
+  always @(posedge clk) begin
+    if (mbist_clear_armed && probe_bound) begin
+      if (!rst_n && reset_edges == 0) begin
+        mbist_clear_reported = '0;
+      end
+      mbist_clear_reset_seen |= !rst_n;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (probe_mbist_fail[s] !== '0 && !mbist_clear_reported[s]
+            && (rst_n ? mbist_clear_reset_seen : reset_edges >= MBIST_CLEAR_CYCLES)) begin
+          fail($sformatf("slice %0d mbist_fail is %b %s", s, probe_mbist_fail[s],
+                         rst_n ? "after the core reset"
+                               : $sformatf("%0d cycles into the core reset", reset_edges)));
+          mbist_clear_reported[s] = 1'b1;
+        end
+      end
+    end
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
 
   // tests
@@ -2657,6 +2741,362 @@ module msc_top_tb;
     gap_percent = saved_gap;
   endtask
 
+  // Partial write held on a fill while cache_enable falls, refused when the entry retires.
+  // Later writes to the slice must still be served.
+  localparam int REFUSED_PARTIAL_LIMIT = 4000;
+
+  task automatic test_refused_partial();
+    int slice;
+    int held_tag;
+    int stalls;
+    bit [45:0] held;
+    bit [45:0] later;
+    longint start;
+
+    slice = 2;
+    u_far.in_order = 1'b1;
+    u_far.gap_percent = 0;
+    u_far.ready_percent = 100;
+    u_far.delay_min = 200;
+    u_far.delay_max = 200;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    power_up();
+
+    // page miss on an empty frame, then a partial write to another page of it
+    read_line(address_of(slice, 21'd300, 4'd1, 6'd5));
+    held = address_of(slice, 21'd300, 4'd4, 6'd9);
+    issue_may_fail(1'b1, held, random_line(), 64'hFF);
+    wait_sent();
+    held_tag = last_tag;
+    repeat (40) @(posedge clk);
+    set_enable(1'b0);
+    $display("refused_partial: cache_enable cleared %0d cycles after the partial write",
+             now - last_accept);
+
+    // the write is looked up again when the fill retires, and needs a new entry
+    start = now;
+    while (records.exists(held_tag) && now - start < REFUSED_PARTIAL_LIMIT) begin
+      @(negedge clk);
+    end
+    if (records.exists(held_tag)) begin
+      fail($sformatf("refused_partial: held partial write unanswered %0d cycles after cache_enable fell",
+                     now - start));
+      list_outstanding();
+      finish_run();
+      return;
+    end
+    if (!answer_error[held_tag]) begin
+      fail("refused_partial: the held partial write was served, so no refusal was tested");
+    end
+    $display("refused_partial: held partial write refused in cycle %0d", now);
+    set_enable(1'b1);
+
+    // page miss on a second frame, a partial write to another of its pages, then two other slices
+    read_line(address_of(slice, 21'd301, 4'd2, 6'd5));
+    later = address_of(slice, 21'd301, 4'd7, 6'd9);
+    issue(1'b1, later, random_line(), 64'hFF);
+    read_line(address_of(slice + 1, 21'd301, 4'd2, 6'd5));
+    read_line(address_of(slice + 2, 21'd301, 4'd2, 6'd5));
+    start = now;
+    stalls = 0;
+    while ((pending_requests.size() > 0 || host_req_valid || records.size() > 0)
+           && now - start < REFUSED_PARTIAL_LIMIT) begin
+      @(negedge clk);
+      stalls += int'(host_req_valid && !host_req_ready);
+    end
+    if (unanswered(1'b1, later)) begin
+      fail($sformatf("refused_partial: partial write to slice %0d unanswered %0d cycles after it was sent, with host_req_ready low for %0d of them",
+                     slice, now - start, stalls));
+      list_outstanding();
+      finish_run();
+      return;
+    end
+    $display("refused_partial: later requests answered within %0d cycles", now - start);
+    drain();
+    flush_and_check_far();
+  endtask
+
+  // Read hits on four cached pages of one slice, full-line writes to empty frames and page
+  // misses on others, while CONTROL[0] is written 0 and 1 in turn. A write that reaches the
+  // slice after it has seen cache_enable fall is refused there, and must change no line.
+  localparam int REFUSED_FULL_REQUESTS = 1000;
+
+  bit enable_toggle_run = 1'b0;
+  bit enable_toggle_busy = 1'b0;
+  int enable_toggle_count;
+
+  initial begin
+    forever begin
+      wait (enable_toggle_run);
+      enable_toggle_busy = 1'b1;
+      enable_toggle_count = 0;
+      while (enable_toggle_run) begin
+        reg_write(REG_CONTROL, 32'(enable_toggle_count % 2));
+        enable_toggle_count++;
+      end
+      enable_toggle_busy = 1'b0;
+    end
+  end
+
+  task automatic test_refused_full();
+    int slice;
+    int choice;
+    int reads;
+    bit [20:0] fresh;
+    bit [45:0] address;
+    bit [45:0] written[$];
+    longint start;
+
+    slice = 4;
+    u_far.in_order = 1'b1;
+    u_far.gap_percent = 0;
+    u_far.ready_percent = 100;
+    u_far.delay_min = 30;
+    u_far.delay_max = 30;
+    near_read_latency_min = 6;
+    near_read_latency_max = 10;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    power_up();
+
+    // four pages to read
+    for (int k = 0; k < 4; k++) begin
+      preload_page(slice, 21'(600 + k), 4'd1, '1, 64'h5555_5555_5555_5555);
+      read_line(address_of(slice, 21'(600 + k), 4'd1, 6'd0));
+    end
+    drain();
+
+    // Send each request close to its turn, so the mix meets the changes of cache_enable as
+    // they come. Every write and miss takes an empty frame of its own.
+    fresh = 21'd1600;
+    reads = 0;
+    enable_toggle_run = 1'b1;
+    start = now;
+    $display("refused_full: mix started in cycle %0d", now);
+    for (int i = 0; i < REFUSED_FULL_REQUESTS; i++) begin
+      while (pending_requests.size() >= 2) begin
+        @(negedge clk);
+      end
+      choice = $urandom_range(99);
+      if (choice < 70) begin
+        address = address_of(slice, 21'(600 + $urandom_range(3)), 4'd1, 6'($urandom_range(31)));
+        issue_may_fail(1'b0, address, random_line(), '0);
+        reads++;
+        continue;
+      end
+      address = address_of(slice, fresh, 4'd2, 6'($urandom_range(63)));
+      fresh++;
+      if (choice < 85) begin
+        written.push_back(address);
+        issue_may_fail(1'b1, address, random_line(), '1);
+      end else begin
+        issue_may_fail(1'b0, address, random_line(), '0);
+      end
+    end
+    wait_sent();
+    enable_toggle_run = 1'b0;
+    wait (!enable_toggle_busy);
+    $display("refused_full: %0d requests (%0d reads of cached lines) in %0d cycles, CONTROL written %0d times, %0d error responses",
+             REFUSED_FULL_REQUESTS, reads, now - start, enable_toggle_count, error_count);
+    drain();
+    set_enable(1'b1);
+
+    // every cached line, and every write that was served
+    reads = 0;
+    foreach (written[i]) begin
+      if (model().host_mem.exists(written[i][39:6])) begin
+        read_line(written[i]);
+        reads++;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int sector = 0; sector < 32; sector++) begin
+        read_line(address_of(slice, 21'(600 + k), 4'd1, 6'(sector)));
+      end
+    end
+    drain();
+    $display("refused_full: 128 cached lines and %0d of %0d written lines read back", reads,
+             written.size());
+  endtask
+
+  // A steady stream of page misses in one slice, with far memory answering in order. Every
+  // request must be answered within STREAM_WAIT_LIMIT cycles, among them a read of the last
+  // sector of a later page miss and a write to another page of its frame.
+  localparam int STREAM_DEPTH = 5;
+  localparam int STREAM_WARM_CYCLES = 1000;
+  localparam int STREAM_WAIT_LIMIT = 15000;
+
+  typedef struct {
+    bit write;
+    bit [45:0] address;
+    longint sent;
+    string what;
+    bit late;
+  } watched_t;
+
+  task automatic test_miss_stream();
+    int slice;
+    int misses;
+    int stream;
+    int late;
+    bit [20:0] next_frame;
+    bit [45:0] address;
+    watched_t watched[$];
+    longint start;
+    longint group_sent;
+    longint group_done;
+    longint longest;
+
+    slice = 6;
+    u_far.in_order = 1'b1;
+    u_far.gap_percent = 0;
+    u_far.ready_percent = 100;
+    u_far.delay_min = 150;
+    u_far.delay_max = 150;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    power_up();
+
+    // Run until the watched requests and the stream misses sent before them are answered, or
+    // until the watched requests are over the limit.
+    next_frame = 21'd1024;
+    misses = 0;
+    late = 0;
+    start = now;
+    group_sent = -1;
+    group_done = -1;
+    longest = 0;
+    while (group_sent < 0 || (now - group_sent <= STREAM_WAIT_LIMIT
+                              && (group_done < 0 || watched[0].sent <= group_done))) begin
+
+      // drop what has been answered, and report what is over the limit
+      stream = 0;
+      for (int i = watched.size() - 1; i >= 0; i--) begin
+        if (!unanswered(watched[i].write, watched[i].address)) begin
+          if (watched[i].what != "stream miss") begin
+            $display("miss_stream: %s answered %0d cycles after it was sent", watched[i].what,
+                     now - watched[i].sent);
+          end else if (now - watched[i].sent > longest) begin
+            longest = now - watched[i].sent;
+          end
+          watched.delete(i);
+          continue;
+        end
+        if (!watched[i].late && now - watched[i].sent >= STREAM_WAIT_LIMIT) begin
+          fail($sformatf("miss_stream: %s (%s) unanswered %0d cycles after it was sent, limit %0d",
+                         watched[i].what, describe_line(watched[i].write, watched[i].address),
+                         now - watched[i].sent, STREAM_WAIT_LIMIT));
+          watched[i].late = 1'b1;
+          late++;
+        end
+        stream += int'(watched[i].what == "stream miss");
+      end
+
+      // keep the stream full
+      while (stream < STREAM_DEPTH) begin
+        address = address_of(slice, next_frame, 4'd1, 6'($urandom_range(63)));
+        read_line(address);
+        watched.push_back('{1'b0, address, now, "stream miss", 1'b0});
+        next_frame++;
+        misses++;
+        stream++;
+      end
+
+      // a page miss, the last sector of its page and a write to another page of the frame
+      if (group_sent < 0 && now - start >= STREAM_WARM_CYCLES) begin
+        address = address_of(slice, 21'd900, 4'd1, 6'd0);
+        read_line(address);
+        watched.push_back('{1'b0, address, now, "read of sector 0", 1'b0});
+        address[11:6] = 6'd63;
+        read_line(address);
+        watched.push_back('{1'b0, address, now, "read of sector 63", 1'b0});
+        address = address_of(slice, 21'd900, 4'd2, 6'd20);
+        write_line(address);
+        watched.push_back('{1'b1, address, now, "write to another page of the frame", 1'b0});
+        group_sent = now;
+        $display("miss_stream: page miss, its sector 63 and a write to another page sent in cycle %0d, %0d stream misses so far",
+                 now, misses);
+      end
+      if (group_sent >= 0 && group_done < 0 && watched.size() == stream) begin
+        group_done = now;
+      end
+      @(negedge clk);
+    end
+    if (late > 0) begin
+      list_outstanding();
+      finish_run();
+      return;
+    end
+    $display("miss_stream: %0d stream misses sent, the longest answered after %0d cycles, stream stopped",
+             misses, longest);
+    drain();
+  endtask
+
+  // Failing MBIST run, then a core reset, which must clear every slice's fail bits
+  task automatic test_mbist_reset();
+    string stuck;
+    bit [47:0] expected;
+    bit [31:0] value;
+    if (!$value$plusargs("mbist_stuck=%s", stuck)) begin
+      fail("mbist_reset needs +mbist_stuck=u_sector_way1");
+      return;
+    end
+    expected = '0;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      expected[6 * s + 3] = 1'b1;
+    end
+    if (!probe_bound) begin
+      $display("mbist_reset: no probes bound, slice mbist_fail outputs not checked");
+    end
+    mbist_clear_reset_seen = 1'b0;
+    mbist_clear_armed = 1'b1;
+    power_up();
+
+    // a run in which macro 3 of every slice fails
+    mbist_clear_armed = 1'b0;
+    expect_far_ready = 1'b0;
+    reg_write(REG_CONTROL, 32'h3);
+    wait_status(STATUS_MBIST_DONE, 1'b1, 1000, "MBIST done");
+    check_mbist_result(expected);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      if (probe_bound && probe_mbist_fail[s] !== 6'b001000) begin
+        fail($sformatf("mbist_reset: slice %0d mbist_fail is %b after the run, expected 001000", s,
+                       probe_mbist_fail[s]));
+      end
+    end
+    $display("mbist_reset: run done with macro 3 of every slice failing");
+
+    // core reset, watched from its first edge
+    repeat (20) @(posedge clk);
+    mbist_clear_reset_seen = 1'b0;
+    mbist_clear_armed = 1'b1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready();
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_MBIST_FAIL:STATUS_MBIST_BUSY] != 3'b000) begin
+      fail($sformatf("mbist_reset: STATUS reads %h after the core reset", value));
+    end
+    expect_register(REG_RESULT0, 32'h0, "MBIST_RESULT0 after the core reset");
+    expect_register(REG_RESULT1, 32'h0, "MBIST_RESULT1 after the core reset");
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      fail($sformatf("mbist_reset: MBIST pins done %b fail %b after the core reset", mbist_done,
+                     mbist_fail));
+    end
+    repeat (50) @(posedge clk);
+    mbist_clear_armed = 1'b0;
+    $display("mbist_reset: results clear after the core reset");
+
+    // a second run reports the same macros
+    expect_far_ready = 1'b0;
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h3);
+    wait_status(STATUS_MBIST_DONE, 1'b1, 1000, "MBIST done");
+    check_mbist_result(expected);
+    reg_write(REG_CONTROL, 32'h1);
+    $display("mbist_reset: second run reports the same macros");
+  endtask
+
   // Start each run in a process of its own. Called from one process, every task was
   // inlined into one function that took the C++ compiler 13 minutes.
   int run_index = 0;
@@ -2735,6 +3175,30 @@ module msc_top_tb;
   end
 
   initial begin
+    wait (run_index == 13);
+    test_refused_partial();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 14);
+    test_refused_full();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 15);
+    test_miss_stream();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_index == 16);
+    test_mbist_reset();
+    run_finished = 1'b1;
+  end
+
+  initial begin
     string test;
     int seed;
     host_req_valid = 1'b0;
@@ -2779,6 +3243,10 @@ module msc_top_tb;
       "reset_apb": run_index = 10;
       "reset_both": run_index = 11;
       "random": run_index = 12;
+      "refused_partial": run_index = 13;
+      "refused_full": run_index = 14;
+      "miss_stream": run_index = 15;
+      "mbist_reset": run_index = 16;
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait (run_finished);
