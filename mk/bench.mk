@@ -32,11 +32,7 @@ BENCH_RUN_LIST := \
 	"+test=reset_core" \
 	"+test=reset_apb" \
 	"+test=reset_both" \
-	"+test=random +seed=1" \
-	"+test=refused_partial" \
-	"+test=refused_full" \
-	"+test=miss_stream" \
-	"+test=mbist_reset +mbist_stuck=u_sector_way1"
+	"+test=random +seed=1"
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \

@@ -841,6 +841,7 @@ module msc_top_tb;
   task automatic power_up(bit enable = 1'b1);
     rst_n = 1'b0;
     presetn = 1'b0;
+    expect_far_ready = 1'b0;
     repeat (CORE_RESET_CYCLES + 4) @(posedge clk);
     #0.3 presetn = 1'b1;
     #0.2 rst_n = 1'b1;
@@ -3036,15 +3037,22 @@ module msc_top_tb;
   // Failing MBIST run, then a core reset, which must clear every slice's fail bits
   task automatic test_mbist_reset();
     string stuck;
+    int macro;
     bit [47:0] expected;
     bit [31:0] value;
     if (!$value$plusargs("mbist_stuck=%s", stuck)) begin
-      fail("mbist_reset needs +mbist_stuck=u_sector_way1");
+      fail("mbist_reset needs +mbist_stuck=u_sector_way1, or a single macro with +mbist_expect");
       return;
     end
+
+    // one named macro, or macro 3 of every slice
     expected = '0;
-    for (int s = 0; s < SLICE_COUNT; s++) begin
-      expected[6 * s + 3] = 1'b1;
+    if ($value$plusargs("mbist_expect=%d", macro)) begin
+      expected[macro] = 1'b1;
+    end else begin
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        expected[6 * s + 3] = 1'b1;
+      end
     end
     if (!probe_bound) begin
       $display("mbist_reset: no probes bound, slice mbist_fail outputs not checked");
@@ -3053,19 +3061,19 @@ module msc_top_tb;
     mbist_clear_armed = 1'b1;
     power_up();
 
-    // a run in which macro 3 of every slice fails
+    // a run in which the expected macros fail
     mbist_clear_armed = 1'b0;
     expect_far_ready = 1'b0;
     reg_write(REG_CONTROL, 32'h3);
     wait_status(STATUS_MBIST_DONE, 1'b1, 1000, "MBIST done");
     check_mbist_result(expected);
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      if (probe_bound && probe_mbist_fail[s] !== 6'b001000) begin
-        fail($sformatf("mbist_reset: slice %0d mbist_fail is %b after the run, expected 001000", s,
-                       probe_mbist_fail[s]));
+      if (probe_bound && probe_mbist_fail[s] !== expected[6 * s +: 6]) begin
+        fail($sformatf("mbist_reset: slice %0d mbist_fail is %b after the run, expected %b", s,
+                       probe_mbist_fail[s], expected[6 * s +: 6]));
       end
     end
-    $display("mbist_reset: run done with macro 3 of every slice failing");
+    $display("mbist_reset: run done with macros %h failing", expected);
 
     // core reset, watched from its first edge
     repeat (20) @(posedge clk);
@@ -3201,6 +3209,7 @@ module msc_top_tb;
   initial begin
     string test;
     int seed;
+    int parts[$];
     host_req_valid = 1'b0;
     host_req_data = '0;
     host_rsp_ready = 1'b0;
@@ -3230,26 +3239,41 @@ module msc_top_tb;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period_ns);
 
+    // Some runs go on with a second or third part after a fresh power-up, because the sign-off
+    // bench takes at most twelve runs. Each part touches slices or pages of its own.
     case (test)
-      "workload": run_index = 1;
-      "latency": run_index = 2;
-      "misses": run_index = 3;
-      "collisions": run_index = 4;
-      "far_error": run_index = 5;
-      "disabled": run_index = 6;
-      "mbist": run_index = 7;
-      "mbist_fail": run_index = 8;
-      "reset_core": run_index = 9;
-      "reset_apb": run_index = 10;
-      "reset_both": run_index = 11;
-      "random": run_index = 12;
-      "refused_partial": run_index = 13;
-      "refused_full": run_index = 14;
-      "miss_stream": run_index = 15;
-      "mbist_reset": run_index = 16;
+      "workload": parts = {1};
+      "latency": parts = {2};
+      "misses": parts = {3, 15};
+      "collisions": parts = {4};
+      "far_error": parts = {5};
+      "disabled": parts = {6, 13, 14};
+      "mbist": parts = {7};
+      "mbist_fail": parts = {8, 16};
+      "reset_core": parts = {9};
+      "reset_apb": parts = {10};
+      "reset_both": parts = {11};
+      "random": parts = {12};
+      "refused_partial": parts = {13};
+      "refused_full": parts = {14};
+      "miss_stream": parts = {15};
+      "mbist_reset": parts = {16};
       default: fail($sformatf("unknown test %s", test));
     endcase
-    wait (run_finished);
+
+    // run the parts in turn, every request of one answered before the next
+    foreach (parts[i]) begin
+      if (i > 0) begin
+        drain();
+        if (records.size() != 0) begin
+          fail($sformatf("%0d requests never answered before part %0d", records.size(), i + 1));
+        end
+        $display("part %0d of %0d", i + 1, parts.size());
+      end
+      run_finished = 1'b0;
+      run_index = parts[i];
+      wait (run_finished);
+    end
 
     drain();
     if (records.size() != 0) begin
