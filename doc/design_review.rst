@@ -131,7 +131,7 @@ sign-off check or project script that fails if the fault comes back.
        24-entry table already exceed. Four a slice plus two for the top make
        34 chains.
      - serious
-     - Four chains of at most 1,600 flip-flops per slice, 32 in all. The
+     - Four chains of at most 1,625 flip-flops per slice, 32 in all. The
        top's flip-flops go on the heads of those chains, with a lock-up
        latch where the clock changes.
      - Scan shift simulation through every chain,

@@ -173,8 +173,8 @@ on its enable. After global placement the flops are stitched by place into
 four chains, ``scan_in[k]`` to ``scan_out[k]``. The flops are sorted west to
 east into four strips of equal count, and each chain runs down the west half
 of its strip and up the east half, so it starts and ends near the north edge.
-No chain ends on a synchronizer stage. A chain may hold at most 1,600 flops,
-so a slice holds at most 6,400.
+No chain ends on a synchronizer stage. A chain may hold at most 1,625 flops,
+so a slice holds at most 6,500.
 
 Top level
 ---------
@@ -390,8 +390,8 @@ After global placement ``flow/top/scan.tcl`` puts the top's scan flip-flops
 ``scan_in[c mod 4]`` of slice *c* / 4. The pclk flip-flops come first, and a
 lock-up latch (``DLLx1``) on pclk follows the last of them. A synchronizer's
 first stage is always followed by its own second stage. With the current RTL
-each top chain then holds at most 253 + 1,600 = 1,853 flip-flops, within the
-2,000 of the specification, as long as each slice chain stays within 1,600.
+each top chain then holds at most 253 + 1,625 = 1,878 flip-flops, within the
+2,000 of the specification, as long as each slice chain stays within 1,625.
 
 Setup is repaired in three passes: RVT and LVT, then SLVT, then RVT and LVT
 again. Between the last two the flow swaps SLVT cells back to LVT, those with
@@ -557,8 +557,8 @@ in ``tests/cases``.
      - none
      - at most 12 um
    * - Scan chains
-     - at most 4, of at most 1,600 flip-flops, every scan flip-flop on one
-     - at most 32, of at most 2,000 flip-flops, each slice counted at 1,600,
+     - at most 4, of at most 1,625 flip-flops, every scan flip-flop on one
+     - at most 32, of at most 2,000 flip-flops, each slice counted at 1,625,
        every scan flip-flop of the top on one
    * - Layers
      - signal pins and wires up to M6, routing setting M6

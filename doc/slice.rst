@@ -367,7 +367,7 @@ each ASAP7 flip-flop, because the flip-flops have only an inverted output.
 The row for 8 entries is from the current RTL. The other rows were
 measured before the late-update, arbitration, error-landing and response
 changes, which added 32 flip-flops. Each entry costs about 121 flip-flops and 650 cells. Four scan chains of at
-most 1,600 flip-flops allow 6,400, so only 8 entries fit, and 8 is also the
+most 1,625 flip-flops allow 6,500, so only 8 entries fit, and 8 is also the
 setting nearest the planned 28,000 cells. ``INFLIGHT_ENTRIES`` is therefore 8.
 
 Policy

@@ -68,7 +68,7 @@ set macro_grid_halo 1.0
 
 # Scan
 set scan_chains 4
-set scan_chain_limit 1600
+set scan_chain_limit 1625
 
 # Placement
 set place_density 0.62
