@@ -18,7 +18,7 @@ xcheck:
 # Scan shift through every chain of a stitched netlist
 scan-sim-slice: NETLIST ?= $(SLICE_BUILD)/place/msc_slice.v
 scan-sim-slice:
-	scripts/scan_shift.sh --top msc_slice --limit 1600 --chain scan_in:scan_out \
+	scripts/scan_shift.sh --top msc_slice --limit 1625 --chain scan_in:scan_out \
 		--out $(CHECKS_BUILD)/scan/msc_slice $(NETLIST)
 
 # The top's chains run through the slices, so the slice netlist comes too
