@@ -158,6 +158,12 @@ Taps and end caps (``TAPCELL_ASAP7_75t_R``) are placed every 25 um along each
 row, inside the kit's 30 um rule. The top reaches the M6 straps through via
 stacks from its M8 and M9 mesh.
 
+Where a macro's keep-out cuts a row short, the nearest M5 strap can stand in
+the keep-out, and the rail then runs up to a strap pitch past its last via.
+The macro clock buffers (``BUFx12``) draw 13 to 22 times the mean cell
+current, so the clock tree step centres each of them on the rail via stack
+nearest its leaf buffer.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

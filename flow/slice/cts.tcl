@@ -60,10 +60,26 @@ foreach net [dict values $leaf_nets] {
 }
 puts "CTS: [llength $leaves] leaf buffers drive registers"
 
+# Find where the M5 straps feed the VSS rails
+set feed_points {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getBottomLayer] getName] ne "M2"} continue
+        lappend feed_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+puts "CTS: [llength $feed_points] VSS rail feeds"
+
 # Hang each macro's clock pins on the parent of the nearest leaf, through a buffer of their own
 # A macro clock pin loads about as much as 40 flops, so a leaf that took it on would run late.
 # A buffer beside the leaf, on the same parent net, keeps the macro near the registers' latency.
+# The buffer is centred on the rail feed nearest the leaf, because it draws many times the mean
+# cell current and a rail cut short by a macro's keep-out can run a strap pitch past its last feed.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set buffer_width [[[ord::get_db] findMaster $macro_clock_buffer] getWidth]
 dict for {macro iterms} $macro_clock_pins {
     lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
     if {!$found} { lassign [[$block findInst $macro] getLocation] pin_x pin_y }
@@ -84,11 +100,23 @@ dict for {macro iterms} $macro_clock_pins {
         lappend pins "$macro/[[$iterm getMTerm] getName]"
     }
     lassign [$best getLocation] x y
+    set feed ""
+    set feed_distance 1e30
+    foreach point $feed_points {
+        lassign $point feed_x feed_y
+        set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+        if {$distance < $feed_distance} {
+            set feed $point
+            set feed_distance $distance
+        }
+    }
+    lassign $feed feed_x feed_y
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins \
-        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -location [list [expr {($feed_x - $buffer_width / 2.0) / $units}] [expr {$feed_y / double($units)}]] \
         -buffer_name macro_clkbuf -net_name macro_clknet]
-    puts [format "CTS: %s on %s, beside %s (%.1f um from the pin)" [join $pins " "] [$parent getName] \
-        [$best getName] [expr {$best_distance / double($units)}]]
+    puts [format "CTS: %s on %s, beside %s (%.1f um from the pin), on the rail feed at (%.3f, %.3f)" \
+        [join $pins " "] [$parent getName] [$best getName] [expr {$best_distance / double($units)}] \
+        [expr {$feed_x / double($units)}] [expr {$feed_y / double($units)}]]
 }
 estimate_parasitics -placement
 
