@@ -103,3 +103,7 @@ top-71,2026-12-25,msc_top,ports,-6.6,-47.1,0.6,,0,8045.0,59346,top-70 with two m
 top-72,2026-12-25,msc_top,ports,-5.0,-58.1,0.8,,,8047.0,59346,top-70 with the pins short on either side given only their port buffer's threshold voltage twin (134 changed; no wire changed): the twins' steps are too coarse for windows of 1.7 to 4.6 ps
 top-73,2026-12-25,msc_top,ports,-2.4,-9.8,0.8,,,8047.0,59346,top-72 with the feeds trimmed once more for each slice's own paths (slice 0 one stage slower) and the twins again (the ports stage of commit bf831da): flow timer setup -2.4 ps on the reset release to far_req_valid (passed at +1.2 ps by sign-off in top-66) and -1.9 ps on slice 0's outputs; hold +0.8 ps
 top-74,2026-12-25,msc_top,ports,-2.4,-6.6,0.8,,,8047.0,59346,top-73 with hold buffers on register paths short of setup given their threshold voltage twins (8 changed; commit 7619f37; the flow on main): sign-off slack check alone meets every setup and hold item in every mode and corner (setup +2.2 ps SS; hold +1.8 ps FF and +10.8 ps TT); flat timing setup -3.7 ps SS and hold -6.1 ps FF with offsets 59.1 and 73.4 ps; whole sign-off not run
+slice-31,2026-12-26,msc_slice,final,17.5,0.0,6.2,0,0,5185.9,35305,mended RTL (refused writes free the staging register; turns among in-flight entries; fail bits cleared in reset) with the flow of commit 385c9fa: frozen outline of 1993 sites (54.6% at the floorplan); four scan chains of 1601; the hand-off slice of this pass
+slice-32,2026-12-26,msc_slice,signoff,28.1,0.0,6.1,,0,5185.9,35305,whole sign-off of slice-31 with --record at commit a038494: SIGNOFF FAIL with 27 checks passing; ir fails on VSS 0.824% (5.77 mV at the line buffer's macro clock buffer on a rail fed from one side)
+slice-33,2026-12-26,msc_slice,final,29.2,0.0,6.1,0,0,,,slice-31's flow with each macro clock buffer centred on the nearest VSS rail feed (rebuilt from the clock tree): sign-off ir alone passes with VDD 0.525% and VSS 0.519%; no other check run; not the slice of top-75
+top-75,2026-12-26,msc_top,final,-12.2,-139.1,-10.3,0,0,8195.5,64517,mended top RTL (STATUS[4] from the results under done; snapshot and results held through rst_n) on slice-31's views with the flow of commit 385c9fa: routed -77.4 ps on the outer slices' strip paths; ECO -18.9 ps and hold -6.5 ps; ports stage -12.2 ps (reset release to far_req_valid and near-memory outputs of slices 3 and 4) and hold -10.3 ps at BC (near-memory outputs of slices 3 and 4); 13.7% SLVT
