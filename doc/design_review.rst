@@ -249,11 +249,11 @@ sign-off check or project script that fails if the fault comes back.
        also slowed down more between the corners than the outer slices'
        feeds; with the tree in SLVT and each slice port pin balanced at its
        port buffer (ECO and ports stages, runs top-66 to top-74) every
-       near-memory pin's window is positive, and run top-74's slack check
-       alone gives the figures in the README. Its whole sign-off has not
-       been run.
-     - Sign-off ``slack`` check of the top (runs top-58 and top-74), flat
-       timing
+       near-memory pin's window was positive on the slice of the freeze.
+       On the slice of the mended RTL (run top-75) the windows of slices 3
+       and 4 are below zero again, by about 10 ps.
+     - Sign-off ``slack`` check of the top (runs top-58, top-74 and
+       top-76), flat timing
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles then, 7 since the request broadcast register) and fill

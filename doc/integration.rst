@@ -9,11 +9,10 @@ provide. The ports and registers are specified in the Interface document.
 
 Figures named after a run come from its record in ``runs/``. Figures of the
 hand-off views come from ``make views`` on the final databases of runs
-slice-27 and top-58, the hand-off layouts of both levels. Run top-58 has the
-cells, wires and netlist of run top-57, with rows added under a placement
-blockage, so figures of top-57 hold for it. A figure marked as
-an estimate rests on the SRAMs' typical-only timing views or on the slice's
-abstract and timing views, through which the top is timed.
+slice-31 and top-75, the hand-off layouts of both levels. The top was laid
+out on the views of slice-31. A figure marked as an estimate rests on the
+SRAMs' typical-only timing views or on the slice's abstract and timing views,
+through which the top is timed.
 
 Outline and pins
 ----------------
@@ -55,7 +54,7 @@ has 3,994 signal pins, one for each port of the netlist, and the supply pins
      - 303 for each slice, 2,424 in all
      - south
      - M3, M5
-     - under each slice, 33.993 to 74.601 um from the slice's origin, the
+     - under each slice, 33.993 to 74.673 um from the slice's origin, the
        same in every slice
    * - Core clock, ``clk``
      - 1
@@ -71,7 +70,7 @@ has 3,994 signal pins, one for each port of the netlist, and the supply pins
      - 2
      - west
      - M4
-     - as the APB pins (``pclk`` at y = 175.596 um)
+     - as the APB pins (``pclk`` at y = 172.332 um)
    * - Core reset, ``rst_n``
      - 1
      - west
@@ -132,34 +131,39 @@ budget and is yours.
      - Share
      - Measured
      - Run
-   * - Slice
+   * - Slice, ``VDD``
      - 0.75%
-     - 0.525%, an estimate
-     - slice-26, sign-off
+     - 0.748% (5.24 mV), an estimate
+     - slice-32, sign-off drop check
+   * - Slice, ``VSS``
+     - 0.75%
+     - 0.824% (5.77 mV), an estimate
+     - slice-32, sign-off drop check
    * - Top, ``VDD``
      - 2.25%
      - 2.07% (14.5 mV), an estimate
-     - top-58, sign-off drop check
+     - top-76, sign-off drop check
    * - Top, ``VSS``
      - 2.25%
      - 2.24% (15.7 mV), an estimate
-     - top-58, sign-off drop check
+     - top-76, sign-off drop check
    * - Both levels
      - 3%
-     - 2.77%, an estimate
-     - slice-26 and top-58, ``make check-ir-split``
+     - not run; the two sign-off figures add up to 2.82% (``VDD``) and
+       3.06% (``VSS``)
+     - slice-32 and top-76
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
 value rather than a figure of their views, and the top's analysis sees each
-slice through its abstract. The drop check passed on the layouts of runs
-top-47, top-52 and top-58. Run top-47 read 1.27% and 1.12%, and the rise to
-top-58's figures has not been traced.
+slice through its abstract. The slice exceeds its ``VSS`` share, and its
+sign-off fails on that check alone. The worst point is the clock buffer of a
+line-buffer macro, which stands on a stretch of ``VSS`` rail fed from one
+side only.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
-60.0 mW for a slice (run slice-26) and 513.5 mW for ``msc_top`` (run top-54,
-the layout of top-52). Both are estimates for the same reason, and the
-record does not split the top's figure between its own cells and the slices.
-The block's power at the chip's own workload is not known.
+60.0 mW for a slice (run slice-32). The top's figure of run top-76 was not
+written before this guide. The slice's is an estimate for the same reason. The block's power at the
+chip's own workload is not known.
 
 Clocks
 ------
@@ -193,25 +197,25 @@ peers' registers are clocked with the block's.
      - ``pclk``, earliest
      - ``pclk``, latest
    * - slow
-     - 556.7
-     - 618.0
-     - 185.6
-     - 202.7
+     - 502.3
+     - 574.5
+     - 134.0
+     - 142.7
    * - typical
-     - 423.8
-     - 474.2
-     - 139.5
-     - 155.4
+     - 396.9
+     - 459.8
+     - 110.5
+     - 118.1
    * - fast
-     - 336.1
-     - 390.6
-     - 113.5
-     - 129.1
+     - 324.4
+     - 403.9
+     - 97.2
+     - 104.9
 
 The figures are the clock tree paths of the top's timing views at the
 sharpest clock edge. The views hold them as tables over the edge rate at the
-pin. Behind its clock pin a slice's own tree adds up to 190.6 ps at the slow
-corner, 142.6 ps at the typical and 115.2 ps at the fast one (the slice's
+pin. Behind its clock pin a slice's own tree adds up to 185.3 ps at the slow
+corner, 138.5 ps at the typical and 111.9 ps at the fast one (the slice's
 timing views).
 
 Port budgets
@@ -222,9 +226,10 @@ block, given as the external delay of the block's constraints. Every budget
 counts from the mean clock arrival at the block's registers, not from the
 clock pin. The constraints tie each budget to the register whose arrival lies
 nearest that mean, so the hand-off SDC files name it as a reference pin
-(the clock pin of ``u_host_port.skid_request[112]$_DFF_P_`` for ``clk`` and
-that of ``u_apb_registers.apb_prdata[25]$_DFFE_PP_`` for ``pclk``). If your peers' registers are
-clocked earlier or later than that, the difference comes off the budget.
+(the clock pin of ``u_host_port.main_request[350]$_DFF_P_`` for ``clk`` and
+that of ``u_apb_registers.apb_prdata[4]$_DFFE_PP_`` for ``pclk``). If your
+peers' registers are clocked earlier or later than that, the difference comes
+off the budget.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +279,11 @@ check. The budgets document gives the split between the top and the slices.
 Timing status
 ~~~~~~~~~~~~~
 
-The block is not signed off. Its timing misses only on inputs of slices 0, 6
-and 7 (host request data into slice 0 and near-memory data into slices 0, 6
-and 7). Both figures below are estimates.
+The block is not signed off. The top's sign-off timing, with the slices'
+views, meets every setup and hold item in every mode and corner (run
+top-76), although the layout flow's own timer left the top short on the
+near-memory pins of slices 3 and 4 (run top-75). Flat timing across both
+levels still misses. Every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -286,18 +293,19 @@ and 7). Both figures below are estimates.
      - Hold
      - Run
    * - Top, timed with the slices' views
-     - -5.6 ps (SS, 81 endpoints)
-     - -0.8 ps (TT, 1 endpoint), -11.5 ps (FF, 374 endpoints)
-     - top-58, whole sign-off
+     - +3.1 ps (SS), every mode
+     - +5.0 ps (FF), +7.9 ps (SS), +9.0 ps (TT)
+     - top-76, whole sign-off
    * - Both levels flat
-     - -7.8 ps (SS)
-     - -7.5 ps (SS), -18.0 ps (FF)
-     - top-58 with slice-27, ``make flat-timing``
+     - -25.3 ps (SS)
+     - -19.1 ps (FF), met at SS
+     - top-75 with slice-31, ``make flat-timing``
 
 In the same flat run the port flip-flops of the two levels are clocked up to
-57.0 ps apart at the slow corner with the derates off (37.2 ps between the
-nominal clocks of the worst pair), against the 30 ps of the specification. The slice alone
-meets setup by 31.8 ps and hold by 8.5 ps (run slice-26, sign-off).
+54.9 ps apart at the slow corner and 79.2 ps at the fast one with the derates
+off (37.1 and 68.7 ps between the nominal clocks of each corner's worst
+pair), against the 30 ps of the specification. The slice alone meets setup
+by 28.1 ps and hold by 6.1 ps (run slice-32, sign-off).
 
 Resets
 ------
@@ -447,27 +455,25 @@ Shift with ``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz.
 Chain *c* runs from ``scan_in[c]`` through the top's own flip-flops and then
 through chain *c* mod 4 of slice *c* / 4 to ``scan_out[c]``. Chain 0 starts
 with the ``pclk`` flip-flops, and a lock-up latch follows the last of them.
-The kit's scan flip-flops have only an inverted output, so some chains return
-their data inverted, as the table lists.
+The kit's scan flip-flops have only an inverted output, so a chain with an
+odd number of inversions returns its data inverted. The table gives the output
+of each chain.
 
-.. list-table:: Chains of the hand-off netlists (top-57 with slice-27)
+.. list-table:: Chains of the hand-off netlists (top-75 with slice-31)
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Output
-   * - every *c* with *c* mod 4 of 0, 1 or 2 (24 chains)
-     - 1,847
-     - inverted
-   * - 3, 7, 11, 15, 19, 23 and 27
-     - 1,846
+   * - 0 to 30 (31 chains)
+     - 1,854
      - as shifted in
    * - 31
-     - 1,828
+     - 1,836
      - as shifted in
 
-The chains hold 59,078 flip-flops in all, the longest 1,847 against the limit
-of 2,000, so one load takes 1,847 shift cycles, 18.5 us at 100 MHz. The figures
+The chains hold 59,310 flip-flops in all, the longest 1,854 against the limit
+of 2,000, so one load takes 1,854 shift cycles, 18.5 us at 100 MHz. The figures
 come from ``make scan-sim-top`` on the netlists of the hand-off views, which
 shifted through all 32 chains and passed.
 
@@ -490,9 +496,9 @@ and only then tests its macros, so you may start a run during traffic. The
 host must keep accepting responses during the drain. Near memory is not
 touched, so the cache keeps its data and ``cache_enable`` can stay 1.
 
-On an idle block ``mbist_done`` rises 5,160 ``clk`` cycles (4.3 us) after the
-start is sampled, against the limit of 16,000 (the bench's ``test=mbist``
-run, in the sign-off of run slice-26). The metadata sweep then takes about
+On an idle block ``mbist_done`` rises 5,158 ``clk`` cycles (4.3 us) after the
+start is sampled, against the limit of 16,000 (``make mbist-sim`` on the
+netlists of the hand-off views). The metadata sweep then takes about
 265 cycles more before requests are accepted again. During traffic the drain
 adds the time the block needs to answer the requests it holds, which depends
 on far memory and is not bounded here.
@@ -517,8 +523,8 @@ each level's final ``.odb``, ``.spef``, ``.v`` and ``.gds``.
      - Corners and content
    * - GDS
      - ``LEVEL.gds``
-     - 66.7
-     - 402.0
+     - 67.1
+     - 410.8
      - The top holds the eight slices merged in. The SRAMs are empty cells,
        since the kit has no layout for them.
    * - LEF
@@ -528,24 +534,24 @@ each level's final ``.odb``, ``.spef``, ``.v`` and ``.gds``.
      - Pins, supply straps and the obstructions described above.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - 4.7, 4.6, 4.8
-     - 10.2, 10.1, 9.9
+     - 4.7, 4.9, 4.8
+     - 10.6, 10.4, 10.1
      - SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C,
        functional mode. Each is written with only its corner's cell views
        loaded, the top's with the slices' views of the same corner.
    * - Netlist
      - ``LEVEL.v``
      - 4.4
-     - 6.9
+     - 7.2
      - The final netlist without taps and fillers.
    * - SPEF
      - ``LEVEL.spef``
      - 52.8
-     - 304.6
+     - 318.7
      - One extraction for all three corners (see below).
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
-     - 0.78 each
+     - 0.75 each
      - 3.9, 4.2, 3.9
      - The constraints of each mode as the layout timed them.
 
@@ -581,9 +587,11 @@ delay must fall from the slow to the fast corner, which a view written with
 another corner's delays would break. Each SDC file must hold its mode's
 period and test controls, and the GDS must be whole and hold the level's
 cell, with the top placing the slice. The report is ``check.rpt`` in each
-level's folder. On the views of runs slice-27 and top-57, and again on those of top-58, the
-slice passed 47 checks and the top 54, with none failing. ``make views-selftest`` shows the
+level's folder. On the views of runs slice-31 and top-75 the slice passed 47
+checks and the top 54, with none failing. ``make views-selftest`` shows the
 check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
-level is signed off. The top is not.
+level is signed off. The slice is not, because of its ``VSS`` drop (run
+slice-32), and the top's whole sign-off (run top-76) had not ended when
+this guide was written.

@@ -810,13 +810,14 @@ filled or written back at once.
      - Planned
      - Limit or capacity
    * - Slice area at 54%
-     - 9,170 um2 of 16,800 um2 (8,704.5 of 16,119.4 at RTL freeze)
+     - 9,170 um2 of 16,800 um2 (8,802.9 of 16,127.2 um2 with the current
+       RTL in the outline frozen at 54%)
      - 54% utilization
    * - Block cells
-     - about 238,000 (estimate). At RTL freeze 29,060 a slice and 25,364
-       for the top from synthesis, and 336,735 in the hand-off layouts
-       (eight slices of 34,572 in run slice-24, the top's 60,159 in run
-       top-58)
+     - about 238,000 (estimate). With the current RTL 30,219 a slice and
+       25,355 for the top from synthesis, and 346,957 in the hand-off
+       layouts (eight slices of 35,305 in run slice-31, the top's 64,517 in
+       run top-75)
      - the outline of section Die size
    * - North edge pins, die
      - 1,416 in about 80 um
@@ -837,11 +838,11 @@ filled or written back at once.
      - at most 253 + 1,625 = 1,878
      - 2,000
 
-The block holds 336,735 cells in its hand-off layouts, against the plan's
-238,000. A slice grows from 29,060 cells after synthesis to 34,572 after
+The block holds 346,957 cells in its hand-off layouts, against the plan's
+238,000. A slice grows from 30,219 cells after synthesis to 35,305 after
 layout, with the clock tree, timing repair and hold padding. The top's own
-logic came out of synthesis at 25,364 cells, against the plan's 14,000, and
-grows to 60,159 after layout, most of it in the repeaters of the strip's long
+logic comes out of synthesis at 25,355 cells, against the plan's 14,000, and
+grows to 64,517 after layout, most of it in the repeaters of the strip's long
 buses, the port buffers, the clock tree and the feeds, and the hold padding.
 The split of the top's cells by unit has not been counted.
 
