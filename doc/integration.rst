@@ -149,9 +149,8 @@ budget and is yours.
      - top-76, sign-off drop check
    * - Both levels
      - 3%
-     - not run; the two sign-off figures add up to 2.82% (``VDD``) and
-       3.06% (``VSS``)
-     - slice-32 and top-76
+     - 3.068%, an estimate
+     - slice-32 and top-76, ``make check-ir-split``
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
 value rather than a figure of their views, and the top's analysis sees each
@@ -161,8 +160,9 @@ line-buffer macro, which stands on a stretch of ``VSS`` rail fed from one
 side only.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
-60.0 mW for a slice (run slice-32). The top's figure of run top-76 was not
-written before this guide. The slice's is an estimate for the same reason. The block's power at the
+60.0 mW for a slice (run slice-32) and 513.4 mW for ``msc_top`` (run
+top-76), the latter counting each slice at the slice's figure. Both are
+estimates for the same reason. The block's power at the
 chip's own workload is not known.
 
 Clocks
@@ -593,5 +593,6 @@ check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
 level is signed off. The slice is not, because of its ``VSS`` drop (run
-slice-32), and the top's whole sign-off (run top-76) had not ended when
-this guide was written.
+slice-32), and the top's whole sign-off (run top-76) ends in SIGNOFF FAIL
+on crossings, which passes alone with the missing entry added, and on the
+slice's verdict.

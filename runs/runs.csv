@@ -107,4 +107,4 @@ slice-31,2026-12-26,msc_slice,final,17.5,0.0,6.2,0,0,5185.9,35305,mended RTL (re
 slice-32,2026-12-26,msc_slice,signoff,28.1,0.0,6.1,,0,5185.9,35305,whole sign-off of slice-31 with --record at commit a038494: SIGNOFF FAIL with 27 checks passing; ir fails on VSS 0.824% (5.77 mV at the line buffer's macro clock buffer on a rail fed from one side)
 slice-33,2026-12-26,msc_slice,final,29.2,0.0,6.1,0,0,,,slice-31's flow with each macro clock buffer centred on the nearest VSS rail feed (rebuilt from the clock tree): sign-off ir alone passes with VDD 0.525% and VSS 0.519%; no other check run; not the slice of top-75
 top-75,2026-12-26,msc_top,final,-12.2,-139.1,-10.3,0,0,8195.5,64517,mended top RTL (STATUS[4] from the results under done; snapshot and results held through rst_n) on slice-31's views with the flow of commit 385c9fa: routed -77.4 ps on the outer slices' strip paths; ECO -18.9 ps and hold -6.5 ps; ports stage -12.2 ps (reset release to far_req_valid and near-memory outputs of slices 3 and 4) and hold -10.3 ps at BC (near-memory outputs of slices 3 and 4); 13.7% SLVT
-top-76,2026-12-26,msc_top,signoff,3.1,,5.0,,0,8195.5,64517,whole sign-off of top-75 with --record at commit d113be9: 23 checks pass when the session landed (slack 63 of 63: setup +3.1 ps SS, hold +5.0 ps FF; drc; lvs; ir VDD 2.07% VSS 2.24%; clocks); equiv and rtl open on their rows; crossings fails on u_apb_registers.ack_last without an entry (passes alone once listed); routing, levels, goals, faults and record unfinished
+top-76,2026-12-26,msc_top,signoff,3.1,,5.0,,0,8195.5,64517,whole sign-off of top-75 with --record at commit d113be9: SIGNOFF FAIL with 24 checks passing (slack 63 of 63: setup +3.1 ps SS and hold +5.0 ps FF; routing; drc; lvs; clocks; ir VDD 2.07% VSS 2.24%; power 513.4 mW); crossings fails on u_apb_registers.ack_last without an entry (passes alone once listed); levels fails on the slice's FAIL; equiv; rtl and goals open on their rows; IR split 3.068% against 3%

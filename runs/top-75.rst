@@ -118,12 +118,12 @@ Sign-off (run top-76)
 ---------------------
 
 The whole sign-off of top-75 with ``--record`` ran at commit d113be9, after
-the slice's. When the session landed, 23 checks had passed, equiv and rtl
-were open on their listed rows (the 32 slice ``scan_in`` pins that head
-stitching rewires), crossings had failed, and routing, levels, goals,
-faults and the record were still running, so no figure of top-76 is in
-``runs/signoff.csv`` (``runs/excerpts/top-76-signoff.txt``). The slack check
-meets every item that the flow's timer missed::
+the slice's, and ended in SIGNOFF FAIL with 24 checks passing
+(``runs/excerpts/top-76-signoff.txt``). Crossings failed, levels failed on
+the slice's FAIL, and equiv, rtl and goals are open on their listed rows
+(the 32 slice ``scan_in`` pins that head stitching rewires, and the hit
+bandwidth). Routing, DRC, LVS and clocks pass. The slack check meets every
+item that the flow's timer missed::
 
    PASS  slack        63 of 63 items passed, 3802 s
 
@@ -156,9 +156,8 @@ top's 2.25%. The crossing check failed on the new flip-flop
 test-mode bypass like the other APB registers but not in that
 ``[[crossing]]`` entry. With the entry extended it passes alone (11 of 11,
 ``runs/excerpts/top-76-crossings.txt``). The IR split check of both levels
-reads the top's sign-off report, which was not written, so it was not run;
-the two sign-off figures add up to 2.82% on VDD and 3.06% on VSS against
-3%, the slice's VSS drop of run slice-32 taking it over.
+reads 3.068% against 3%, the slice's VSS drop of run slice-32 taking it
+over. Power is 513.4 mW.
 
 Project checks on the final netlists of top-75 and slice-31: four-state
 RTL and netlist runs pass, the scan shift of all 32 top chains passes

@@ -27,11 +27,10 @@ hand-off layout is run slice-31 and the top's is run top-75, on slice-31's
 views, both built with the flow of commit 385c9fa. Their whole sign-offs
 were run one after the other with `--record`: the slice's (run slice-32, at
 commit a038494) ends in SIGNOFF FAIL with 27 checks passing and static IR
-drop failing, and the top's (run top-76, at commit d113be9) had not ended when this
-record was written: 23 checks pass, equiv and rtl are open on their listed
-rows, crossings failed on one flip-flop without an entry (it passes alone
-once listed), and routing, levels, goals, faults and the record were still
-running.
+drop failing, and the top's (run top-76, at commit d113be9) ends in SIGNOFF FAIL with 24
+checks passing: crossings failed on one flip-flop without an entry (it
+passes alone once listed), levels fails because the slice's report says
+FAIL, and equiv, rtl and goals are open on their listed rows.
 The flow on main has moved on since: the slice's clock tree step now centres
 each macro clock buffer on a rail feed (commit ef0c8b4), which passed the IR
 check alone in run slice-33, so the next build of both levels differs from
@@ -52,13 +51,13 @@ that records run top-76.
 | Static IR drop, slice share | 0.75% | VDD 0.748%, VSS 0.824% | slice-32, sign-off | open |
 | Static IR drop, slice share, flow on main | 0.75% | VDD 0.525%, VSS 0.519% | slice-33, sign-off IR check alone | met (not the hand-off slice) |
 | Static IR drop, top share | 2.25% | VDD 2.07%, VSS 2.24% | top-76, sign-off | met |
-| Static IR drop, both levels | 3% | not run (it reads the top's sign-off report, which run top-76 had not written); the two sign-off figures add up to VDD 2.82% and VSS 3.06% | slice-32 and top-76 | open |
+| Static IR drop, both levels | 3% | 3.068% | slice-32 and top-76, IR split check | open (the slice's miss) |
 | SLVT share | at most 28% of cells | slice 3.8%, top 13.7% | slice-31, top-75, final DEF | met |
 | Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-75 netlist | met |
-| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 (sign-off) and 229,514 (outline, floorplan check; the top's goals check had not ended) | slice-32; top-75 | met for the slice |
+| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-32, top-76, sign-off | met |
 | Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-31 | met (within the floorplan check's 3 points) |
 | Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-75 | met |
-| Layers | partitions M1-M6, top M7, power M8-M9 | as limited; slice routing check clean, the top's had not ended | slice-32, top-76 | met for the slice |
+| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-32, top-76, sign-off | met |
 
 ## What is closed and what is open
 
@@ -76,11 +75,11 @@ Closed:
 - The slice's sign-off (run slice-32) in every check but static IR drop:
   slack, DRC, LVS, equivalence, gate-level runs, crossings and mutants
   among them.
-- Of the top's sign-off checks in run top-76, the 23 that had ended pass:
-  slack (setup +3.1 ps, hold +5.0 ps, every mode and corner), clocks,
-  DRC, LVS, IR drop, grid, electrical, placement, gate-level runs,
-  coverage and mutants among them. Crossings passes alone with the new
-  flip-flop listed (`runs/excerpts/top-76-crossings.txt`).
+- Of the top's sign-off checks in run top-76, 24 pass: slack (setup
+  +3.1 ps, hold +5.0 ps, every mode and corner), clocks, routing, DRC,
+  LVS, IR drop, grid, electrical, placement, gate-level runs, coverage and
+  mutants among them. Crossings passes alone with the new flip-flop listed
+  (`runs/excerpts/top-76-crossings.txt`).
 - The hand-off views of both levels (`make views`, checked); the MBIST,
   scan shift and four-state simulations of the final netlists; the
   floorplan, channel, bump and SLVT checks, the last now on the final DEF
@@ -93,12 +92,9 @@ listed here):
   the line buffer's macro clock buffer on a rail that a macro keep-out cuts
   short (`runs/slice-31.rst`). The flow on main fixes it (slice-33, IR check
   alone), and the next layout pass of both levels takes it in.
-- The static drop of both levels together: the split check was not run,
-  and the sign-off figures of slice-32 and top-76 add up to 3.06% on VSS
-  against 3%, over by the slice's miss above.
-- The rest of run top-76: routing, levels, goals, faults and the record
-  had not ended when the session landed, so they stand unchecked on this
-  layout, and `runs/signoff.csv` holds no top-76 figures.
+- The static drop of both levels together: 3.068% against 3%
+  (`make check-ir-split` on slice-32 and top-76), over by the slice's miss
+  above. The top's sign-off check `levels` fails for the same reason.
 - The margin of the near-memory pins of slices 3 and 4: the sign-off
   command finds them met (setup +3.1 ps, hold +5.0 ps), but the flow's own
   timer reads their windows about 10 ps below zero in run top-75. Their
