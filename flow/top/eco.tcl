@@ -31,7 +31,7 @@ if {$clock_tree_vt_swap} {
     puts [format "Slice feeds: aim %.1f ps at WC with the SLVT tree" $feed_aim]
     trim_slice_feeds WC [dict create 0 $feed_aim 1 $feed_aim 2 $feed_aim 3 $feed_aim 4 $feed_aim \
         5 $feed_aim 6 $feed_aim 7 $feed_aim] $slice_feed_tolerance 0
-    trim_slice_windows 16
+    trim_slice_windows 24 1
     remove_fillers
     global_route -start_incremental
     detailed_placement
@@ -119,7 +119,7 @@ trim_slice_feeds WC [dict create 0 $feed_aim 1 $feed_aim 2 $feed_aim 3 $feed_aim
     6 $feed_aim 7 $feed_aim] $slice_feed_tolerance 0
 
 # Trim each slice's feed for the most slack on its own paths
-trim_slice_windows 16
+trim_slice_windows 24 1
 
 # Repair hold, then setup, around the trimmed feeds, and route the changes
 # The routed repair above takes back every round in which the near-memory ports, which no cell can

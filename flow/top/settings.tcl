@@ -105,13 +105,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_sink_slew 60
-# Slice feeds: cell, the longest wire between stages (um) and the trim's tolerance (ps)
+# Slice feeds: cell, the longest wire between stages (um), the trim's tolerance (ps) and the error
+# beyond which the clock tree stage adds a stage rather than a slower twin (ps)
 # Wire delay keeps its value at the fast corner while the cells' shrinks, so the long feeds of
 # slices 0, 1, 6 and 7, with stages of up to 80 um, came 20 ps late there (run top-45). Shorter
-# stages move their delay from wire to cells.
-set slice_feed_buffer BUFx12f_ASAP7_75t_L
+# stages move their delay from wire to cells. The cell is SLVT, like the top's tree after the ECO,
+# so that a feed's delay scales between the corners as the tree's does: in LVT and RVT, feeds of
+# 15 stages reached slices 3 and 4 about 20 ps early at the fast corner (run top-75).
+set slice_feed_buffer BUFx12f_ASAP7_75t_SL
 set slice_feed_spacing 60.0
 set slice_feed_tolerance 4.0
+set slice_feed_stage_step 8.0
 
 # SLVT recovery: share to reach, setup slack a cell must keep (ps) and cells per timed batch
 # The limit is 28% of cells; 24% at placement leaves four points for the tree, hold and ECO cells.

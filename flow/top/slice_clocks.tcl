@@ -6,8 +6,9 @@
 # them on the near-memory ports. Here each slice gets a feed of its own from the root buffer: a
 # straight chain of strong buffers along the foot of the strip to its clock pin, with as many
 # stages as it needs to reach the aim, the top's mean register arrival less the slice's own
-# insertion delay. The feeds are then trimmed by threshold voltage alone, which keeps every cell's
-# footprint, so that a routed design can be trimmed without new wires.
+# insertion delay. The feeds are then trimmed by threshold voltage, which keeps every cell's
+# footprint, and, where the stage routes its changes afterwards, by stages added or removed at the
+# head, beside the root.
 
 # Insertion delay of the slice's own tree at one corner, in ps, from its timing view
 # The value is the view's max_clock_tree_path at an input slew of 20 ps, the feeds' slew.
@@ -114,9 +115,25 @@ proc build_slice_clock_feeds {root_name} {
     global_connect
 }
 
-# Add one stage at the head of a slice's feed, beside the root
-proc add_feed_stage {index} {
+# Lift and restore the hold on one slice's feed, its cells and their nets, while a trim edits it
+proc release_slice_feed {index} {
+    foreach inst [slice_feed_cells $index] {
+        $inst setDoNotTouch 0
+        [[$inst findITerm Y] getNet] setDoNotTouch 0
+    }
+}
+proc hold_slice_feed {index} {
+    foreach inst [slice_feed_cells $index] {
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+}
+
+# Add one stage at the head of a slice's feed, beside the root: the feed's own cell unless another
+# master is given, at the head's place unless another location is given
+proc add_feed_stage {index {master_name ""} {location ""} {orient ""}} {
     global slice_feed_buffer
+    if {$master_name eq ""} { set master_name $slice_feed_buffer }
     set block [ord::get_db_block]
     set cells [slice_feed_cells $index]
     set head [lindex $cells 0]
@@ -131,15 +148,52 @@ proc add_feed_stage {index} {
         set net [[$inst findITerm Y] getNet]
         $net rename slice_clock_${index}_[expr {$stage + 1}]
     }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $slice_feed_buffer] slice_clock_feed_${index}_0]
-    lassign [$head getLocation] x y
-    $inst setLocation $x $y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] slice_clock_feed_${index}_0]
+    if {$location eq ""} { set location [$head getLocation] }
+    if {$orient eq ""} { set orient [$head getOrient] }
+    $inst setLocation {*}$location
+    $inst setOrient $orient
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $source
     set net [odb::dbNet_create $block slice_clock_${index}_0]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $input connect $net
+}
+
+# Whether a slice's head stage may be removed: only one that stands beside the next stage, as the
+# stages that a trim adds do, so that no long wire is left without a buffer
+proc feed_head_removable {index} {
+    set cells [slice_feed_cells $index]
+    if {[llength $cells] < 3} { return 0 }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [[lindex $cells 0] getLocation] head_x head_y
+    lassign [[lindex $cells 1] getLocation] next_x next_y
+    return [expr {abs($head_x - $next_x) + abs($head_y - $next_y) <= 5 * $units}]
+}
+
+# Remove the head stage of a slice's feed; returns its master, location and orientation, to add
+# it back
+proc remove_feed_stage {index} {
+    set block [ord::get_db_block]
+    set cells [slice_feed_cells $index]
+    set head [lindex $cells 0]
+    set removed [list [[$head getMaster] getName] [$head getLocation] [$head getOrient]]
+    set input [$head findITerm A]
+    set source [$input getNet]
+    set output [[$head findITerm Y] getNet]
+    set next_input [[lindex $cells 1] findITerm A]
+    $next_input disconnect
+    foreach iterm [$head getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $output
+    $next_input connect $source
+    for {set stage 1} {$stage < [llength $cells]} {incr stage} {
+        set inst [lindex $cells $stage]
+        $inst rename slice_clock_feed_${index}_[expr {$stage - 1}]
+        [[$inst findITerm Y] getNet] rename slice_clock_${index}_[expr {$stage - 1}]
+    }
+    return $removed
 }
 
 # The same cell at another threshold voltage: step -1 faster, +1 slower, "" where none
@@ -154,6 +208,7 @@ proc feed_vt_twin {master_name step} {
 # Move each slice's pin toward its aim: stages while far early (if allowed), then threshold swaps
 # aims is a dict of slice index to the pin arrival aimed at (ps, at the corner given).
 proc trim_slice_feeds {corner aims tolerance allow_stages} {
+    global slice_feed_stage_step
     set db [ord::get_db]
     for {set round 0} {$round < 24} {incr round} {
         set moved 0
@@ -166,8 +221,10 @@ proc trim_slice_feeds {corner aims tolerance allow_stages} {
             # Stop a slice whose error changed sign: one step is coarser than the tolerance there
             if {[info exists last($index)] && $last($index) * $error < 0} continue
             set last($index) $error
-            if {$error < -25 && $allow_stages} {
+            if {$error < -$slice_feed_stage_step && $allow_stages} {
+                release_slice_feed $index
                 add_feed_stage $index
+                hold_slice_feed $index
                 incr moved
                 continue
             }
@@ -256,12 +313,20 @@ proc predicted_least_slack {slacks slow fast} {
         [expr {[dict get $slacks out_hold_fast] + $fast}]]
 }
 
-# Trim each slice's feed by threshold voltage for the most slack on its own paths
-# The two corners scale a feed's cells and wires differently, so a swap moves the pin by different
-# amounts at each. Every swap of one cell by one step is tried, its arrivals read at both corners,
-# and the one that raises the least slack of the slice's paths most is kept, until none does.
-proc trim_slice_windows {rounds} {
+# Trim each slice's feed for the most slack on its own paths
+# The two corners scale a feed's cells and wires differently, so a change moves the pin by
+# different amounts at each. Every swap of one cell by one threshold-voltage step is tried, and,
+# where stages are allowed, one more stage of the feed's cell at the head or one stage fewer (only
+# a head that a trim added); the arrivals are read at both corners, and the change that raises the
+# least slack of the slice's paths most is kept, until none does. A delay made of SLVT stages keeps
+# the SLVT tree's ratio between the corners, where slower twins widen it: feeds of slices 3 and 4
+# trimmed by twins alone reached their pins about 20 ps early at the fast corner (run top-75), and
+# in the timer SLVT twins with five SLVT stages at the head took their least output window from
+# -6.8 and -7.2 ps to +16.8 and +16.2 ps. Stages are allowed only where the stage routes its
+# changes afterwards.
+proc trim_slice_windows {rounds {allow_stages 0}} {
     set db [ord::get_db]
+    set block [ord::get_db_block]
     for {set index 0} {$index < 8} {incr index} {
         set slacks [slice_port_slacks $index]
         set slow [clock_arrival u_slice_$index/clk WC]
@@ -269,38 +334,144 @@ proc trim_slice_windows {rounds} {
         set least [predicted_least_slack $slacks 0 0]
         set start $least
         set swaps 0
+        set added 0
+        set removed 0
+        set normal ""
+        if {$allow_stages} {
+            release_slice_feed $index
+            set normal [normalize_slice_feed $index $slacks $slow $fast $least]
+            if {$normal ne ""} {
+                set slacks [slice_port_slacks $index]
+                set slow [clock_arrival u_slice_$index/clk WC]
+                set fast [clock_arrival u_slice_$index/clk BC]
+                set least [predicted_least_slack $slacks 0 0]
+            }
+        }
         for {set round 0} {$round < $rounds} {incr round} {
-            set best ""
+            # Each candidate is a cell to swap (by name, "" for none), its twin, and a stage change
+            set candidates {}
             foreach inst [slice_feed_cells $index] {
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                set master [$inst getMaster]
                 foreach step {-1 1} {
-                    set twin [feed_vt_twin [$master getName] $step]
-                    if {$twin eq ""} continue
-                    $inst swapMaster [$db findMaster $twin]
-                    set value [predicted_least_slack $slacks \
-                        [expr {[clock_arrival u_slice_$index/clk WC] - $slow}] \
-                        [expr {[clock_arrival u_slice_$index/clk BC] - $fast}]]
-                    $inst swapMaster $master
-                    if {$value > $least + 0.5 && ($best eq "" || $value > [lindex $best 2])} {
-                        set best [list $inst $twin $value]
-                    }
+                    set twin [feed_vt_twin [[$inst getMaster] getName] $step]
+                    if {$twin ne ""} { lappend candidates [list [$inst getName] $twin none] }
                 }
-                $inst setDoNotTouch $held
+            }
+            if {$allow_stages} {
+                foreach candidate [concat [list [list "" "" none]] $candidates] {
+                    lassign $candidate name twin
+                    lappend candidates [list $name $twin add]
+                    # A head that is itself swapped is not removed as well
+                    if {$name ne "slice_clock_feed_${index}_0"} { lappend candidates [list $name $twin remove] }
+                }
+            }
+            set best ""
+            foreach candidate $candidates {
+                lassign $candidate name twin stage
+                if {$stage eq "remove" && ![feed_head_removable $index]} continue
+                set undo [apply_feed_change $index $name $twin $stage]
+                set value [predicted_least_slack $slacks \
+                    [expr {[clock_arrival u_slice_$index/clk WC] - $slow}] \
+                    [expr {[clock_arrival u_slice_$index/clk BC] - $fast}]]
+                undo_feed_change $index $undo
+                if {$value > $least + 0.5 && ($best eq "" || $value > [lindex $best 1])} {
+                    set best [list $candidate $value]
+                }
             }
             if {$best eq ""} break
-            lassign $best inst twin value
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $inst swapMaster [$db findMaster $twin]
-            $inst setDoNotTouch $held
-            incr swaps
+            lassign [lindex $best 0] name twin stage
+            apply_feed_change $index $name $twin $stage
+            if {$name ne ""} { incr swaps }
+            if {$stage eq "add"} { incr added }
+            if {$stage eq "remove"} { incr removed }
             set slacks [slice_port_slacks $index]
             set slow [clock_arrival u_slice_$index/clk WC]
             set fast [clock_arrival u_slice_$index/clk BC]
             set least [predicted_least_slack $slacks 0 0]
         }
-        puts [format "Slice windows: u_slice_%d least slack %.1f ps, %.1f after %d swaps" $index $start $least $swaps]
+        if {$allow_stages} { hold_slice_feed $index }
+        if {$normal ne ""} { puts "Slice windows: u_slice_$index feed made SLVT throughout, $normal" }
+        puts [format "Slice windows: u_slice_%d least slack %.1f ps, %.1f after %d swaps, %d stages added, %d removed" \
+            $index $start $least $swaps $added $removed]
     }
+}
+
+# Make one change to a slice's feed: a cell given a twin (by name, "" for none), then a stage added
+# at the head, removed from it, or "none"; returns what undoes it
+proc apply_feed_change {index name twin stage} {
+    set db [ord::get_db]
+    set undo [list "" "" none]
+    if {$name ne ""} {
+        set inst [[ord::get_db_block] findInst $name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set undo [list $name [[$inst getMaster] getName] none]
+        $inst swapMaster [$db findMaster $twin]
+        $inst setDoNotTouch $held
+    }
+    switch $stage {
+        add {
+            add_feed_stage $index
+            lset undo 2 remove
+        }
+        remove {
+            lset undo 2 [list add {*}[remove_feed_stage $index]]
+        }
+    }
+    return $undo
+}
+
+# Undo a change that apply_feed_change made: the stage first, then the twin
+proc undo_feed_change {index undo} {
+    lassign $undo name master stage
+    switch [lindex $stage 0] {
+        remove { remove_feed_stage $index }
+        add { add_feed_stage $index {*}[lrange $stage 1 end] }
+    }
+    if {$name ne ""} {
+        set inst [[ord::get_db_block] findInst $name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch $held
+    }
+}
+
+# Give every stage of a slice's feed its SLVT twin and add SLVT stages at the head, as many as
+# give the slice's paths the most slack; kept only if that beats the feed as it is
+# One swap or one stage alone moves the pin at both corners at once, so a feed of slower twins
+# cannot reach the SLVT feed of the same slow-corner delay one step at a time. Returns what was
+# done, or "" when the feed was left as it was.
+proc normalize_slice_feed {index slacks slow fast least} {
+    global slice_feed_buffer
+    set db [ord::get_db]
+    set original {}
+    foreach inst [slice_feed_cells $index] { lappend original [$inst getName] [[$inst getMaster] getName] }
+    set swapped 0
+    foreach inst [slice_feed_cells $index] {
+        set twin [regsub {_(L|R)$} [[$inst getMaster] getName] {_SL}]
+        if {$twin eq [[$inst getMaster] getName]} continue
+        $inst swapMaster [$db findMaster $twin]
+        incr swapped
+    }
+    set best_value -1e9
+    set best_stages 0
+    for {set stages 0} {$stages <= 12} {incr stages} {
+        if {$stages} { add_feed_stage $index $slice_feed_buffer }
+        set value [predicted_least_slack $slacks \
+            [expr {[clock_arrival u_slice_$index/clk WC] - $slow}] \
+            [expr {[clock_arrival u_slice_$index/clk BC] - $fast}]]
+        if {$value > $best_value} {
+            set best_value $value
+            set best_stages $stages
+        }
+    }
+    if {$best_value > $least + 0.5 && ($swapped || $best_stages)} {
+        for {set stages 12} {$stages > $best_stages} {incr stages -1} { remove_feed_stage $index }
+        return [format "%d twins and %d stages added, predicted %.1f ps" $swapped $best_stages $best_value]
+    }
+    for {set stages 12} {$stages > 0} {incr stages -1} { remove_feed_stage $index }
+    foreach {name master} $original {
+        [[ord::get_db_block] findInst $name] swapMaster [$db findMaster $master]
+    }
+    return ""
 }
