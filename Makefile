@@ -18,10 +18,10 @@ SLICE_SDC := $(sort $(wildcard sdc/msc_slice_*.sdc))
 SLICE_SETTINGS := flow/slice/settings.tcl
 SLICE_FLOORPLAN_SCRIPTS := $(SLICE_SETTINGS) flow/slice/floorplan.tcl flow/slice/scan.tcl flow/slice/pdn.tcl
 SLICE_GPL_SCRIPTS := $(SLICE_SETTINGS) flow/slice/global_place.tcl flow/slice/scan.tcl flow/slice/checks.tcl
-SLICE_PLACE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/place.tcl flow/slice/place_summary.tcl flow/common/picture.tcl
-SLICE_CTS_SCRIPTS := $(SLICE_SETTINGS) flow/slice/cts.tcl flow/slice/checks.tcl flow/slice/reports.tcl flow/slice/place_summary.tcl
-SLICE_ROUTE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/route.tcl flow/slice/reports.tcl
-SLICE_ECO_SCRIPTS := $(SLICE_SETTINGS) flow/slice/eco.tcl flow/slice/reports.tcl
+SLICE_PLACE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/port_buffers.tcl flow/slice/place.tcl flow/slice/place_summary.tcl flow/common/picture.tcl
+SLICE_CTS_SCRIPTS := $(SLICE_SETTINGS) flow/slice/port_buffers.tcl flow/slice/cts.tcl flow/slice/checks.tcl flow/slice/reports.tcl flow/slice/place_summary.tcl
+SLICE_ROUTE_SCRIPTS := $(SLICE_SETTINGS) flow/slice/port_buffers.tcl flow/slice/route.tcl flow/slice/reports.tcl
+SLICE_ECO_SCRIPTS := $(SLICE_SETTINGS) flow/slice/port_buffers.tcl flow/slice/eco.tcl flow/slice/reports.tcl
 SLICE_FINAL_SCRIPTS := $(SLICE_SETTINGS) flow/slice/finish.tcl flow/slice/views.tcl flow/slice/reports.tcl \
 	flow/slice/merge_gds.py flow/common/picture.tcl
 

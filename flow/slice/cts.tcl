@@ -1,6 +1,7 @@
 # Slice clock tree and repair
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/port_buffers.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/reports.tcl
 set stage_dir $build_dir/cts
@@ -143,6 +144,7 @@ set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 30
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Repair hold of the scan shift paths, which the functional constraints hold off by case analysis

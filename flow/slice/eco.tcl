@@ -1,6 +1,7 @@
 # Slice timing ECO on the routed design
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/port_buffers.tcl
 source $flow_dir/reports.tcl
 set stage_dir $build_dir/eco
 set report_dir $stage_dir/reports
@@ -51,6 +52,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $shift_slack >= 0} {
         read_constraints
     }
     repair_timing -setup
+    buffer_bare_ports
 
     # Legalize with every unchanged cell locked, so that only new and resized cells move
     set locked {}

@@ -1,6 +1,7 @@
 # Slice repair and detailed placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/port_buffers.tcl
 set stage_dir $build_dir/place
 set report_dir $stage_dir/reports
 file mkdir $report_dir
@@ -23,6 +24,9 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_timing -setup
+
+# Buffer again each port that the setup repair left facing logic
+buffer_bare_ports
 detailed_placement
 optimize_mirroring
 check_placement -verbose

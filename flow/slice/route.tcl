@@ -1,6 +1,7 @@
 # Slice routing
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/port_buffers.tcl
 source $flow_dir/reports.tcl
 set stage_dir $build_dir/route
 set report_dir $stage_dir/reports
@@ -30,6 +31,7 @@ set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup
+buffer_bare_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt} message]} {

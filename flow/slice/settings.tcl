@@ -60,6 +60,8 @@ set pin_layers_vertical {M3 M5}
 # The slivers are barred as in the kit's own flow, and the flops without a scan twin as in synthesis.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDFL* ICG*}
 set slvt_cells {*_ASAP7_75t_SL}
+# The cell that placement puts between each port and the logic, as its port buffering does
+set port_buffer_cell BUFx3_ASAP7_75t_L
 
 # Power grid
 set tap_cell TAPCELL_ASAP7_75t_R
