@@ -105,14 +105,20 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_sink_slew 60
-# Slice feeds: cell, the longest wire between stages (um), the trim's tolerance (ps) and the error
-# beyond which the clock tree stage adds a stage rather than a slower twin (ps)
+# Slice feeds: the cell that builds them, the cell of the stages that the ECO's window trims add,
+# the longest wire between stages (um), the trim's tolerance (ps) and the error beyond which the
+# clock tree stage adds a stage rather than a slower twin (ps)
 # Wire delay keeps its value at the fast corner while the cells' shrinks, so the long feeds of
 # slices 0, 1, 6 and 7, with stages of up to 80 um, came 20 ps late there (run top-45). Shorter
-# stages move their delay from wire to cells. The cell is SLVT, like the top's tree after the ECO,
-# so that a feed's delay scales between the corners as the tree's does: in LVT and RVT, feeds of
-# 15 stages reached slices 3 and 4 about 20 ps early at the fast corner (run top-75).
-set slice_feed_buffer BUFx12f_ASAP7_75t_SL
+# stages move their delay from wire to cells. The feeds are built in LVT against the LVT tree of
+# the clock tree stage, so that the ECO can speed them up by twins when it gives the top's tree
+# its SLVT twins: built in SLVT, they reached every slice 30 to 70 ps after the aim of the SLVT
+# tree, and the trims could remove only the stages that they had added (run top-77, stopped in
+# its ECO). The ECO's window trims then give a feed SLVT twins throughout and make up its delay
+# with SLVT stages, whose delay scales between the corners as the tree's does: feeds of mostly
+# RVT and LVT stages reached slices 3 and 4 about 20 ps early at the fast corner (run top-75).
+set slice_feed_buffer BUFx12f_ASAP7_75t_L
+set slice_feed_trim_buffer BUFx12f_ASAP7_75t_SL
 set slice_feed_spacing 60.0
 set slice_feed_tolerance 4.0
 set slice_feed_stage_step 8.0

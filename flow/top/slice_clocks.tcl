@@ -316,7 +316,7 @@ proc predicted_least_slack {slacks slow fast} {
 # Trim each slice's feed for the most slack on its own paths
 # The two corners scale a feed's cells and wires differently, so a change moves the pin by
 # different amounts at each. Every swap of one cell by one threshold-voltage step is tried, and,
-# where stages are allowed, one more stage of the feed's cell at the head or one stage fewer (only
+# where stages are allowed, one more SLVT stage at the head or one stage fewer (only
 # a head that a trim added); the arrivals are read at both corners, and the change that raises the
 # least slack of the slice's paths most is kept, until none does. A delay made of SLVT stages keeps
 # the SLVT tree's ratio between the corners, where slower twins widen it: feeds of slices 3 and 4
@@ -410,7 +410,7 @@ proc apply_feed_change {index name twin stage} {
     }
     switch $stage {
         add {
-            add_feed_stage $index
+            add_feed_stage $index $::slice_feed_trim_buffer
             lset undo 2 remove
         }
         remove {
@@ -442,7 +442,7 @@ proc undo_feed_change {index undo} {
 # cannot reach the SLVT feed of the same slow-corner delay one step at a time. Returns what was
 # done, or "" when the feed was left as it was.
 proc normalize_slice_feed {index slacks slow fast least} {
-    global slice_feed_buffer
+    global slice_feed_trim_buffer
     set db [ord::get_db]
     set original {}
     foreach inst [slice_feed_cells $index] { lappend original [$inst getName] [[$inst getMaster] getName] }
@@ -456,7 +456,7 @@ proc normalize_slice_feed {index slacks slow fast least} {
     set best_value -1e9
     set best_stages 0
     for {set stages 0} {$stages <= 12} {incr stages} {
-        if {$stages} { add_feed_stage $index $slice_feed_buffer }
+        if {$stages} { add_feed_stage $index $slice_feed_trim_buffer }
         set value [predicted_least_slack $slacks \
             [expr {[clock_arrival u_slice_$index/clk WC] - $slow}] \
             [expr {[clock_arrival u_slice_$index/clk BC] - $fast}]]
