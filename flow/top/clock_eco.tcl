@@ -1,9 +1,12 @@
 # Routed clock tree ECO of the top: the tree's threshold voltage and its delay against the slices' feeds
 
-# The top's tree in SLVT after routing, and the delay ahead of it that balances the outer feeds
+# The top's tree in SLVT after routing, and the delay ahead of it that balances the outer feeds:
+# its cell, the most stages, and how late the latest slice pin may reach against the aim at the
+# slow corner with every feed in SLVT (ps)
 set clock_tree_vt_swap 1
 set tree_delay_cell BUFx12f_ASAP7_75t_SL
-set tree_delay_stages 2
+set tree_delay_max_stages 8
+set tree_delay_late_target 10.0
 
 # Give every cell of the top's clock tree its SLVT twin: buffers, inverters and clock gates, but
 # not the slices' feeds, which the trims set
@@ -51,7 +54,7 @@ proc clock_tree_to_slvt {} {
 # cells either came later or narrowed the window (run top-58's routed design, in the timer). A
 # delay of SLVT stages ahead of the tree moves the reference later by about as much as the outer
 # feeds miss, and the trims then slow the inner feeds to match.
-proc delay_top_tree {cell_name stages} {
+proc delay_top_tree {cell_name stages {prefix tree_delay}} {
     set block [ord::get_db_block]
     set head [$block findInst slice_clock_feed_0_0]
     if {$head eq "NULL"} { error "tree delay: no slice feed head" }
@@ -70,7 +73,7 @@ proc delay_top_tree {cell_name stages} {
         for {set stage 0} {$stage < $stages} {incr stage} {
             insert_buffer -buffer_cell $cell_name -load_pins [get_pins $pin_name] \
                 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-                -buffer_name tree_delay_${count}_$stage -net_name tree_delay_${count}_$stage
+                -buffer_name ${prefix}_${count}_$stage -net_name ${prefix}_${count}_$stage
         }
         # The new nets are clock nets like the one they split
         set net [[[$block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]] getNet]
@@ -82,4 +85,52 @@ proc delay_top_tree {cell_name stages} {
         if {[string match tree_delay_* [$net getName]]} { $net setSigType CLOCK }
     }
     return $count
+}
+
+# Give every stage of the slices' feeds its SLVT twin, the fastest that each feed can be
+proc slice_feeds_to_slvt {} {
+    set db [ord::get_db]
+    set swapped 0
+    for {set index 0} {$index < 8} {incr index} {
+        foreach inst [slice_feed_cells $index] {
+            set name [[$inst getMaster] getName]
+            set twin [regsub {_(L|R)$} $name {_SL}]
+            if {$twin eq $name} continue
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $twin]
+            $inst setDoNotTouch $held
+            incr swapped
+        }
+    }
+    puts "Slice feeds: $swapped cells given their SLVT twins"
+}
+
+# How late the latest slice pin reaches against the aim at the slow corner, in ps
+proc latest_slice_pin_error {} {
+    set aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
+    set latest -1e9
+    for {set index 0} {$index < 8} {incr index} {
+        set latest [expr {max($latest, [clock_arrival u_slice_$index/clk WC] - $aim)}]
+    }
+    return $latest
+}
+
+# Delay the top's tree one stage at a time until, with every feed in SLVT, no slice pin reaches
+# more than target ps after the aim
+# Two fixed stages served the slice of the freeze (outer pins 18.8 ps late in run top-75). The
+# slice of run slice-36 has a longer insertion delay, and with two stages the outer feeds, SLVT
+# throughout, stayed 53 ps late (run top-77, stopped in its ECO), so that their windows could not
+# be balanced. The aim trims then slow the inner feeds to match.
+proc delay_top_tree_for_feeds {cell_name max_stages target} {
+    slice_feeds_to_slvt
+    set stages 0
+    while {1} {
+        set late [latest_slice_pin_error]
+        puts [format "Tree delay: %d stages, latest slice pin %+.1f ps after the aim at WC" $stages $late]
+        if {$late <= $target || $stages >= $max_stages} break
+        delay_top_tree $cell_name 1 tree_delay_$stages
+        incr stages
+    }
+    return $stages
 }

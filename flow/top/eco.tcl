@@ -25,7 +25,7 @@ source $flow_dir/slice_clocks.tcl
 source $flow_dir/clock_eco.tcl
 if {$clock_tree_vt_swap} {
     clock_tree_to_slvt
-    delay_top_tree $tree_delay_cell $tree_delay_stages
+    delay_top_tree_for_feeds $tree_delay_cell $tree_delay_max_stages $tree_delay_late_target
     unset -nocomplain ::slice_feed_estimate
     set feed_aim [expr {[top_register_arrival WC] - [slice_insertion WC]}]
     puts [format "Slice feeds: aim %.1f ps at WC with the SLVT tree" $feed_aim]
