@@ -108,3 +108,7 @@ slice-32,2026-12-26,msc_slice,signoff,28.1,0.0,6.1,,0,5185.9,35305,whole sign-of
 slice-33,2026-12-26,msc_slice,final,29.2,0.0,6.1,0,0,,,slice-31's flow with each macro clock buffer centred on the nearest VSS rail feed (rebuilt from the clock tree): sign-off ir alone passes with VDD 0.525% and VSS 0.519%; no other check run; not the slice of top-75
 top-75,2026-12-26,msc_top,final,-12.2,-139.1,-10.3,0,0,8195.5,64517,mended top RTL (STATUS[4] from the results under done; snapshot and results held through rst_n) on slice-31's views with the flow of commit 385c9fa: routed -77.4 ps on the outer slices' strip paths; ECO -18.9 ps and hold -6.5 ps; ports stage -12.2 ps (reset release to far_req_valid and near-memory outputs of slices 3 and 4) and hold -10.3 ps at BC (near-memory outputs of slices 3 and 4); 13.7% SLVT
 top-76,2026-12-26,msc_top,signoff,3.1,,5.0,,0,8195.5,64517,whole sign-off of top-75 with --record at commit d113be9: SIGNOFF FAIL with 24 checks passing (slack 63 of 63: setup +3.1 ps SS and hold +5.0 ps FF; routing; drc; lvs; clocks; ir VDD 2.07% VSS 2.24%; power 513.4 mW); crossings fails on u_apb_registers.ack_last without an entry (passes alone once listed); levels fails on the slice's FAIL; equiv; rtl and goals open on their rows; IR split 3.068% against 3%
+slice-34,2026-12-26,msc_slice,final,29.2,0.0,6.1,0,0,5179.4,35299,slice-31 rebuilt from the clock tree stage with each macro clock buffer centred on the nearest VSS rail feed (flow of commit 5ceb604; slice-31's placement kept); figures equal slice-33's; 4.4% SLVT
+slice-35,2026-12-26,msc_slice,signoff,,,,,,5179.4,35299,whole sign-off of slice-34 with --record at commit 5ceb604: ir passes (the VSS row reported as no longer failing); electrical fails on port_buffers (near_rd_data[16] wired straight to its flip-flop: the placement's setup repair removed the port buffers of 16 near_rd_data pins); stopped after 1678 s with gatesim passed and mutants running once the slice was laid out again
+slice-36,2026-12-26,msc_slice,final,29.9,0.0,6.8,0,0,5213.5,35540,whole slice flow from placement at commit e7ae2f9: each stage buffers again the ports that its setup repair left facing logic (16 at placement; none later; none in the final database); 3.6% SLVT; the hand-off slice of this pass
+slice-37,2026-12-26,msc_slice,signoff,30.5,,6.2,,0,5213.5,35540,whole sign-off of slice-36 with --record at commit 772b097: SIGNOFF PASS with 28 checks passing; ir VDD 0.525% and VSS 0.519%; power 60.0 mW
