@@ -120,7 +120,7 @@ proc latest_slice_pin_error {} {
 # more than target ps after the aim
 # Two fixed stages served the slice of the freeze (outer pins 18.8 ps late in run top-75). The
 # slice of run slice-36 has a longer insertion delay, and with two stages the outer feeds, SLVT
-# throughout, stayed 53 ps late (run top-77, stopped in its ECO), so that their windows could not
+# throughout, stayed 53 ps late (run top-78, stopped in its ECO), so that their windows could not
 # be balanced. The aim trims then slow the inner feeds to match.
 proc delay_top_tree_for_feeds {cell_name max_stages target} {
     slice_feeds_to_slvt

@@ -112,7 +112,7 @@ set clock_max_sink_slew 60
 # slices 0, 1, 6 and 7, with stages of up to 80 um, came 20 ps late there (run top-45). Shorter
 # stages move their delay from wire to cells. The feeds are built in LVT against the LVT tree of
 # the clock tree stage, so that the ECO can speed them up by twins when it gives the top's tree
-# its SLVT twins: built in SLVT, they reached every slice 30 to 70 ps after the aim of the SLVT
+# its SLVT twins: built in SLVT, they reached the slices 41 to 79 ps after the aim of the SLVT
 # tree, and the trims could remove only the stages that they had added (run top-77, stopped in
 # its ECO). The ECO's window trims then give a feed SLVT twins throughout and make up its delay
 # with SLVT stages, whose delay scales between the corners as the tree's does: feeds of mostly
