@@ -251,9 +251,13 @@ sign-off check or project script that fails if the fault comes back.
        port buffer (ECO and ports stages, runs top-66 to top-74) every
        near-memory pin's window was positive on the slice of the freeze.
        On the slice of the mended RTL (run top-75) the windows of slices 3
-       and 4 are below zero again, by about 10 ps.
-     - Sign-off ``slack`` check of the top (runs top-58, top-74 and
-       top-76), flat timing
+       and 4 fell below zero again, by about 10 ps, behind feeds of RVT and
+       LVT stages. With feeds of SLVT stages and a tree delay sized to them
+       (run top-79) the flow's timer finds every slice's paths met but
+       slice 0's, whose near-memory inputs miss setup by 3.9 ps at the slow
+       corner and hold by 8.9 ps at the fast one.
+     - Sign-off ``slack`` check of the top (runs top-58, top-74, top-76 and
+       top-80), flat timing
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles then, 7 since the request broadcast register) and fill

@@ -9,8 +9,8 @@ provide. The ports and registers are specified in the Interface document.
 
 Figures named after a run come from its record in ``runs/``. Figures of the
 hand-off views come from ``make views`` on the final databases of runs
-slice-31 and top-75, the hand-off layouts of both levels. The top was laid
-out on the views of slice-31. A figure marked as an estimate rests on the
+slice-36 and top-79, the hand-off layouts of both levels. The top was laid
+out on the views of slice-36. A figure marked as an estimate rests on the
 SRAMs' typical-only timing views or on the slice's abstract and timing views,
 through which the top is timed.
 
@@ -133,36 +133,34 @@ budget and is yours.
      - Run
    * - Slice, ``VDD``
      - 0.75%
-     - 0.748% (5.24 mV), an estimate
-     - slice-32, sign-off drop check
+     - 0.525% (3.67 mV), an estimate
+     - slice-37, sign-off drop check
    * - Slice, ``VSS``
      - 0.75%
-     - 0.824% (5.77 mV), an estimate
-     - slice-32, sign-off drop check
+     - 0.519% (3.63 mV), an estimate
+     - slice-37, sign-off drop check
    * - Top, ``VDD``
      - 2.25%
-     - 2.07% (14.5 mV), an estimate
-     - top-76, sign-off drop check
+     - not ended when recorded
+     - top-80, sign-off drop check
    * - Top, ``VSS``
      - 2.25%
-     - 2.24% (15.7 mV), an estimate
-     - top-76, sign-off drop check
+     - not ended when recorded
+     - top-80, sign-off drop check
    * - Both levels
      - 3%
-     - 3.068%, an estimate
-     - slice-32 and top-76, ``make check-ir-split``
+     - not run
+     - slice-37 and top-80, ``make check-ir-split``
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
 value rather than a figure of their views, and the top's analysis sees each
-slice through its abstract. The slice exceeds its ``VSS`` share, and its
-sign-off fails on that check alone. The worst point is the clock buffer of a
-line-buffer macro, which stands on a stretch of ``VSS`` rail fed from one
-side only.
+slice through its abstract. The slice's worst points are the line-buffer
+macros' own supply pins.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
-60.0 mW for a slice (run slice-32) and 513.4 mW for ``msc_top`` (run
-top-76), the latter counting each slice at the slice's figure. Both are
-estimates for the same reason. The block's power at the
+60.0 mW for a slice (run slice-37); the figure of ``msc_top`` (run top-80),
+which counts each slice at the slice's figure, was not yet written when this
+was recorded. Both are estimates for the same reason. The block's power at the
 chip's own workload is not known.
 
 Clocks
@@ -280,10 +278,11 @@ Timing status
 ~~~~~~~~~~~~~
 
 The block is not signed off. The top's sign-off timing, with the slices'
-views, meets every setup and hold item in every mode and corner (run
-top-76), although the layout flow's own timer left the top short on the
-near-memory pins of slices 3 and 4 (run top-75). Flat timing across both
-levels still misses. Every figure below is an estimate.
+views, misses setup at SS by 5.3 ps and hold at FF by 8.9 ps in the func
+and mbist modes, every failing endpoint a near-memory input of slice 0,
+whose clock feed reaches its pin early at the slow corner and late at the
+fast one (run top-80); shift meets both. Flat timing across both levels
+misses too. Every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -293,19 +292,23 @@ levels still misses. Every figure below is an estimate.
      - Hold
      - Run
    * - Top, timed with the slices' views
-     - +3.1 ps (SS), every mode
-     - +5.0 ps (FF), +7.9 ps (SS), +9.0 ps (TT)
-     - top-76, whole sign-off
+     - -5.3 ps (SS), func and mbist; +96.4 ps, shift
+     - -8.9 ps (FF), +11.1 ps (SS), +9.3 ps (TT), func and mbist
+     - top-80, whole sign-off
    * - Both levels flat
-     - -25.3 ps (SS)
-     - -19.1 ps (FF), met at SS
-     - top-75 with slice-31, ``make flat-timing``
+     - -21.2 ps (SS)
+     - -18.6 ps (FF), -1.6 ps (SS)
+     - top-79 with slice-36, ``make flat-timing``
 
 In the same flat run the port flip-flops of the two levels are clocked up to
-54.9 ps apart at the slow corner and 79.2 ps at the fast one with the derates
-off (37.1 and 68.7 ps between the nominal clocks of each corner's worst
-pair), against the 30 ps of the specification. The slice alone meets setup
-by 28.1 ps and hold by 6.1 ps (run slice-32, sign-off).
+65.0 ps apart at the slow corner and 51.7 ps at the fast one, against the
+30 ps of the specification. The worst flat hold path runs from
+``near_rd_data[15]`` into slice 0, whose clock feed reaches its pin latest
+at the fast corner; the worst flat setup path runs from the core reset
+synchronizer's release to the ``far_req_valid`` output (-21.2 ps), whose
+output budget counts from the mean clock arrival of both levels' registers
+there. The slice alone meets setup by 30.5 ps and hold by 6.2 ps
+(run slice-37, sign-off).
 
 Resets
 ------
@@ -459,7 +462,7 @@ The kit's scan flip-flops have only an inverted output, so a chain with an
 odd number of inversions returns its data inverted. The table gives the output
 of each chain.
 
-.. list-table:: Chains of the hand-off netlists (top-75 with slice-31)
+.. list-table:: Chains of the hand-off netlists (top-79 with slice-36)
    :header-rows: 1
 
    * - Chains
@@ -587,12 +590,11 @@ delay must fall from the slow to the fast corner, which a view written with
 another corner's delays would break. Each SDC file must hold its mode's
 period and test controls, and the GDS must be whole and hold the level's
 cell, with the top placing the slice. The report is ``check.rpt`` in each
-level's folder. On the views of runs slice-31 and top-75 the slice passed 47
+level's folder. On the views of runs slice-36 and top-79 the slice passed 47
 checks and the top 54, with none failing. ``make views-selftest`` shows the
 check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
-level is signed off. The slice is not, because of its ``VSS`` drop (run
-slice-32), and the top's whole sign-off (run top-76) ends in SIGNOFF FAIL
-on crossings, which passes alone with the missing entry added, and on the
-slice's verdict.
+level is signed off. The slice is (run slice-37, SIGNOFF PASS). The top's
+whole sign-off (run top-80) fails its slack check on slice 0's near-memory
+inputs (section Timing status).

@@ -815,9 +815,9 @@ filled or written back at once.
      - 54% utilization
    * - Block cells
      - about 238,000 (estimate). With the current RTL 30,219 a slice and
-       25,355 for the top from synthesis, and 346,957 in the hand-off
-       layouts (eight slices of 35,305 in run slice-31, the top's 64,517 in
-       run top-75)
+       25,355 for the top from synthesis, and 344,495 in the hand-off
+       layouts (eight slices of 35,540 in run slice-36, the top's 60,175 in
+       run top-79)
      - the outline of section Die size
    * - North edge pins, die
      - 1,416 in about 80 um
@@ -838,11 +838,11 @@ filled or written back at once.
      - at most 253 + 1,625 = 1,878
      - 2,000
 
-The block holds 346,957 cells in its hand-off layouts, against the plan's
-238,000. A slice grows from 30,219 cells after synthesis to 35,305 after
+The block holds 344,495 cells in its hand-off layouts, against the plan's
+238,000. A slice grows from 30,219 cells after synthesis to 35,540 after
 layout, with the clock tree, timing repair and hold padding. The top's own
 logic comes out of synthesis at 25,355 cells, against the plan's 14,000, and
-grows to 64,517 after layout, most of it in the repeaters of the strip's long
+grows to 60,175 after layout, most of it in the repeaters of the strip's long
 buses, the port buffers, the clock tree and the feeds, and the hold padding.
 The split of the top's cells by unit has not been counted.
 

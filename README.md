@@ -8,56 +8,51 @@ subchannel, and 48 SRAMs. This repository holds its RTL, testbench,
 constraints, layout scripts and sign-off configuration, as handed to chip
 integration.
 
-![Floorplan of the top, run top-75](doc/images/msc_top_floorplan.png)
+![Floorplan of the top, run top-79](doc/images/msc_top_floorplan.png)
 
-The picture is drawn from the final DEF of run top-75, the top's hand-off
+The picture is drawn from the final DEF of run top-79, the top's hand-off
 layout: the eight slices in one row along the south edge, the strip with the
 host and far-memory ports over them, the near band with the near-memory port
 buffers under them, and the clock from its pin up the channel between slices
 3 and 4 to the root and along the feeds to each slice. The routed layout is
-in `doc/images/msc_top.png` (run top-75) and the slice's in
-`doc/images/msc_slice.png` (run slice-31).
+in `doc/images/msc_top.png` (run top-79) and the slice's in
+`doc/images/msc_slice.png` (run slice-36).
 
 ## Targets and results
 
 Both levels were laid out again from the RTL of commit 4903234, which mends
 refused writes, the order among in-flight entries, the slice's MBIST fail
 bits through reset and two of the top's status crossings. The slice's
-hand-off layout is run slice-31 and the top's is run top-75, on slice-31's
-views, both built with the flow of commit 385c9fa. Their whole sign-offs
-were run one after the other with `--record`: the slice's (run slice-32, at
-commit a038494) ends in SIGNOFF FAIL with 27 checks passing and static IR
-drop failing, and the top's (run top-76, at commit d113be9) ends in SIGNOFF FAIL with 24
-checks passing: crossings failed on one flip-flop without an entry (it
-passes alone once listed), levels fails because the slice's report says
-FAIL, and equiv, rtl and goals are open on their listed rows.
-The flow on main has moved on since: the slice's clock tree step now centres
-each macro clock buffer on a rail feed (commit ef0c8b4), which passed the IR
-check alone in run slice-33, so the next build of both levels differs from
-the hand-off layouts. Each figure names its run; `runs/runs.csv` lists every
-run and `runs/` holds their records. The figures are those of the commit
-that records run top-76.
+hand-off layout is run slice-36 (flow of commit e7ae2f9) and the top's is
+run top-79 (flow of commit d7dac1a), on slice-36's views. Their whole
+sign-offs were run one after the other with `--record`: the slice's (run
+slice-37, at commit 772b097) ends in SIGNOFF PASS with 28 checks passing,
+and the top's (run top-80, at commit 9a88d9b) fails its slack check on
+slice 0's near-memory inputs; it had not ended when this was recorded, and
+its checks still running are named below.
+Each figure names its run; `runs/runs.csv` lists every run and `runs/`
+holds their records (`runs/slice-36.rst`, `runs/top-79.rst` for this
+pass). The figures are those of the commit that records run top-80.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +28.1 ps, hold +6.1 ps | slice-32, whole sign-off | met |
-| Core clock, top | 833 ps | setup +3.1 ps (SS), hold +5.0 ps (FF), +7.9 ps (SS), +9.0 ps (TT), every mode | top-76, whole sign-off | met |
-| Core clock, top, placed | within 5% at placement | +30.7 ps | top-75 | met |
-| Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup -25.3 ps (SS), hold -19.1 ps (FF); offset 54.9 ps (SS) and 79.2 ps (FF) | top-75 with slice-31, flat-timing script | open |
+| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +30.5 ps, hold +6.2 ps | slice-37, whole sign-off | met |
+| Core clock, top | 833 ps | func and mbist: setup -5.3 ps (SS), hold -8.9 ps (FF), +11.1 ps (SS), +9.3 ps (TT), every miss on a near-memory input of slice 0; shift met | top-80, whole sign-off | open |
+| Core clock, top, placed | within 5% at placement | +7.3 ps | top-79 | met |
+| Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup -21.2 ps (SS), hold -18.6 ps (FF); offset 65.0 ps (SS) and 51.7 ps (FF) | top-79 with slice-36, flat-timing script | open |
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
 | Read-hit bandwidth | at least 76.8 GB/s | 76.70 (seed 1) | bench `test=workload` | open |
-| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-75 with slice-31, `make mbist-sim` | met |
-| Static IR drop, slice share | 0.75% | VDD 0.748%, VSS 0.824% | slice-32, sign-off | open |
-| Static IR drop, slice share, flow on main | 0.75% | VDD 0.525%, VSS 0.519% | slice-33, sign-off IR check alone | met (not the hand-off slice) |
-| Static IR drop, top share | 2.25% | VDD 2.07%, VSS 2.24% | top-76, sign-off | met |
-| Static IR drop, both levels | 3% | 3.068% | slice-32 and top-76, IR split check | open (the slice's miss) |
-| SLVT share | at most 28% of cells | slice 3.8%, top 13.7% | slice-31, top-75, final DEF | met |
-| Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-75 netlist | met |
-| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-32, top-76, sign-off | met |
-| Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-31 | met (within the floorplan check's 3 points) |
-| Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-75 | met |
-| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-32, top-76, sign-off | met |
+| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-79 with slice-36, `make mbist-sim` | met |
+| Static IR drop, slice share | 0.75% | VDD 0.525%, VSS 0.519% | slice-37, sign-off | met |
+| Static IR drop, top share | 2.25% | not ended when recorded | top-80, sign-off | open |
+| Static IR drop, both levels | 3% | not run (needs run top-80's drop) | slice-37 and top-80, IR split check | open |
+| SLVT share | at most 28% of cells | slice 3.6%, top 14.1% | slice-36, top-79, final DEF | met |
+| Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-79 netlist | met |
+| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-37, top-80, sign-off | met |
+| Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-36 | met (within the floorplan check's 3 points) |
+| Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-79 | met |
+| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing check clean (slice); the top's not ended when recorded | slice-37, top-80, sign-off | met (slice), open (top) |
 
 ## What is closed and what is open
 
@@ -72,41 +67,44 @@ Closed:
   `mbist_fail` (part `mbist_reset`), and the unit tests of `make
   unit-tests`. The testbench passes all twelve runs, in CI and in the
   sign-off command.
-- The slice's sign-off (run slice-32) in every check but static IR drop:
-  slack, DRC, LVS, equivalence, gate-level runs, crossings and mutants
+- The slice's whole sign-off (run slice-37): SIGNOFF PASS, 28 checks,
+  slack (setup +30.5 ps, hold +6.2 ps), static drop (VDD 0.525%, VSS
+  0.519%), DRC, LVS, equivalence, gate-level runs, crossings and mutants
   among them.
-- Of the top's sign-off checks in run top-76, 24 pass: slack (setup
-  +3.1 ps, hold +5.0 ps, every mode and corner), clocks, routing, DRC,
-  LVS, IR drop, grid, electrical, placement, gate-level runs, coverage and
-  mutants among them. Crossings passes alone with the new flip-flop listed
-  (`runs/excerpts/top-76-crossings.txt`).
+- Of the top's sign-off checks in run top-80 that had ended when this was
+  recorded, all pass but slack and the listed equiv, rtl and goals items:
+  crossings (with the `ack_last` entry), levels (on the slice's PASS), DRC,
+  LVS, placement, grid, macros, electrical, parasitics, corners, power,
+  gate-level runs, coverage and mutants among them. Clocks, IR drop and
+  routing were still running.
 - The hand-off views of both levels (`make views`, checked); the MBIST,
   scan shift and four-state simulations of the final netlists; the
-  floorplan, channel, bump and SLVT checks, the last now on the final DEF
-  of each level. Each project check is seen to fail on a bad input.
+  floorplan, channel, bump and SLVT checks, the last on the final DEF of
+  each level. Each project check is seen to fail on a bad input.
 
 Open (each stands in `signoff/pending` with its figure and reason, or is
 listed here):
 
-- The slice's static IR drop in run slice-32: VSS 0.824% against 0.75%, at
-  the line buffer's macro clock buffer on a rail that a macro keep-out cuts
-  short (`runs/slice-31.rst`). The flow on main fixes it (slice-33, IR check
-  alone), and the next layout pass of both levels takes it in.
-- The static drop of both levels together: 3.068% against 3%
-  (`make check-ir-split` on slice-32 and top-76), over by the slice's miss
-  above. The top's sign-off check `levels` fails for the same reason.
-- The margin of the near-memory pins of slices 3 and 4: the sign-off
-  command finds them met (setup +3.1 ps, hold +5.0 ps), but the flow's own
-  timer reads their windows about 10 ps below zero in run top-75. Their
-  clock feeds, stacks of RVT and LVT buffers that the trim cannot shorten,
-  reach the slice pins about 20 ps early at the fast corner
-  (`runs/top-75.rst`); a timer trial with SLVT feeds restored the windows
-  to +16 ps, and the flow has not yet been changed.
+- The top's sign-off slack in run top-80: setup -5.3 ps at SS (21
+  endpoints) and hold -8.9 ps at FF (80 endpoints) in the func and mbist
+  modes, every one a near-memory input of slice 0. Slice 0's clock feed,
+  eight SLVT stages over 409 um, reaches its pin 5.9 ps after the aim at
+  the slow corner and 15.8 ps after it at the fast one (its delay scales
+  less between the corners than the tree's; the arrivals were read, the
+  split between wire and cell delay was not), and the window trims have no
+  stage there to remove
+  (`runs/top-79.rst`); the flow's timer read the same pins -3.9 and
+  -8.9 ps short. Shorter stages on the outer feeds are the next change to
+  try. The feeds of SLVT stages with a tree delay sized to them put the
+  windows of slices 3 and 4, short in run top-75, above zero.
 - Equivalence and RTL checks of the top: head stitching rewires the slices'
   `scan_in` pins. Stitching at the chains' tails (run top-65,
   `runs/patches/scan-tails.patch`, which applies at commit ef0c8b4) passes
   both, but that layout's timing was not closed.
-- Flat timing and the clock offset across the boundary.
+- Flat timing and the clock offset across the boundary: setup -21.2 ps at
+  SS on the core reset release to `far_req_valid`, hold -18.6 ps at FF on
+  slice 0's near-memory inputs, offsets of 65.0 and 51.7 ps against 30 ps
+  (top-79 with slice-36).
 - Read-hit bandwidth, 0.1 GB/s short: the response network serves a busy
   slice at most once in eight cycles (`runs/bench-bandwidth.rst`).
 - The split of the top's 25,355 synthesized cells by unit against the plan's
@@ -118,7 +116,9 @@ listed here):
   raised from 1,600 to 1,625 for the mends; rows that a macro keep-out cuts
   short are not checked by the flow; the bench run `mbist_reset` sees the
   slices' fail bits only where its probes are compiled (`make bench`, not
-  the sign-off's bench).
+  the sign-off's bench); in run top-76 the sign-off found met near-memory
+  pins that the flow's timer read up to 12 ps short, a difference that was
+  not traced (in run top-80 the two agree within 1.4 ps).
 
 The near-band patch of runs top-59 to top-64 (`runs/patches/near-band.patch`)
 applies at commit e4becd5. The longer account of earlier runs is in
