@@ -141,15 +141,15 @@ budget and is yours.
      - slice-37, sign-off drop check
    * - Top, ``VDD``
      - 2.25%
-     - not ended when recorded
+     - 2.069% (14.5 mV), an estimate
      - top-80, sign-off drop check
    * - Top, ``VSS``
      - 2.25%
-     - not ended when recorded
+     - 2.244% (15.7 mV), an estimate
      - top-80, sign-off drop check
    * - Both levels
      - 3%
-     - not run
+     - 2.769%, an estimate
      - slice-37 and top-80, ``make check-ir-split``
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
@@ -158,9 +158,9 @@ slice through its abstract. The slice's worst points are the line-buffer
 macros' own supply pins.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
-60.0 mW for a slice (run slice-37); the figure of ``msc_top`` (run top-80),
-which counts each slice at the slice's figure, was not yet written when this
-was recorded. Both are estimates for the same reason. The block's power at the
+60.0 mW for a slice (run slice-37) and 514.5 mW for ``msc_top`` (run
+top-80), the latter counting each slice at the slice's figure. Both are
+estimates for the same reason. The block's power at the
 chip's own workload is not known.
 
 Clocks
@@ -596,5 +596,6 @@ check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
 level is signed off. The slice is (run slice-37, SIGNOFF PASS). The top's
-whole sign-off (run top-80) fails its slack check on slice 0's near-memory
-inputs (section Timing status).
+whole sign-off (run top-80) ends in SIGNOFF FAIL on its slack check alone,
+on slice 0's near-memory inputs (section Timing status), with equiv, rtl and
+goals open on their listed items.

@@ -115,4 +115,4 @@ slice-37,2026-12-26,msc_slice,signoff,30.5,,6.2,,0,5213.5,35540,whole sign-off o
 top-77,2026-12-26,msc_top,eco,,,,,,,,slice feeds built in SLVT at the clock tree stage and window trims allowed to add or remove SLVT stages (flow of commit 0897b86 on slice-36's views): with the top's tree in SLVT and two stages of delay ahead of it the feeds reached the slices 41 to 79 ps after the aim and could not speed up; least slack of slice 0's paths -62.1 ps after the tree step's window trim; stopped in the ECO
 top-78,2026-12-26,msc_top,eco,,,,,,,,feeds built in LVT again and window trims that give a feed SLVT twins throughout and SLVT stages (flow of commit 4061b5c): placement +7.3 ps; clock tree -22.2 ps and hold +9.7 ps; route -118.7 ps and hold -42.8 ps with no router violation; with the fixed two stages of tree delay the outer feeds stayed 53 ps after the aim; least slack of slice 0 -94.2 ps after the tree step's window trim; stopped in the ECO (the message of commit d7dac1a calls it top-77)
 top-79,2026-12-26,msc_top,final,-3.9,-22.3,-8.9,0,0,8317.0,60175,top-78's floorplan to route with the ECO of commit d7dac1a: the ECO delays the top's tree by six SLVT stages until the latest SLVT feed is 1.1 ps before the aim; ports stage -3.9 ps (setup) and -8.9 ps (hold at BC); both on slice 0's near-memory inputs; every other slice's least slack +1.9 to +5.6 ps; 14.1% SLVT; the hand-off top of this pass
-top-80,2026-12-26,msc_top,signoff,-5.3,,-8.9,,0,8317.0,60175,whole sign-off of top-79 with --record at commit 9a88d9b: slack fails setup -5.3 ps SS (21 endpoints) and hold -8.9 ps FF (80 endpoints) in func and mbist; every one a near-memory input of slice 0; crossings; levels; drc; lvs; power and 18 other checks pass; equiv; rtl and goals open on their rows; not ended when recorded (clocks; ir and routing running)
+top-80,2026-12-26,msc_top,signoff,-5.3,,-8.9,,0,8317.0,60175,whole sign-off of top-79 with --record at commit 9a88d9b: SIGNOFF FAIL with 25 checks passing; slack fails setup -5.3 ps SS (21 endpoints) and hold -8.9 ps FF (80 endpoints) in func and mbist; every one a near-memory input of slice 0; crossings; levels; routing; drc; lvs; clocks; ir VDD 2.069% VSS 2.244%; power 514.5 mW pass; equiv; rtl and goals open on their rows; IR split 2.769% against 3%

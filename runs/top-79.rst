@@ -99,8 +99,8 @@ Sign-off (run top-80)
 ---------------------
 
 The whole sign-off of top-79 with ``--record`` ran at commit 9a88d9b, after
-the slice's (run slice-37). It had not ended when this record was written;
-its lines up to then are in ``runs/excerpts/top-80-signoff.txt``. Crossings passes now, with the
+the slice's (run slice-37), and ended in SIGNOFF FAIL with 25 checks passing
+(``runs/excerpts/top-80-signoff.txt``). Crossings passes now, with the
 entry for ``u_apb_registers.ack_last``, and levels passes on the slice's
 SIGNOFF PASS. Equiv, rtl and goals are open on their listed rows (the 32
 slice ``scan_in`` pins that head stitching rewires, and the hit bandwidth).
@@ -144,6 +144,11 @@ corners and its distance-spaced stages cannot be removed. Shorter stages on
 the outer feeds, which move delay from wire to cells, are the next change
 to try; they were not tried in this pass.
 
-Clocks, IR drop and routing were still running when this was recorded, and
-the IR split check of both levels, which reads the top's drop report, was
-not run.
+Routing, DRC, LVS, clocks and electrical pass. The static drop is VDD
+2.069% (14.5 mV) and VSS 2.244% (15.7 mV) against the top's 2.25%, and
+``make check-ir-split`` on runs slice-37 and top-80 reads 2.769% against 3%.
+Power is 514.5 mW.
+
+::
+
+   SIGNOFF FAIL msc_top (not signed off): 25 passed; failed: slack; open: equiv, rtl, goals; not applicable: frozen, antenna, rebuilt, faults, record

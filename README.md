@@ -27,9 +27,10 @@ hand-off layout is run slice-36 (flow of commit e7ae2f9) and the top's is
 run top-79 (flow of commit d7dac1a), on slice-36's views. Their whole
 sign-offs were run one after the other with `--record`: the slice's (run
 slice-37, at commit 772b097) ends in SIGNOFF PASS with 28 checks passing,
-and the top's (run top-80, at commit 9a88d9b) fails its slack check on
-slice 0's near-memory inputs; it had not ended when this was recorded, and
-its checks still running are named below.
+and the top's (run top-80, at commit 9a88d9b) ends in SIGNOFF FAIL with 25
+checks passing: slack fails on slice 0's near-memory inputs, and equiv, rtl
+and goals are open on their listed rows. The top flow on main differs from
+that of commit d7dac1a only in comments (commit 19b7a4d).
 Each figure names its run; `runs/runs.csv` lists every run and `runs/`
 holds their records (`runs/slice-36.rst`, `runs/top-79.rst` for this
 pass). The figures are those of the commit that records run top-80.
@@ -45,14 +46,14 @@ pass). The figures are those of the commit that records run top-80.
 | Read-hit bandwidth | at least 76.8 GB/s | 76.70 (seed 1) | bench `test=workload` | open |
 | MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-79 with slice-36, `make mbist-sim` | met |
 | Static IR drop, slice share | 0.75% | VDD 0.525%, VSS 0.519% | slice-37, sign-off | met |
-| Static IR drop, top share | 2.25% | not ended when recorded | top-80, sign-off | open |
-| Static IR drop, both levels | 3% | not run (needs run top-80's drop) | slice-37 and top-80, IR split check | open |
+| Static IR drop, top share | 2.25% | VDD 2.069%, VSS 2.244% | top-80, sign-off | met |
+| Static IR drop, both levels | 3% | 2.769% | slice-37 and top-80, IR split check | met |
 | SLVT share | at most 28% of cells | slice 3.6%, top 14.1% | slice-36, top-79, final DEF | met |
 | Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-79 netlist | met |
 | Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-37, top-80, sign-off | met |
 | Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-36 | met (within the floorplan check's 3 points) |
 | Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-79 | met |
-| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing check clean (slice); the top's not ended when recorded | slice-37, top-80, sign-off | met (slice), open (top) |
+| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-37, top-80, sign-off | met |
 
 ## What is closed and what is open
 
@@ -71,12 +72,12 @@ Closed:
   slack (setup +30.5 ps, hold +6.2 ps), static drop (VDD 0.525%, VSS
   0.519%), DRC, LVS, equivalence, gate-level runs, crossings and mutants
   among them.
-- Of the top's sign-off checks in run top-80 that had ended when this was
-  recorded, all pass but slack and the listed equiv, rtl and goals items:
-  crossings (with the `ack_last` entry), levels (on the slice's PASS), DRC,
-  LVS, placement, grid, macros, electrical, parasitics, corners, power,
-  gate-level runs, coverage and mutants among them. Clocks, IR drop and
-  routing were still running.
+- Of the top's sign-off checks in run top-80, 25 pass: crossings (with the
+  `ack_last` entry), levels (on the slice's PASS), IR drop (VDD 2.069%, VSS
+  2.244%), clocks, routing, DRC, LVS, placement, grid, macros, electrical,
+  corners, power (514.5 mW), gate-level runs, coverage and mutants among
+  them. The static drop of both levels together is 2.769% against 3%
+  (`make check-ir-split`).
 - The hand-off views of both levels (`make views`, checked); the MBIST,
   scan shift and four-state simulations of the final netlists; the
   floorplan, channel, bump and SLVT checks, the last on the final DEF of
