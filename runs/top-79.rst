@@ -144,6 +144,18 @@ corners and its distance-spaced stages cannot be removed. Shorter stages on
 the outer feeds, which move delay from wire to cells, are the next change
 to try; they were not tried in this pass.
 
+A timer probe on top-79's final database (the flow's timer, both corners
+loaded) read the window of each of slice 0's 134 near-memory inputs, its
+setup slack at the slow corner plus its hold slack at the fast one: 26 are
+below zero, the least -6.3 ps (``near_rd_data[52]``, setup -3.9 ps and hold
+-2.3 ps), and 81 pins are short on one side or both. No port buffer can
+mend a pin whose window is below zero. An input's window widens by as much
+as its capture clock moves later at the slow corner than at the fast one,
+so slice 0 needs feed delay that grows more between the corners, as slower
+twins or shorter wires between stages give, with its outputs, whose windows
+narrow by the same amount, checked against it; the port buffers can then
+balance each pin.
+
 Routing, DRC, LVS, clocks and electrical pass. The static drop is VDD
 2.069% (14.5 mV) and VSS 2.244% (15.7 mV) against the top's 2.25%, and
 ``make check-ir-split`` on runs slice-37 and top-80 reads 2.769% against 3%.
