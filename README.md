@@ -95,8 +95,11 @@ listed here):
   split between wire and cell delay was not), and the window trims have no
   stage there to remove
   (`runs/top-79.rst`); the flow's timer read the same pins -3.9 and
-  -8.9 ps short. Shorter stages on the outer feeds are the next change to
-  try. The feeds of SLVT stages with a tree delay sized to them put the
+  -8.9 ps short. In a timer probe 26 of slice 0's 134 near-memory inputs
+  have windows (setup at SS plus hold at FF) below zero, the least -6.3 ps,
+  which no port buffer can mend: slice 0's feed needs delay that grows more
+  between the corners (slower twins or shorter stages), with its outputs
+  checked against it. Not tried in this pass. The feeds of SLVT stages with a tree delay sized to them put the
   windows of slices 3 and 4, short in run top-75, above zero.
 - Equivalence and RTL checks of the top: head stitching rewires the slices'
   `scan_in` pins. Stitching at the chains' tails (run top-65,
