@@ -156,6 +156,16 @@ twins or shorter wires between stages give, with its outputs, whose windows
 narrow by the same amount, checked against it; the port buffers can then
 balance each pin.
 
+A second timer trial on the same database gave every stage of slice 0's
+feed a slower twin, without routing or legalization. In LVT the pin moved
+46.7 ps later at the slow corner and 15.9 ps at the fast one; the least
+window of slice 0's near-memory inputs rose from -6.3 to +20.5 ps and that
+of its outputs fell from +67.4 to +31.9 ps (in RVT: +62.7 and -27.2 ps).
+The window trim keeps the least slack of a slice's paths, not the least
+window, so it takes no such move while setup and hold both bind; a trim of
+slice 0's feed toward LVT that the port buffers then balance pin by pin is
+the change these figures point to. It was not made in this pass.
+
 Routing, DRC, LVS, clocks and electrical pass. The static drop is VDD
 2.069% (14.5 mV) and VSS 2.244% (15.7 mV) against the top's 2.25%, and
 ``make check-ir-split`` on runs slice-37 and top-80 reads 2.769% against 3%.
