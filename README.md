@@ -99,7 +99,10 @@ listed here):
   have windows (setup at SS plus hold at FF) below zero, the least -6.3 ps,
   which no port buffer can mend: slice 0's feed needs delay that grows more
   between the corners (slower twins or shorter stages), with its outputs
-  checked against it. Not tried in this pass. The feeds of SLVT stages with a tree delay sized to them put the
+  checked against it. In a timer trial the feed in LVT raised the least
+  input window to +20.5 ps and left the outputs' at +31.9 ps; the window
+  trim, which keeps the least slack rather than the least window, takes no
+  such move. Not laid out in this pass. The feeds of SLVT stages with a tree delay sized to them put the
   windows of slices 3 and 4, short in run top-75, above zero.
 - Equivalence and RTL checks of the top: head stitching rewires the slices'
   `scan_in` pins. Stitching at the chains' tails (run top-65,
