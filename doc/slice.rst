@@ -250,9 +250,12 @@ register. The read port serves four-beat bursts (a near write, a far
 writeback packet) and single beats for the response register.
 
 The response port takes the next response from the slots while the top
-still holds the response register. It then reads beat 0 of that line in
-every cycle and keeps the beat only if the acknowledge is in the port
-register when the beat returns. A response taken by the top in cycle T is
+still holds the response register. It takes the oldest slot with a
+response ready, by the age matrix, and the write engine likewise takes the
+oldest write whose data are in its line, so that a stream of younger
+requests through the other slots cannot hold a slot back. It then reads
+beat 0 of that line in every cycle and keeps the beat only if the
+acknowledge is in the port register when the beat returns. A response taken by the top in cycle T is
 therefore followed by the next one in cycle T+6, which lets the top take
 each slice once every 8 cycles in turn. A status-only response waits
 behind the register and is loaded in the cycle of the acknowledge.

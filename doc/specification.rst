@@ -868,7 +868,8 @@ prints ``FIGURE hit_gbps``, ``FIGURE hit_cmd_cycles``,
        activity for power. Takes snapshots while counting.
    * - ``test=latency``
      - One uncontended read hit and one fill. Measures ``hit_cmd_cycles``
-       and ``fill_rsp_cycles``.
+       and ``fill_rsp_cycles``. Then read hits to one page of one slice in
+       every cycle, each of which must be answered within 400 cycles.
    * - ``test=misses``
      - Page misses with dirty writebacks overlapping fills, far responses
        reordered and acknowledgements delayed, and a burst of host writes

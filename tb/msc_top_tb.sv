@@ -3034,6 +3034,66 @@ module msc_top_tb;
     drain();
   endtask
 
+  // Read hits to one cached page, offered at every clk edge to one slice for HIT_STREAM_CYCLES
+  // cycles with host_rsp_ready high. Hits return from near memory faster than the response
+  // path takes them, so responses wait in the request slots, and each read must still be
+  // answered within HIT_WAIT_LIMIT cycles of its acceptance.
+  localparam int HIT_STREAM_CYCLES = 8000;
+  localparam int HIT_WAIT_LIMIT = 400;
+
+  task automatic test_hit_stream();
+    int slice;
+    int saved_min;
+    int saved_max;
+    int reads;
+    int late;
+    longint start;
+    longint longest;
+    bit [20:0] index;
+
+    slice = 2;
+    index = 21'd700;
+    saved_min = near_read_latency_min;
+    saved_max = near_read_latency_max;
+    near_read_latency_min = 10;
+    near_read_latency_max = 10;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    power_up();
+
+    // cache every sector of the page
+    preload_page(slice, index, 4'd3, '1, '0);
+
+    // keep a read waiting at the pins in every cycle, and watch the age of each accepted one
+    reads = 0;
+    late = 0;
+    longest = 0;
+    start = now;
+    while (now - start < HIT_STREAM_CYCLES) begin
+      while (pending_requests.size() < 2) begin
+        read_line(address_of(slice, index, 4'd3, 6'($urandom_range(63))));
+        reads++;
+      end
+      foreach (records[tag]) begin
+        if (now - records[tag].accepted > longest) begin
+          longest = now - records[tag].accepted;
+        end
+        if (now - records[tag].accepted == HIT_WAIT_LIMIT + 1) begin
+          fail($sformatf("hit_stream: %s, tag %0d, unanswered %0d cycles after its acceptance, limit %0d",
+                         describe_line(1'b0, records[tag].request.address), tag,
+                         now - records[tag].accepted, HIT_WAIT_LIMIT));
+          late++;
+        end
+      end
+      @(negedge clk);
+    end
+    $display("hit_stream: %0d reads offered in %0d cycles, the longest wait %0d cycles, %0d over the limit",
+             reads, HIT_STREAM_CYCLES, longest, late);
+    drain();
+    near_read_latency_min = saved_min;
+    near_read_latency_max = saved_max;
+  endtask
+
   // Failing MBIST run, then a core reset, which must clear every slice's fail bits
   task automatic test_mbist_reset();
     string stuck;
@@ -3207,6 +3267,12 @@ module msc_top_tb;
   end
 
   initial begin
+    wait (run_index == 17);
+    test_hit_stream();
+    run_finished = 1'b1;
+  end
+
+  initial begin
     string test;
     int seed;
     int parts[$];
@@ -3243,7 +3309,7 @@ module msc_top_tb;
     // bench takes at most twelve runs. Each part touches slices or pages of its own.
     case (test)
       "workload": parts = {1};
-      "latency": parts = {2};
+      "latency": parts = {2, 17};
       "misses": parts = {3, 15};
       "collisions": parts = {4};
       "far_error": parts = {5};
@@ -3258,6 +3324,7 @@ module msc_top_tb;
       "refused_full": parts = {14};
       "miss_stream": parts = {15};
       "mbist_reset": parts = {16};
+      "hit_stream": parts = {17};
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -172,6 +172,10 @@ module msc_request_queue
   logic         refused_release;
   logic [SLOTS-1:0] ready_slots;
   logic [SLOTS-1:0] oldest_ready;
+  logic [SLOTS-1:0] write_slots;
+  logic [SLOTS-1:0] oldest_write;
+  logic [SLOTS-1:0] respond_slots;
+  logic [SLOTS-1:0] oldest_respond;
   logic         replay_found;
   logic [SLOT_BITS-1:0] replay_pick;
   logic [SLOTS-1:0] free_slots;
@@ -335,24 +339,43 @@ module msc_request_queue
     end
   end
 
+  // Find the oldest write with its data in the line and the oldest response. A fixed order
+  // here lets a stream of hits through the low slots hold a higher slot back without bound.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      write_slots[i] = (state[i] == SLOT_WRITE) && data_in_line[i];
+      respond_slots[i] = (state[i] == SLOT_RESPOND);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest_write[i] = write_slots[i];
+      oldest_respond[i] = respond_slots[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (write_slots[j] && older[j][i]) begin
+          oldest_write[i] = 1'b0;
+        end
+        if (respond_slots[j] && older[j][i]) begin
+          oldest_respond[i] = 1'b0;
+        end
+      end
+    end
+  end
+
   // pick the replay, write and response candidates
   always_comb begin
     replay_found = |ready_slots;
     replay_pick = '0;
-    write_valid = 1'b0;
+    write_valid = |write_slots;
     write_slot = '0;
-    respond_valid = 1'b0;
+    respond_valid = |respond_slots;
     respond_slot = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (oldest_ready[i]) begin
         replay_pick = SLOT_BITS'(i);
       end
-      if (state[i] == SLOT_WRITE && data_in_line[i]) begin
-        write_valid = 1'b1;
+      if (oldest_write[i]) begin
         write_slot = SLOT_BITS'(i);
       end
-      if (state[i] == SLOT_RESPOND) begin
-        respond_valid = 1'b1;
+      if (oldest_respond[i]) begin
         respond_slot = SLOT_BITS'(i);
       end
     end
