@@ -869,7 +869,9 @@ prints ``FIGURE hit_gbps``, ``FIGURE hit_cmd_cycles``,
    * - ``test=latency``
      - One uncontended read hit and one fill. Measures ``hit_cmd_cycles``
        and ``fill_rsp_cycles``. Then read hits to one page of one slice in
-       every cycle, each of which must be answered within 400 cycles.
+       every cycle, each answered within 400 cycles, and full-line writes
+       to one page in every cycle while near credits return late, each
+       answered within 1,500 cycles.
    * - ``test=misses``
      - Page misses with dirty writebacks overlapping fills, far responses
        reordered and acknowledgements delayed, and a burst of host writes

@@ -116,3 +116,5 @@ top-77,2026-12-26,msc_top,eco,,,,,,,,slice feeds built in SLVT at the clock tree
 top-78,2026-12-26,msc_top,eco,,,,,,,,feeds built in LVT again and window trims that give a feed SLVT twins throughout and SLVT stages (flow of commit 4061b5c): placement +7.3 ps; clock tree -22.2 ps and hold +9.7 ps; route -118.7 ps and hold -42.8 ps with no router violation; with the fixed two stages of tree delay the outer feeds stayed 53 ps after the aim; least slack of slice 0 -94.2 ps after the tree step's window trim; stopped in the ECO (the message of commit d7dac1a calls it top-77)
 top-79,2026-12-26,msc_top,final,-3.9,-22.3,-8.9,0,0,8317.0,60175,top-78's floorplan to route with the ECO of commit d7dac1a: the ECO delays the top's tree by six SLVT stages until the latest SLVT feed is 1.1 ps before the aim; ports stage -3.9 ps (setup) and -8.9 ps (hold at BC); both on slice 0's near-memory inputs; every other slice's least slack +1.9 to +5.6 ps; 14.1% SLVT; the hand-off top of this pass
 top-80,2026-12-26,msc_top,signoff,-5.3,,-8.9,,0,8317.0,60175,whole sign-off of top-79 with --record at commit 9a88d9b: SIGNOFF FAIL with 25 checks passing; slack fails setup -5.3 ps SS (21 endpoints) and hold -8.9 ps FF (80 endpoints) in func and mbist; every one a near-memory input of slice 0; crossings; levels; routing; drc; lvs; clocks; ir VDD 2.069% VSS 2.244%; power 514.5 mW pass; equiv; rtl and goals open on their rows; IR split 2.769% against 3%
+slice-38,2026-12-26,msc_slice,final,16.2,0.0,7.7,0,0,5213.8,35707,whole slice flow from synthesis on the RTL of commit 5c651bb (request queue picks the oldest response and write) with the slice flow of commit e7ae2f9; placement +41.6 ps; 4.5% SLVT; the hand-off slice of this pass
+slice-39,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-38 with --record at commit 5c651bb: SIGNOFF PASS with 28 checks passing; power 60.0 mW; bench hit bandwidth 76.72 GB/s; mutant survivor 32 in the write pick's age order (a bench run was added for it)

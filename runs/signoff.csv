@@ -1,21 +1,21 @@
 name,figure,value
 msc_slice,bench_fill_rsp_cycles,9
 msc_slice,bench_hit_cmd_cycles,7
-msc_slice,bench_hit_gbps,76.7
+msc_slice,bench_hit_gbps,76.72
 msc_slice,bench_mbist_cycles,5160
-msc_slice,cell_area_um2,5213.46
+msc_slice,cell_area_um2,5213.84
 msc_slice,core_area_um2,16127.2
 msc_slice,die_area_um2,16406.4
 msc_slice,excepted_endpoints,18
 msc_slice,exceptions,4
-msc_slice,hold_slack_ns,0.00624
+msc_slice,hold_slack_ns,0.007647
 msc_slice,max_delays_ns,0.833
 msc_slice,period_ns,0.833
-msc_slice,power_mw,59.984
-msc_slice,setup_slack_ns,0.03048
-msc_slice,synth_cells,30213
+msc_slice,power_mw,60.0233
+msc_slice,setup_slack_ns,0.017726
+msc_slice,synth_cells,30521
 msc_slice,timed_endpoints,42456
-msc_slice,wire_length_um,303156
+msc_slice,wire_length_um,305843
 msc_top,bench_fill_rsp_cycles,9
 msc_top,bench_hit_cmd_cycles,7
 msc_top,bench_hit_gbps,76.7

@@ -3094,6 +3094,66 @@ module msc_top_tb;
     near_read_latency_max = saved_max;
   endtask
 
+  // Full-line writes to one cached page, offered at every clk edge to one slice for
+  // WRITE_STREAM_CYCLES cycles, with near memory returning each command credit 200 cycles late. The
+  // writes wait in the request slots for credits, and each must still be answered within
+  // WRITE_WAIT_LIMIT cycles of its acceptance.
+  localparam int WRITE_STREAM_CYCLES = 8000;
+  localparam int WRITE_WAIT_LIMIT = 1500;
+
+  task automatic test_write_stream();
+    int slice;
+    int saved_min;
+    int saved_max;
+    int writes;
+    int late;
+    longint start;
+    longint longest;
+    bit [20:0] index;
+
+    slice = 3;
+    index = 21'd710;
+    saved_min = near_credit_delay_min;
+    saved_max = near_credit_delay_max;
+    near_credit_delay_min = 200;
+    near_credit_delay_max = 200;
+    gap_percent = 0;
+    rsp_ready_percent = 100;
+    power_up();
+
+    // cache every sector of the page
+    preload_page(slice, index, 4'd5, '1, '0);
+
+    // keep a write waiting at the pins in every cycle, and watch the age of each accepted one
+    writes = 0;
+    late = 0;
+    longest = 0;
+    start = now;
+    while (now - start < WRITE_STREAM_CYCLES) begin
+      while (pending_requests.size() < 2) begin
+        write_line(address_of(slice, index, 4'd5, 6'($urandom_range(63))));
+        writes++;
+      end
+      foreach (records[tag]) begin
+        if (now - records[tag].accepted > longest) begin
+          longest = now - records[tag].accepted;
+        end
+        if (now - records[tag].accepted == WRITE_WAIT_LIMIT + 1) begin
+          fail($sformatf("write_stream: %s, tag %0d, unanswered %0d cycles after its acceptance, limit %0d",
+                         describe_line(1'b1, records[tag].request.address), tag,
+                         now - records[tag].accepted, WRITE_WAIT_LIMIT));
+          late++;
+        end
+      end
+      @(negedge clk);
+    end
+    $display("write_stream: %0d writes offered in %0d cycles, the longest wait %0d cycles, %0d over the limit",
+             writes, WRITE_STREAM_CYCLES, longest, late);
+    drain();
+    near_credit_delay_min = saved_min;
+    near_credit_delay_max = saved_max;
+  endtask
+
   // Failing MBIST run, then a core reset, which must clear every slice's fail bits
   task automatic test_mbist_reset();
     string stuck;
@@ -3273,6 +3333,12 @@ module msc_top_tb;
   end
 
   initial begin
+    wait (run_index == 18);
+    test_write_stream();
+    run_finished = 1'b1;
+  end
+
+  initial begin
     string test;
     int seed;
     int parts[$];
@@ -3309,7 +3375,7 @@ module msc_top_tb;
     // bench takes at most twelve runs. Each part touches slices or pages of its own.
     case (test)
       "workload": parts = {1};
-      "latency": parts = {2, 17};
+      "latency": parts = {2, 17, 18};
       "misses": parts = {3, 15};
       "collisions": parts = {4};
       "far_error": parts = {5};
@@ -3325,6 +3391,7 @@ module msc_top_tb;
       "miss_stream": parts = {15};
       "mbist_reset": parts = {16};
       "hit_stream": parts = {17};
+      "write_stream": parts = {18};
       default: fail($sformatf("unknown test %s", test));
     endcase
 
