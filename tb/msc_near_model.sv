@@ -36,6 +36,7 @@ module msc_near_model #(
   bit [511:0] stream_data;
   bit [15:0] stream_meta;
   int stream_beat;
+  longint last_credit;
 
   function automatic void report(string text);
     fail($sformatf("near %0d: %s", SLICE, text));
@@ -65,6 +66,7 @@ module msc_near_model #(
       credit_due.delete();
       outstanding = 0;
       stream_beat = 0;
+      last_credit = -1000;
       rd_valid <= 1'b0;
       rd_data <= '0;
       rd_meta <= '0;
@@ -152,11 +154,12 @@ module msc_near_model #(
         end
       end
 
-      // return one credit a cycle
-      if (credit_due.size() > 0 && credit_due[0] <= now) begin
+      // return at most one credit every near_credit_spacing cycles
+      if (credit_due.size() > 0 && credit_due[0] <= now && now - last_credit >= near_credit_spacing) begin
         void'(credit_due.pop_front());
         cmd_credit <= 1'b1;
         outstanding--;
+        last_credit = now;
       end
     end
     near_outstanding[SLICE] = outstanding;

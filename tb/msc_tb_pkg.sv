@@ -71,6 +71,7 @@ package msc_tb_pkg;
   int near_read_latency_max = 24;
   int near_credit_delay_min = 1;
   int near_credit_delay_max = 4;
+  int near_credit_spacing = 1;
 
   // near-memory activity, kept by each subchannel model
   int near_outstanding[SLICE_COUNT];

@@ -3095,9 +3095,10 @@ module msc_top_tb;
   endtask
 
   // Full-line writes to one cached page, offered at every clk edge to one slice for
-  // WRITE_STREAM_CYCLES cycles, with near memory returning each command credit 200 cycles late. The
-  // writes wait in the request slots for credits, and each must still be answered within
-  // WRITE_WAIT_LIMIT cycles of its acceptance.
+  // WRITE_STREAM_CYCLES cycles, with near memory returning one command credit every 40 cycles.
+  // Sector misses that far memory answers after 7,000 cycles hold slots 1 to 5 and 7, so the writes
+  // take turns in slots 0 and 6, and a write that refills slot 0 is ready again before the next
+  // credit. Each must still be answered within WRITE_WAIT_LIMIT cycles of its acceptance.
   localparam int WRITE_STREAM_CYCLES = 8000;
   localparam int WRITE_WAIT_LIMIT = 1500;
 
@@ -3115,14 +3116,32 @@ module msc_top_tb;
     index = 21'd710;
     saved_min = near_credit_delay_min;
     saved_max = near_credit_delay_max;
-    near_credit_delay_min = 200;
-    near_credit_delay_max = 200;
+    near_credit_delay_min = 1;
+    near_credit_delay_max = 1;
+    u_far.in_order = 1'b1;
+    u_far.gap_percent = 0;
+    u_far.ready_percent = 100;
+    u_far.delay_min = 7000;
+    u_far.delay_max = 7000;
     gap_percent = 0;
     rsp_ready_percent = 100;
     power_up();
 
     // cache every sector of the page
     preload_page(slice, index, 4'd5, '1, '0);
+
+    // fill slots 0 to 7 in order: hits in slots 0 and 6, sector misses in the others
+    for (int k = 0; k < 8; k++) begin
+      if (k == 0 || k == 6) begin
+        read_line(address_of(slice, index, 4'd5, 6'(k)));
+      end else begin
+        preload_page(slice, 21'(720 + k), 4'd1, ~64'd1, '0);
+        read_line(address_of(slice, 21'(720 + k), 4'd1, 6'd0));
+      end
+    end
+    wait_sent();
+    repeat (100) @(negedge clk);
+    near_credit_spacing = 40;
 
     // keep a write waiting at the pins in every cycle, and watch the age of each accepted one
     writes = 0;
@@ -3135,6 +3154,9 @@ module msc_top_tb;
         writes++;
       end
       foreach (records[tag]) begin
+        if (!records[tag].request.write) begin
+          continue;
+        end
         if (now - records[tag].accepted > longest) begin
           longest = now - records[tag].accepted;
         end
@@ -3152,6 +3174,7 @@ module msc_top_tb;
     drain();
     near_credit_delay_min = saved_min;
     near_credit_delay_max = saved_max;
+    near_credit_spacing = 1;
   endtask
 
   // Failing MBIST run, then a core reset, which must clear every slice's fail bits
