@@ -252,12 +252,13 @@ sign-off check or project script that fails if the fault comes back.
        near-memory pin's window was positive on the slice of the freeze.
        On the slice of the mended RTL (run top-75) the windows of slices 3
        and 4 fell below zero again, by about 10 ps, behind feeds of RVT and
-       LVT stages. With feeds of SLVT stages and a tree delay sized to them
-       (run top-79) the flow's timer finds every slice's paths met but
-       slice 0's, whose near-memory inputs miss setup by 3.9 ps at the slow
-       corner and hold by 8.9 ps at the fast one.
-     - Sign-off ``slack`` check of the top (runs top-58, top-74, top-76 and
-       top-80), flat timing
+       LVT stages. With feeds of SLVT stages and a tree delay sized to them,
+       slice 0's near-memory inputs missed setup by 5.3 ps and hold by
+       8.9 ps in the top's sign-off of run top-80, and in run top-82 four
+       near-memory inputs of slices 0 and 7 miss setup by 0.3 to 1.3 ps
+       while hold meets.
+     - Sign-off ``slack`` check of the top (runs top-58, top-74, top-76,
+       top-80 and top-82), flat timing
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles then, 7 since the request broadcast register) and fill

@@ -9,8 +9,8 @@ provide. The ports and registers are specified in the Interface document.
 
 Figures named after a run come from its record in ``runs/``. Figures of the
 hand-off views come from ``make views`` on the final databases of runs
-slice-36 and top-79, the hand-off layouts of both levels. The top was laid
-out on the views of slice-36. A figure marked as an estimate rests on the
+slice-38 and top-81, the hand-off layouts of both levels. The top was laid
+out on the views of slice-38. A figure marked as an estimate rests on the
 SRAMs' typical-only timing views or on the slice's abstract and timing views,
 through which the top is timed.
 
@@ -133,24 +133,24 @@ budget and is yours.
      - Run
    * - Slice, ``VDD``
      - 0.75%
-     - 0.525% (3.67 mV), an estimate
-     - slice-37, sign-off drop check
+     - 0.525% (3.68 mV), an estimate
+     - slice-40, sign-off drop check
    * - Slice, ``VSS``
      - 0.75%
-     - 0.519% (3.63 mV), an estimate
-     - slice-37, sign-off drop check
+     - 0.519% (3.64 mV), an estimate
+     - slice-40, sign-off drop check
    * - Top, ``VDD``
      - 2.25%
-     - 2.069% (14.5 mV), an estimate
-     - top-80, sign-off drop check
+     - 2.070% (14.5 mV), an estimate
+     - top-82, sign-off drop check
    * - Top, ``VSS``
      - 2.25%
-     - 2.244% (15.7 mV), an estimate
-     - top-80, sign-off drop check
+     - 2.246% (15.7 mV), an estimate
+     - top-82, sign-off drop check
    * - Both levels
      - 3%
-     - 2.769%, an estimate
-     - slice-37 and top-80, ``make check-ir-split``
+     - 2.771%, an estimate
+     - slice-40 and top-82, ``make check-ir-split``
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
 value rather than a figure of their views, and the top's analysis sees each
@@ -158,8 +158,8 @@ slice through its abstract. The slice's worst points are the line-buffer
 macros' own supply pins.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
-60.0 mW for a slice (run slice-37) and 514.5 mW for ``msc_top`` (run
-top-80), the latter counting each slice at the slice's figure. Both are
+60.0 mW for a slice (run slice-40) and 515.2 mW for ``msc_top`` (run
+top-82), the latter counting each slice at the slice's figure. Both are
 estimates for the same reason. The block's power at the
 chip's own workload is not known.
 
@@ -278,11 +278,11 @@ Timing status
 ~~~~~~~~~~~~~
 
 The block is not signed off. The top's sign-off timing, with the slices'
-views, misses setup at SS by 5.3 ps and hold at FF by 8.9 ps in the func
-and mbist modes, every failing endpoint a near-memory input of slice 0,
-whose clock feed reaches its pin early at the slow corner and late at the
-fast one (run top-80); shift meets both. Flat timing across both levels
-misses too. Every figure below is an estimate.
+views, misses setup at SS by 27.9 ps in the func and mbist modes, on five
+endpoints: ``far_rsp_valid`` into the far arbiter's register for slice 0,
+and four near-memory inputs of slices 0 and 7 by 0.3 to 1.3 ps (run
+top-82). Hold meets at every corner, and shift meets both. Flat timing
+across both levels misses too. Every figure below is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -292,23 +292,20 @@ misses too. Every figure below is an estimate.
      - Hold
      - Run
    * - Top, timed with the slices' views
-     - -5.3 ps (SS), func and mbist; +96.4 ps, shift
-     - -8.9 ps (FF), +11.1 ps (SS), +9.3 ps (TT), func and mbist
-     - top-80, whole sign-off
+     - -27.9 ps (SS), func and mbist; +45.2 ps, shift
+     - 0.0 ps (FF), +8.4 ps (SS), +8.2 ps (TT), func and mbist
+     - top-82, whole sign-off
    * - Both levels flat
-     - -21.2 ps (SS)
-     - -18.6 ps (FF), -1.6 ps (SS)
-     - top-79 with slice-36, ``make flat-timing``
+     - -56.3 ps (SS)
+     - -5.6 ps (FF), +0.1 ps (SS)
+     - top-81 with slice-38, ``make flat-timing``
 
 In the same flat run the port flip-flops of the two levels are clocked up to
-65.0 ps apart at the slow corner and 51.7 ps at the fast one, against the
-30 ps of the specification. The worst flat hold path runs from
-``near_rd_data[15]`` into slice 0, whose clock feed reaches its pin latest
-at the fast corner; the worst flat setup path runs from the core reset
-synchronizer's release to the ``far_req_valid`` output (-21.2 ps), whose
-output budget counts from the mean clock arrival of both levels' registers
-there. The slice alone meets setup by 30.5 ps and hold by 6.2 ps
-(run slice-37, sign-off).
+60.8 ps apart at the slow corner and 47.9 ps at the fast one, against the
+30 ps of the specification. The worst flat hold paths run from
+near-memory inputs into slices 7, 6 and 0; the flat-timing script does not
+name the worst flat setup path. The slice alone meets setup by 17.7 ps and
+hold by 7.6 ps (run slice-40, sign-off).
 
 Resets
 ------
@@ -462,7 +459,7 @@ The kit's scan flip-flops have only an inverted output, so a chain with an
 odd number of inversions returns its data inverted. The table gives the output
 of each chain.
 
-.. list-table:: Chains of the hand-off netlists (top-79 with slice-36)
+.. list-table:: Chains of the hand-off netlists (top-81 with slice-38)
    :header-rows: 1
 
    * - Chains
@@ -590,12 +587,12 @@ delay must fall from the slow to the fast corner, which a view written with
 another corner's delays would break. Each SDC file must hold its mode's
 period and test controls, and the GDS must be whole and hold the level's
 cell, with the top placing the slice. The report is ``check.rpt`` in each
-level's folder. On the views of runs slice-36 and top-79 the slice passed 47
+level's folder. On the views of runs slice-38 and top-81 the slice passed 47
 checks and the top 54, with none failing. ``make views-selftest`` shows the
 check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
-level is signed off. The slice is (run slice-37, SIGNOFF PASS). The top's
-whole sign-off (run top-80) ends in SIGNOFF FAIL on its slack check alone,
-on slice 0's near-memory inputs (section Timing status), with equiv, rtl and
-goals open on their listed items.
+level is signed off. The slice is (run slice-40, SIGNOFF PASS). The top's
+whole sign-off (run top-82) ends in SIGNOFF OPEN: its slack check is open on
+five endpoints short of setup (section Timing status), and equiv, rtl and
+goals on their listed items.

@@ -814,10 +814,10 @@ filled or written back at once.
        RTL in the outline frozen at 54%)
      - 54% utilization
    * - Block cells
-     - about 238,000 (estimate). With the current RTL 30,219 a slice and
-       25,355 for the top from synthesis, and 344,495 in the hand-off
-       layouts (eight slices of 35,540 in run slice-36, the top's 60,175 in
-       run top-79)
+     - about 238,000 (estimate). With the current RTL 30,527 a slice and
+       25,355 for the top from synthesis, and 348,833 in the hand-off
+       layouts (eight slices of 35,707 in run slice-38, the top's 63,177 in
+       run top-81)
      - the outline of section Die size
    * - North edge pins, die
      - 1,416 in about 80 um
@@ -838,11 +838,11 @@ filled or written back at once.
      - at most 253 + 1,625 = 1,878
      - 2,000
 
-The block holds 344,495 cells in its hand-off layouts, against the plan's
-238,000. A slice grows from 30,219 cells after synthesis to 35,540 after
+The block holds 348,833 cells in its hand-off layouts, against the plan's
+238,000. A slice grows from 30,527 cells after synthesis to 35,707 after
 layout, with the clock tree, timing repair and hold padding. The top's own
 logic comes out of synthesis at 25,355 cells, against the plan's 14,000, and
-grows to 60,175 after layout, most of it in the repeaters of the strip's long
+grows to 63,177 after layout, most of it in the repeaters of the strip's long
 buses, the port buffers, the clock tree and the feeds, and the hold padding.
 The split of the top's cells by unit has not been counted.
 
@@ -870,8 +870,8 @@ prints ``FIGURE hit_gbps``, ``FIGURE hit_cmd_cycles``,
      - One uncontended read hit and one fill. Measures ``hit_cmd_cycles``
        and ``fill_rsp_cycles``. Then read hits to one page of one slice in
        every cycle, each answered within 400 cycles, and full-line writes
-       to one page in every cycle while near credits return late, each
-       answered within 1,500 cycles.
+       to one page in every cycle while near credits return one every 40
+       cycles, each answered within 1,500 cycles.
    * - ``test=misses``
      - Page misses with dirty writebacks overlapping fills, far responses
        reordered and acknowledgements delayed, and a burst of host writes

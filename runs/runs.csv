@@ -118,3 +118,6 @@ top-79,2026-12-26,msc_top,final,-3.9,-22.3,-8.9,0,0,8317.0,60175,top-78's floorp
 top-80,2026-12-26,msc_top,signoff,-5.3,,-8.9,,0,8317.0,60175,whole sign-off of top-79 with --record at commit 9a88d9b: SIGNOFF FAIL with 25 checks passing; slack fails setup -5.3 ps SS (21 endpoints) and hold -8.9 ps FF (80 endpoints) in func and mbist; every one a near-memory input of slice 0; crossings; levels; routing; drc; lvs; clocks; ir VDD 2.069% VSS 2.244%; power 514.5 mW pass; equiv; rtl and goals open on their rows; IR split 2.769% against 3%
 slice-38,2026-12-26,msc_slice,final,16.2,0.0,7.7,0,0,5213.8,35707,whole slice flow from synthesis on the RTL of commit 5c651bb (request queue picks the oldest response and write) with the slice flow of commit e7ae2f9; placement +41.6 ps; 4.5% SLVT; the hand-off slice of this pass
 slice-39,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-38 with --record at commit 5c651bb: SIGNOFF PASS with 28 checks passing; power 60.0 mW; bench hit bandwidth 76.72 GB/s; mutant survivor 32 in the write pick's age order (a bench run was added for it)
+slice-40,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-38 with --record at commit 89e46d1 (bench with write_stream): SIGNOFF PASS with 28 checks passing; ir VDD 0.525% and VSS 0.519%; power 60.0 mW; mutant survivor 32 still alive (its netlist mutation drops one slot pair of the write pick's age order)
+top-81,2026-12-26,msc_top,final,-26.6,-32.0,0.6,0,0,8328.6,63177,whole top flow from the floorplan (top flow of commit d7dac1a) on slice-38's views: placement +10.1 ps; the ECO delays the tree by five SLVT stages; far_rsp_valid into the far arbiter's slice 0 valid register -26.6 ps and the core reset release to far_req_valid -5.4 ps; slice 0's near-memory inputs met; 24.1% SLVT; the hand-off top of this pass
+top-82,2026-12-26,msc_top,signoff,-27.9,,0.0,,0,8328.6,63177,whole sign-off of top-81 with --record at commit 7c6613e: SIGNOFF OPEN with 25 checks passing; slack open on its rows (setup -27.9 ps SS on 5 endpoints: far_rsp_valid into the far arbiter and four near-memory inputs by 0.3 to 1.3 ps); hold met (0.04 ps FF); equiv; rtl and goals open on their rows; ir VDD 2.070% VSS 2.246%; power 515.2 mW; IR split 2.771% against 3%

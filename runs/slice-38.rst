@@ -63,5 +63,25 @@ GB/s both before and after. Hit and fill latency stay at 7 and 9 cycles.
 
 Survivor 32 passed the mutants check's bar but showed that no test
 depended on the write pick's age order, which the new run ``hit_stream``
-does not reach. The bench run ``write_stream`` was added for it (see the
-commit that adds it).
+does not reach. The bench run ``write_stream`` was added for it (commit
+89e46d1): full-line writes to one cached page in every cycle while near
+memory returns each credit 200 cycles late. It fails on the RTL before
+commit 5c651bb and with the whole age term of the write pick removed.
+
+Sign-off again (run slice-40)
+-----------------------------
+
+The whole sign-off of the same layout with ``--record`` ran again at commit
+89e46d1, with ``write_stream`` in the bench, and ended in SIGNOFF PASS with
+28 checks passing and the same figures (setup +17.7 ps, hold +7.6 ps; static
+drop VDD 0.525% and VSS 0.519%; 60.0 mW). Survivor 32 lived on. Its
+mutation, made in the synthesized netlist, drops only the term by which
+slot 6, when older, holds back slot 0's write (``older[6][0]``), and with
+all eight slots holding writes that pair's order changes one turn, not the
+wait. Commit cb1bb06 makes ``write_stream`` leave the writes two slots,
+0 and 6 (hits go there first, and sector misses that far memory answers
+after 7,000 cycles hold the others), with near memory returning at most one
+credit every 40 cycles. With the RTL changed to drop that one term, the
+longest wait is 3,838 cycles and the run fails; on the present RTL it is
+478 cycles.
+
