@@ -121,3 +121,4 @@ slice-39,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off o
 slice-40,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-38 with --record at commit 89e46d1 (bench with write_stream): SIGNOFF PASS with 28 checks passing; ir VDD 0.525% and VSS 0.519%; power 60.0 mW; mutant survivor 32 still alive (its netlist mutation drops one slot pair of the write pick's age order)
 top-81,2026-12-26,msc_top,final,-26.6,-32.0,0.6,0,0,8328.6,63177,whole top flow from the floorplan (top flow of commit d7dac1a) on slice-38's views: placement +10.1 ps; the ECO delays the tree by five SLVT stages; far_rsp_valid into the far arbiter's slice 0 valid register -26.6 ps and the core reset release to far_req_valid -5.4 ps; slice 0's near-memory inputs met; 24.1% SLVT; the hand-off top of this pass
 top-82,2026-12-26,msc_top,signoff,-27.9,,0.0,,0,8328.6,63177,whole sign-off of top-81 with --record at commit 7c6613e: SIGNOFF OPEN with 25 checks passing; slack open on its rows (setup -27.9 ps SS on 5 endpoints: far_rsp_valid into the far arbiter and four near-memory inputs by 0.3 to 1.3 ps); hold met (0.04 ps FF); equiv; rtl and goals open on their rows; ir VDD 2.070% VSS 2.246%; power 515.2 mW; IR split 2.771% against 3%
+slice-41,2026-12-26,msc_slice,signoff,,,,,,,,the sign-off's function checks alone (--only lock;design;bench;coverage;mutants) at commit cb1bb06: all pass; survivor 32 caught by the reworked write_stream; survivors 0; 15; 24; 97; 104 and 106 remain

@@ -85,3 +85,10 @@ credit every 40 cycles. With the RTL changed to drop that one term, the
 longest wait is 3,838 cycles and the run fails; on the present RTL it is
 478 cycles.
 
+Run slice-41 is the sign-off's function checks alone (``--only
+lock,design,bench,coverage,mutants``) at commit cb1bb06: all five pass, and
+survivor 32 is no longer among the survivors (0, 15, 24, 97, 104 and 106
+remain, as in run slice-37)::
+
+   PASS  mutants      2 of 2 items passed, 417 s
+   SIGNOFF PARTIAL msc_slice (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...

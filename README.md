@@ -120,9 +120,15 @@ listed here):
   14,000 (the specification's section Sizing gives the totals).
 - Surviving mutants: of the five thought equivalent, the equivalence tool
   disproved two through the slice's free MBIST pins and left three
-  undecided (`runs/mutant-proofs.rst`, `tb/README.rst`).
-- Weaknesses: the slice's chains hold 1,601 flip-flops against a ceiling now
-  raised from 1,600 to 1,625 for the mends; rows that a macro keep-out cuts
+  undecided (`runs/mutant-proofs.rst`, `tb/README.rst`). Survivor 32 of
+  runs slice-39 and slice-40, in the write pick's age order, is caught by
+  the bench run `write_stream` of commit cb1bb06 (run slice-41, the
+  sign-off's function checks alone, at that commit).
+- Weaknesses: the top's hold at FF meets by 0.04 ps and its VSS drop by
+  0.004 points of its 2.25% (run top-82), and its SLVT share rose to 24.1%
+  in the ECO of run top-81, against 28%; the slice's chains hold 1,601
+  flip-flops against a ceiling now raised from 1,600 to 1,625 for the
+  mends; rows that a macro keep-out cuts
   short are not checked by the flow; the bench run `mbist_reset` sees the
   slices' fail bits only where its probes are compiled (`make bench`, not
   the sign-off's bench); in run top-76 the sign-off found met near-memory
