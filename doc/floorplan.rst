@@ -514,6 +514,32 @@ wire changes. The feeds are trimmed once more between two such passes. In run
 top-57 the passes gave 624 and 218 buffers another threshold voltage, and the
 least slack of slices 0 and 7 rose from about -16 ps to -11 ps.
 
+The moves stage (``flow/top/moves.tcl``, after the ECO and before the ports
+stage) mends two kinds of late path that no repair after placement reaches,
+since none moves a register or its clock pin:
+
+* A register that ends a late path behind a chain of repeaters, whose output
+  has the slack to carry that chain, moves to the chain's head beside the
+  gate that drives it; the chain keeps its place and wires and carries the
+  register's output to the old loads. The register takes the nearest clock
+  leaf of its own tree, and its scan inputs are repeated every 50 um.
+  Placement had put ``u_far_arbiter.slice_rsp_valid[0]`` toward slice 0 and
+  the gates that decode its next value 186 um east with the rest of the far
+  arbiter; after the move the path from ``far_rsp_valid`` runs east to the
+  gates only.
+* A register that starts a late path into an output port takes an earlier
+  net of its own clock tree within 60 um, the one that moves its clock least
+  while bringing the port path to 70 ps of slack and keeping 20 ps of hold on
+  its other paths; a flip-flop on the same clock net that feeds it alone (a
+  synchronizer's first stage) moves with it. The core reset synchronizer,
+  whose release closes the four handshake outputs, stands beside the reset
+  input 310 um from their gates, and takes a net 120 ps earlier at the slow
+  corner.
+
+Only the changed nets are routed again. Where a path through a changed
+register still misses on the extracted routes, one round of setup or hold
+repair follows.
+
 No port budget credits the clock path that a slice's registers share with the
 reference register, so on-chip variation takes a tenth of both insertion
 delays from every near-memory window. An SLVT tree shortens them: with every

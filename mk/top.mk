@@ -23,6 +23,7 @@ TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/t
 TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_cts*.tcl)
 TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl flow/top/extract.tcl $(wildcard $(LAYOUT_HOOKS)/top_route*.tcl)
 TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl flow/top/clock_eco.tcl flow/top/port_hold.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
+TOP_MOVES_SCRIPTS := $(TOP_SETTINGS) flow/top/moves.tcl flow/top/reports.tcl flow/top/extract.tcl
 TOP_PORTS_SCRIPTS := $(TOP_SETTINGS) flow/top/ports.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl flow/top/port_hold.tcl
 TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/merge_gds.py flow/top/layout_picture.py
 
@@ -41,21 +42,26 @@ TOP_SLICE_LEF := $(TOP_BUILD)/floorplan/msc_slice.lef
 TOP_PICTURE = PICTURE_LEFS="$(CELL_LEFS) $(TOP_SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
 	openroad -gui -no_init -no_splash flow/top/picture.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top ports-top final-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top moves-top ports-top final-top clean-top
 synth-top: $(TOP_BUILD)/synth/msc_top.v
 floorplan-top: $(TOP_BUILD)/floorplan/2_pdn.odb
 place-top: $(TOP_BUILD)/place/3_place.def
 cts-top: $(TOP_BUILD)/cts/4_cts.def
 route-top: $(TOP_BUILD)/route/5_route.def
 eco-top: $(TOP_BUILD)/eco/5_eco.def
+moves-top: $(TOP_BUILD)/moves/5_moves.def
 ports-top: $(TOP_BUILD)/ports/5_ports.def
 final-top: $(TOP_BUILD)/final/msc_top.gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)
 
-# Synthesis with the slice as a black box
-$(TOP_BUILD)/synth/msc_top.v: $(TOP_RTL) $(TOP_SDC) $(wildcard tools/synth_top.tcl)
+# Synthesis with the slice as a black box, redone when the content of its inputs changes
+$(TOP_BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(firstword $(TOP_SYNTHESIS)) --version; echo threads $(TOP_THREADS),$(TOP_RTL) $(TOP_SDC) \
+		$(wildcard tools/synth_top.tcl))
+
+$(TOP_BUILD)/synth/msc_top.v: $(TOP_BUILD)/synth/inputs.sha256
 	@test -n "$(TOP_SYNTHESIS)" || { echo "synth-top: the tool include defines no TOP_SYNTHESIS"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "synth-top: $(words $(TOP_RTL)) sources"
@@ -111,9 +117,18 @@ $(TOP_BUILD)/eco/5_eco.def: $(TOP_BUILD)/eco/inputs.sha256
 	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/eco.tcl 2>&1 | tee $(@D)/eco.log
 	cat $(@D)/reports/summary.rpt
 
-# Port buffers balanced once more on the ECO's final routes
-$(TOP_BUILD)/ports/inputs.sha256: $(TOP_BUILD)/eco/5_eco.def FORCE
+# Registers moved to their logic, or clocked earlier for their ports, on the routed design
+$(TOP_BUILD)/moves/inputs.sha256: $(TOP_BUILD)/eco/5_eco.def FORCE
 	$(call stamp,$(TOP_LAYOUT_VERSION),$(TOP_BUILD)/eco/5_eco.odb $(TOP_BUILD)/eco/5_eco.spef $(TOP_SLICE_VIEWS) \
+		$(TOP_SDC) $(TOP_MOVES_SCRIPTS))
+
+$(TOP_BUILD)/moves/5_moves.def: $(TOP_BUILD)/moves/inputs.sha256
+	set -o pipefail; $(PINNED) $(LAYOUT) flow/top/moves.tcl 2>&1 | tee $(@D)/moves.log
+	cat $(@D)/reports/summary.rpt
+
+# Port buffers balanced once more on the final routes
+$(TOP_BUILD)/ports/inputs.sha256: $(TOP_BUILD)/moves/5_moves.def FORCE
+	$(call stamp,$(TOP_LAYOUT_VERSION),$(TOP_BUILD)/moves/5_moves.odb $(TOP_BUILD)/moves/5_moves.spef $(TOP_SLICE_VIEWS) \
 		$(TOP_SDC) $(TOP_PORTS_SCRIPTS))
 
 $(TOP_BUILD)/ports/5_ports.def: $(TOP_BUILD)/ports/inputs.sha256

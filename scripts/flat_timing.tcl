@@ -81,11 +81,21 @@ set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
 puts [format "flat-timing: setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 puts [format "flat-timing: hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 
-# Worst paths across the boundary, both ways
+# Worst paths of the whole design, then the worst across the boundary, both ways
 set boundary [get_pins u_slice_*/*]
-report_checks -through $boundary -path_delay max -group_path_count 10 -format full_clock_expanded > $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report
+report_checks -through $boundary -path_delay max -group_path_count 10 -format full_clock_expanded >> $report
 report_checks -through $boundary -path_delay min -group_path_count 10 -format full_clock_expanded >> $report
-puts "flat-timing: boundary paths in $report"
+puts "flat-timing: worst paths and boundary paths in $report"
+# Name the worst setup and hold endpoints in the log
+foreach delay {max min} kind {setup hold} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} { fail "no $kind path found" }
+    puts [format "flat-timing: worst %s path %s to %s, %.1f ps" $kind \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [expr {[$path slack] * 1e12}]]
+}
 
 # Clock arrival at the port registers on each side of each crossing path
 # A crossing path starts at a register on one level and ends at one on the other, so its two clock

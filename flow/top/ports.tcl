@@ -1,4 +1,4 @@
-# Top port buffers balanced once more on the ECO's final routes
+# Top port buffers balanced once more on the final routes, after the register moves
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/reports.tcl
@@ -9,12 +9,12 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 set_thread_count $thread_count
 
-read_db $build_dir/eco/5_eco.odb
+read_db $build_dir/moves/5_moves.odb
 read_timing_views
 set ::clock_tree_built 1
-read_spef $build_dir/eco/5_eco.spef
+read_spef $build_dir/moves/5_moves.spef
 read_constraints
-read_spef $build_dir/eco/5_eco.spef
+read_spef $build_dir/moves/5_moves.spef
 report_stage $report_dir/before.rpt
 
 # The ECO's passes mend the pins whose hold is short, and legalizing and routing the new
