@@ -12,13 +12,13 @@
 #   synchronizer stood at x = 165 um beside the reset input, while the gates that close the ports
 #   stand at x = 460 to 480 um, so the enable ran 310 um through nine repeaters; its reset input
 #   has over 600 ps of recovery slack.
-# Each register that ends a late path behind a chain of repeaters moves beside the gate at the
-# head of that chain, and each register that starts late paths into output ports moves, with the
-# cells that only it drives nearby and the tie cells on its pins, beside the gates that close those
-# ports, where the register's other paths have the slack to pay for the move. A moved register
-# takes its clock from the nearest leaf net of its own clock root. The repeater chain that a move
-# leaves without a load is removed, new long nets are buffered by the repair, and only what changed
-# is placed and routed again.
+# Each register that ends a late path behind a chain of repeaters, and whose output has the slack
+# to carry that chain, moves beside the gate at the chain's head; the chain stays where it is with
+# its wires and now carries the register's output to the old loads. A moved register takes its
+# clock from the nearest leaf net of its own clock root, and its scan inputs are repeated from the
+# old place. Each register that starts late paths into output ports stays where it is and takes an
+# earlier net of its own clock tree within 60 um, with the synchronizer stage before it, where
+# their other paths keep hold. Only what changed is placed and routed again.
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/reports.tcl
