@@ -122,3 +122,7 @@ slice-40,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off o
 top-81,2026-12-26,msc_top,final,-26.6,-32.0,0.6,0,0,8328.6,63177,whole top flow from the floorplan (top flow of commit d7dac1a) on slice-38's views: placement +10.1 ps; the ECO delays the tree by five SLVT stages; far_rsp_valid into the far arbiter's slice 0 valid register -26.6 ps and the core reset release to far_req_valid -5.4 ps; slice 0's near-memory inputs met; 24.1% SLVT; the hand-off top of this pass
 top-82,2026-12-26,msc_top,signoff,-27.9,,0.0,,0,8328.6,63177,whole sign-off of top-81 with --record at commit 7c6613e: SIGNOFF OPEN with 25 checks passing; slack open on its rows (setup -27.9 ps SS on 5 endpoints: far_rsp_valid into the far arbiter and four near-memory inputs by 0.3 to 1.3 ps); hold met (0.04 ps FF); equiv; rtl and goals open on their rows; ir VDD 2.070% VSS 2.246%; power 515.2 mW; IR split 2.771% against 3%
 slice-41,2026-12-26,msc_slice,signoff,,,,,,,,the sign-off's function checks alone (--only lock;design;bench;coverage;mutants) at commit cb1bb06: all pass; survivor 32 caught by the reworked write_stream; survivors 0; 15; 24; 97; 104 and 106 remain
+slice-42,2026-12-26,msc_slice,final,16.2,0.0,7.7,0,0,5213.8,35707,slice-38 made again from synthesis at commit 2ebe34b (the same RTL and slice flow) on a replaced build machine; the same figures as slice-38 at every stage; 4.5% SLVT; the hand-off slice that runs top-83 and top-84 read
+slice-43,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-42 with --record at commit 2ebe34b: SIGNOFF PASS with 28 checks passing; the figures of run slice-40 (power 60.0 mW; bench hit bandwidth 76.72 GB/s; ir VDD 0.525% and VSS 0.519%)
+top-83,2026-12-27,msc_top,final,-1.2,-2.7,0.0,0,0,8329.6,63184,whole top flow from synthesis at commit 3feaccb on slice-42's views (top-81's flow and the moves stage of commit 6b94cc9): stages up to the ECO repeat top-81 (-26.6 ps); the moves stage moves u_far_arbiter.slice_rsp_valid[0] to its decode gates and clocks the core reset synchronizer 119.5 ps earlier; setup -1.2 ps on near-memory inputs of slices 0 and 7 alone; 24.1% SLVT; the hand-off top of this pass (first made on an earlier machine whose build was lost)
+top-84,2026-12-27,msc_top,signoff,-0.027,,0.2,,0,8329.6,63184,whole sign-off of top-83 with --record at commit 3feaccb after slice-43: SIGNOFF FAIL with 24 checks passing; clocks fails on the core reset synchronizer that the moves stage clocked from clknet_6_3_0 (port skew 86.6 ps at SS against 41.65; clock slew 77.6 ps at TT against 60); slack open on one endpoint (setup -0.027 ps SS; near_rd_meta[0] into slice 0); hold met (+0.2 ps FF); equiv; rtl and goals open on their rows; ir VDD 2.070% VSS 2.246%; power 515.2 mW; IR split 2.771% against 3%
