@@ -540,6 +540,13 @@ Only the changed nets are routed again. Where a path through a changed
 register still misses on the extracted routes, one round of setup or hold
 repair follows.
 
+The stage does not yet weigh the sign-off's port skew and clock slew limits
+in its choice of clock net. In run top-84 the net that it gave the core
+reset synchronizer, high in the tree, put the last stage's clock 86.6 ps
+before the mean port-register arrival at SS, against 41.65 ps, and left
+77.6 ps of clock slew at TT on both flip-flops, against 60 ps, and the
+sign-off's clocks check failed on them (``runs/top-83.rst``).
+
 No port budget credits the clock path that a slice's registers share with the
 reference register, so on-chip variation takes a tenth of both insertion
 delays from every near-memory window. An SLVT tree shortens them: with every

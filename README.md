@@ -8,53 +8,59 @@ subchannel, and 48 SRAMs. This repository holds its RTL, testbench,
 constraints, layout scripts and sign-off configuration, as handed to chip
 integration.
 
-![Floorplan of the top, run top-81](doc/images/msc_top_floorplan.png)
+![Floorplan of the top, run top-83](doc/images/msc_top_floorplan.png)
 
-The picture is drawn from the final DEF of run top-81, the top's hand-off
+The picture is drawn from the final DEF of run top-83, the top's hand-off
 layout: the eight slices in one row along the south edge, the strip with the
 host and far-memory ports over them, the near band with the near-memory port
 buffers under them, and the clock from its pin up the channel between slices
 3 and 4 to the root and along the feeds to each slice. The routed layout is
-in `doc/images/msc_top.png` (run top-81) and the slice's in
+in `doc/images/msc_top.png` (run top-83) and the slice's in
 `doc/images/msc_slice.png` (run slice-38).
 
 ## Targets and results
 
-Both levels were laid out again from the RTL of commit 5c651bb, whose
-request queue answers the oldest waiting slot first, on top of the mends of
-commit 4903234 (refused writes, the order among in-flight entries, the
-slice's MBIST fail bits through reset, two of the top's status crossings).
-The slice's hand-off layout is run slice-38 (slice flow of commit e7ae2f9)
-and the top's is run top-81 (top flow of commit d7dac1a, unchanged on main
-but for comments), on slice-38's views. Their whole sign-offs were run one
-after the other with `--record`: the slice's (run slice-40, at commit
-89e46d1) ends in SIGNOFF PASS with 28 checks passing, and the top's (run
-top-82, at commit 7c6613e) ends in SIGNOFF OPEN with 25 checks passing: slack is open on five
-endpoints that miss setup at SS (the worst -27.9 ps), and equiv, rtl and
-goals are open on their listed rows.
+Both levels are laid out from the RTL of commit 5c651bb, whose request
+queue answers the oldest waiting slot first, on top of the mends of commit
+4903234 (refused writes, the order among in-flight entries, the slice's
+MBIST fail bits through reset, two of the top's status crossings). The
+slice's hand-off layout is run slice-42, which made run slice-38's layout
+again from the same files (slice flow of commit e7ae2f9) with the same
+figures, and the top's is run top-83 (top flow of commit 3feaccb, with the
+moves stage of commit 6b94cc9), on slice-42's views. Their whole sign-offs
+were run one after the other with `--record`: the slice's (run slice-43, at
+commit 2ebe34b) ends in SIGNOFF PASS with 28 checks passing, and the top's
+(run top-84, at commit 3feaccb) ends in SIGNOFF FAIL with 24
+checks passing: clocks fails on the core reset synchronizer, which the new
+moves stage clocked from a net high in the tree (port skew and clock slew,
+a regression of this pass, listed in `signoff/pending` since), slack is
+open on one near-memory input that misses setup by 0.027 ps, and equiv,
+rtl and goals are open on their listed rows.
 Each figure names its run; `runs/runs.csv` lists every run and `runs/`
-holds their records (`runs/slice-38.rst`, `runs/top-81.rst` for this
-pass). The figures are those of the commit that records run top-82.
+holds their records (`runs/slice-38.rst` for the slice's layout,
+`runs/top-83.rst` for the top and this pass's runs). The figures are those
+of the commit that records run top-84.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +17.7 ps, hold +7.6 ps | slice-40, whole sign-off | met |
-| Core clock, top | 833 ps | func and mbist: setup -27.9 ps (SS, five endpoints: `far_rsp_valid` into the far arbiter, and four near-memory inputs of slices 0 and 7 by 0.3 to 1.3 ps), hold 0.0 ps (FF), +8.4 ps (SS), +8.2 ps (TT); shift met | top-82, whole sign-off | open |
-| Core clock, top, placed | within 5% at placement | +10.1 ps | top-81 | met |
-| Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup -56.3 ps (SS), hold -5.6 ps (FF); offset 60.8 ps (SS) and 47.9 ps (FF) | top-81 with slice-38, flat-timing script | open |
+| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +17.7 ps, hold +7.6 ps | slice-43, whole sign-off | met |
+| Core clock, top | 833 ps | func and mbist: setup -0.027 ps (SS, one endpoint: `near_rd_meta[0]` into slice 0), hold +0.2 ps (FF), +9.7 ps (SS), +9.3 ps (TT); shift met | top-84, whole sign-off | open |
+| Core clock, top, placed | within 5% at placement | +10.1 ps | top-83 | met |
+| Clock tree of the top: port registers, clock slew | within 41.65 ps of the mean arrival; at most 60 ps | 86.6 ps before the mean (SS) and 77.6 ps of slew (TT), on the core reset synchronizer alone | top-84, whole sign-off | open |
+| Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup +3.4 ps (SS), hold -5.5 ps (FF), +0.3 ps (SS); offset 60.8 ps (SS) and 47.9 ps (FF) | top-83 with slice-42, flat-timing script | open |
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
-| Read-hit bandwidth | at least 76.8 GB/s | 76.72 (sign-off bench; `make bench`, seed 1: 76.67) | slice-40, sign-off; bench `test=workload` | open |
-| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-81 with slice-38, `make mbist-sim` | met |
-| Static IR drop, slice share | 0.75% | VDD 0.525%, VSS 0.519% | slice-40, sign-off | met |
-| Static IR drop, top share | 2.25% | VDD 2.070%, VSS 2.246% | top-82, sign-off | met |
-| Static IR drop, both levels | 3% | 2.771% | slice-40 and top-82, IR split check | met |
-| SLVT share | at most 28% of cells | slice 4.5%, top 24.1% | slice-38, top-81, final DEF | met |
-| Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-81 netlist | met |
-| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-40, top-82, sign-off | met |
-| Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-38 | met (within the floorplan check's 3 points) |
-| Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-81 | met |
-| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-40, top-82, sign-off | met |
+| Read-hit bandwidth | at least 76.8 GB/s | 76.72 (sign-off bench; `make bench`, seed 1: 76.67) | slice-43, sign-off; bench `test=workload` | open |
+| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-83 with slice-42, `make mbist-sim` | met |
+| Static IR drop, slice share | 0.75% | VDD 0.525%, VSS 0.519% | slice-43, sign-off | met |
+| Static IR drop, top share | 2.25% | VDD 2.070%, VSS 2.246% | top-84, sign-off | met |
+| Static IR drop, both levels | 3% | 2.771% | slice-43 and top-84, IR split check | met |
+| SLVT share | at most 28% of cells | slice 4.5%, top 24.1% | slice-42, top-83, final DEF | met |
+| Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-83 netlist | met |
+| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-43, top-84, sign-off | met |
+| Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-42 | met (within the floorplan check's 3 points) |
+| Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-83 | met |
+| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-43, top-84, sign-off | met |
 
 ## What is closed and what is open
 
@@ -74,15 +80,20 @@ Closed:
   76.70 to 76.67 GB/s (one cycle in 3,005) while the sign-off's bench rose
   from 76.70 to 76.72, and over seeds 1 to 12 the mean is 76.686 GB/s
   before and after.
-- The slice's whole sign-off (run slice-40): SIGNOFF PASS, 28 checks,
+- The slice's whole sign-off (run slice-43): SIGNOFF PASS, 28 checks,
   slack (setup +17.7 ps, hold +7.6 ps), static drop (VDD 0.525%, VSS
   0.519%), DRC, LVS, equivalence, gate-level runs, crossings and mutants
   among them.
-- Of the top's sign-off checks in run top-82, 25 pass: crossings, levels (on
-  the slice's PASS), IR drop (VDD 2.070%, VSS 2.246%), clocks, routing,
-  DRC, LVS, placement, grid, macros, electrical, corners, power (515.2
-  mW), gate-level runs, coverage and mutants among them. The static drop of
+- Of the top's sign-off checks in run top-84, 24 pass: crossings, levels (on the
+  slice's PASS), routing,
+  IR drop (VDD 2.070%, VSS 2.246%), DRC, LVS, placement, grid, macros,
+  electrical, corners, power (515.2 mW), gate-level runs, coverage and
+  mutants among them. The static drop of
   both levels together is 2.771% against 3% (`make check-ir-split`).
+- The late path of run top-81 that placement split from its logic:
+  `far_rsp_valid` into `u_far_arbiter.slice_rsp_valid[0]` (-27.9 ps in
+  sign-off run top-82) meets in run top-84, after the moves stage of commit
+  6b94cc9 moved the register beside its decode gates (`runs/top-83.rst`).
 - The hand-off views of both levels (`make views`, checked); the MBIST,
   scan shift and four-state simulations of the final netlists; the
   floorplan, channel, bump and SLVT checks, the last on the final DEF of
@@ -91,29 +102,37 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and reason, or is
 listed here):
 
-- The top's sign-off slack in run top-82: setup -27.9 ps at SS in the
-  func and mbist modes, from `far_rsp_valid` into
-  `u_far_arbiter.slice_rsp_valid[0]`, whose register stands toward slice 0
-  while the gates that decode its next value stand 186 um east with the
-  rest of the far arbiter, and whose clock arrives 61.6 ps before the mean
-  register arrival that the port budget counts from; four near-memory
-  inputs of slices 0 and 7 miss by 0.3 to 1.3 ps. Hold meets at every
-  corner, at 0.0 ps at FF. Slice 0's near-memory inputs, which missed by
-  5.3 ps (setup) and 8.9 ps (hold) in run top-80, come within 1.3 ps: its
-  feed now reaches its pin 7.3 ps after the aim at the slow corner and
-  10.8 ps after it at the fast one (`runs/top-81.rst`). Three timer trials
-  on run top-79 (wide feed wires, stages every 30 um, the feed in LVT
-  weighed against its outputs) found no better feed, and were not taken
-  into the flow. No ECO was tried on the far arbiter's path.
+- The top's clocks check in run top-84, a regression of this pass: the
+  moves stage clocked the core reset synchronizer from a net high in the
+  top's tree, which puts its last stage 86.6 ps before the mean
+  port-register arrival at SS (at most 41.65 ps) and leaves 77.6 ps of
+  clock slew at TT on its two flip-flops (at most 60 ps). That clock mends
+  the synchronizer's release into the handshake outputs (-56.3 ps in flat
+  timing of top-81, met in flat timing of top-83). The stage must choose a
+  net, or a clock buffer of its own, within both limits; this was not done
+  in this pass (`runs/top-83.rst`).
+- The top's sign-off slack in run top-84: setup -0.027 ps at SS in the
+  func and mbist modes, on one endpoint of 23,393, `near_rd_meta[0]` into
+  slice 0 (the next meets by 0.5 ps). Hold meets at every corner, by
+  0.2 ps at FF. The window of these inputs (setup at SS and
+  hold at FF) is under 1 ps wide in the flow's timer, and three attempts
+  left it short: feed trials on run top-79 (wide feed wires, stages every
+  30 um, the feed in LVT), other port buffer sizes for `near_rd_meta[0]`
+  (-2.0 to -14.5 ps in the flow's timer, against -1.2 ps), and the ports
+  stage's balance with 2 ps of setup margin, which changed no pin
+  (`runs/top-83.rst`).
 - Equivalence and RTL checks of the top: head stitching rewires the slices'
   `scan_in` pins. Stitching at the chains' tails (run top-65,
   `runs/patches/scan-tails.patch`, which applies at commit ef0c8b4) passes
   both, but that layout's timing was not closed.
-- Flat timing and the clock offset across the boundary: setup -56.3 ps at
-  SS (the flat-timing script gives the figure and the boundary paths, not
-  the worst path, which is not a boundary path), hold -5.6 ps at FF on
-  near-memory inputs of slices 7, 6 and 0, offsets of 60.8 and 47.9 ps
-  against 30 ps (top-81 with slice-38).
+- Flat timing and the clock offset across the boundary (top-83 with
+  slice-42): setup meets (+3.4 ps at SS); hold misses by 5.5 ps at FF on
+  near-memory inputs of every slice, which flat timing gives 5.5 ps or more
+  of setup while the top's sign-off, through the slices' views, gives the
+  same pins under 1 ps of window, so the views and flat timing place the
+  windows about 5.5 ps apart and the top is balanced to the views; no ECO
+  was tried on flat hold. The clock offsets are 60.8 ps (SS) and 47.9 ps
+  (FF) against 30 ps.
 - Read-hit bandwidth, 0.08 GB/s short: the response network serves a busy
   slice at most once in eight cycles (`runs/bench-bandwidth.rst`).
 - The split of the top's 25,355 synthesized cells by unit against the plan's
@@ -124,17 +143,18 @@ listed here):
   runs slice-39 and slice-40, in the write pick's age order, is caught by
   the bench run `write_stream` of commit cb1bb06 (run slice-41, the
   sign-off's function checks alone, at that commit).
-- Weaknesses: the top's hold at FF meets by 0.04 ps and its VSS drop by
-  0.004 points of its 2.25% (run top-82), and its SLVT share rose to 24.1%
-  in the ECO of run top-81, against 28%; the slice's chains hold 1,601
+- Weaknesses: the top's hold at FF meets by 0.2 ps and its VSS drop by
+  0.004 points of its 2.25% (run top-84), and its SLVT share is 24.1%
+  (run top-83), against 28%; the slice's chains hold 1,601
   flip-flops against a ceiling now raised from 1,600 to 1,625 for the
   mends; rows that a macro keep-out cuts
   short are not checked by the flow; the bench run `mbist_reset` sees the
   slices' fail bits only where its probes are compiled (`make bench`, not
-  the sign-off's bench); in run top-76 the sign-off found met near-memory
-  pins that the flow's timer read up to 12 ps short, a difference that was
-  not traced (in run top-82 the two agree within 1.3 ps on the worst
-  path).
+  the sign-off's bench); the flow's timer, with both corners loaded, reads
+  the worst near-memory pin 1.2 ps worse than the sign-off in run
+  top-84 (-1.2 ps against -0.027 ps), and measures neither port skew
+  nor clock slew, so the moves stage's clock choice passed the flow and
+  failed the sign-off.
 
 The near-band patch of runs top-59 to top-64 (`runs/patches/near-band.patch`)
 applies at commit e4becd5. The longer account of earlier runs is in
