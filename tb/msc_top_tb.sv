@@ -239,13 +239,21 @@ module msc_top_tb;
     .near_wr_valid   (near_wr_valid)
   );
 
-  // Pready stays low while the APB domain is in reset. The mark starts at 0 because gate-level
-  // runs begin from a random state, before the reset has acted.
+  // Pready stays low while the APB domain is in reset, and apb_prdata returns to 0 (Interface,
+  // Resets: presetn alone). The marks start at 0 because gate-level runs begin from a random state,
+  // before the reset has acted. Pready is checked from the second edge of a reset, and prdata from
+  // the third: the reset synchronizer's output is low by the second edge, and the edge after that
+  // clears the read data register.
   logic apb_reset_seen = 1'b0;
+  logic apb_reset_held = 1'b0;
   always @(posedge pclk) begin
     apb_reset_seen <= !presetn;
+    apb_reset_held <= !presetn && apb_reset_seen;
     if (!presetn && apb_reset_seen && apb_pready !== 1'b0) begin
       fail("apb_pready high while presetn is low");
+    end
+    if (!presetn && apb_reset_held && apb_prdata !== 32'd0) begin
+      fail($sformatf("apb_prdata %h, not 0, in the third or a later pclk cycle of presetn", apb_prdata));
     end
   end
 
@@ -801,16 +809,18 @@ module msc_top_tb;
   bit apb_reset_start = 1'b0;
   bit apb_reset_busy = 1'b0;
   int apb_reset_delay = 0;
-  bit apb_reset_on_transfer = 1'b0;
+  // 0: between transfers; 1: in the setup or the access phase of the next transfer, at random;
+  // 2: in the access phase of the next transfer.
+  int apb_reset_on_transfer = 0;
 
   initial begin
     forever begin
       wait (apb_reset_start);
       apb_reset_start = 1'b0;
       repeat (apb_reset_delay) @(posedge clk);
-      if (apb_reset_on_transfer) begin
+      if (apb_reset_on_transfer != 0) begin
         wait (apb_psel === 1'b1);
-        if ($urandom_range(1)) begin
+        if (apb_reset_on_transfer == 2 || $urandom_range(1)) begin
           wait (apb_penable === 1'b1);
         end
         #2.0;
@@ -825,7 +835,7 @@ module msc_top_tb;
     end
   end
 
-  task automatic start_apb_reset(int delay, bit on_transfer);
+  task automatic start_apb_reset(int delay, int on_transfer);
     apb_reset_delay = delay;
     apb_reset_on_transfer = on_transfer;
     apb_reset_busy = 1'b1;
@@ -2531,7 +2541,7 @@ module msc_top_tb;
       read_line(pick_hot());
     end
     accepted_before = accepted_count;
-    start_apb_reset(0, 1'b1);
+    start_apb_reset(0, 1);
     reg_read(REG_STATUS, value);
     wait (!apb_reset_busy);
 
@@ -2553,6 +2563,15 @@ module msc_top_tb;
     end
     drain();
     flush_and_check_far();
+
+    // A read of ID cut short by presetn in its access phase: its setup phase has loaded apb_prdata
+    // with ID, and the reset must clear it (the APB port check above). No traffic follows, so the
+    // core may see cache_enable fall.
+    start_apb_reset(0, 2);
+    reg_read(REG_ID, value);
+    wait (!apb_reset_busy);
+    expect_register(REG_ID, ID_VALUE, "ID after an APB reset in the access phase");
+    $display("reset_apb: reset in the access phase of a read done");
   endtask
 
   // bring both domains back to a known state after a reset
@@ -2594,7 +2613,7 @@ module msc_top_tb;
       0: pulse_core_reset(CORE_RESET_CYCLES);
       1: pulse_apb_reset(APB_RESET_CYCLES);
       default: begin
-        start_apb_reset(0, 1'b0);
+        start_apb_reset(0, 0);
         pulse_core_reset(CORE_RESET_CYCLES);
         wait (!apb_reset_busy);
       end
@@ -2626,13 +2645,13 @@ module msc_top_tb;
       case (kind)
         0: reset_kind(2);
         1: begin
-          start_apb_reset(0, 1'b0);
+          start_apb_reset(0, 0);
           repeat (2) @(posedge clk);
           pulse_core_reset(CORE_RESET_CYCLES);
           wait (!apb_reset_busy);
         end
         2: begin
-          start_apb_reset(10, 1'b0);
+          start_apb_reset(10, 0);
           pulse_core_reset(CORE_RESET_CYCLES);
           wait (!apb_reset_busy);
         end
