@@ -71,6 +71,31 @@ bench: $(BENCH_BIN)
 	echo "total $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }") s"; \
 	exit $$status
 
+# Mutants that a run must catch, as NAME:TEST: the patch tests/mutants/NAME.patch is applied to a
+# copy of the RTL, the bench is built on it, and +test=TEST must end in BENCH FAIL. The bench check
+# of the sign-off command runs the same test on the unchanged RTL.
+BENCH_MUTANTS ?= apb-prdata-reset:reset_apb
+BENCH_MUTANT_DIR ?= $(BUILD)/bench-mutants
+
+.PHONY: bench-mutants
+bench-mutants: $(BENCH_DIR)/files.f
+	@status=0; \
+	for entry in $(BENCH_MUTANTS); do \
+		name=$${entry%%:*}; test=$${entry#*:}; dir=$(BENCH_MUTANT_DIR)/$$name; \
+		rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+		if ! patch -s -p1 -d $$dir < tests/mutants/$$name.patch; then \
+			echo "bench mutant $$name: FAIL, the patch does not apply"; status=1; continue; fi; \
+		sed "s#^rtl/#$$dir/rtl/#" $(BENCH_DIR)/files.f > $$dir/files.f; \
+		if ! verilator $(BENCH_FLAGS) --Mdir $$dir/obj -f $$dir/files.f > $$dir/build.log 2>&1; then \
+			echo "bench mutant $$name: FAIL, the bench does not build"; status=1; continue; fi; \
+		$$dir/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$dir/run.log 2>&1 < /dev/null; \
+		last=$$(grep -v '^- ' $$dir/run.log | tail -1); \
+		case "$$last" in \
+			"BENCH FAIL"*) echo "bench mutant $$name: caught by test=$$test ($$(grep -c '^BENCH FAIL cycle' $$dir/run.log) failures, first: $$(grep -m1 '^BENCH FAIL cycle' $$dir/run.log))";; \
+			*) echo "bench mutant $$name: FAIL, test=$$test ended with '$$last'"; status=1;; \
+		esac; \
+	done; exit $$status
+
 # one run with its whole log, as in: make bench-one TEST=latency ARGS=+seed=3
 bench-one: $(BENCH_BIN)
 	$(BENCH_BIN) +test=$(TEST) $(ARGS) +period_ns=$(BENCH_PERIOD_NS)

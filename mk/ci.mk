@@ -7,6 +7,7 @@ ci:
 	scripts/run_steps.sh \
 	  lock "signoff lock" \
 	  unit-tests "$(MAKE) unit-tests" \
+	  bench-mutants "$(MAKE) bench-mutants" \
 	  function-slice "signoff run signoff/msc_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/ci/signoff_slice" \
 	  function-top "signoff run signoff/msc_top.toml --only $(CI_SIGNOFF_ONLY) --out build/ci/signoff_top" \
 	  place-slice "$(MAKE) gpl-slice" \

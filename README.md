@@ -74,7 +74,11 @@ Closed:
   `refused_partial` and `refused_full`), `misses` (part `miss_stream`),
   `latency` (parts `hit_stream` and `write_stream`) and `mbist_fail` (part
   `mbist_reset`), and the unit tests of `make unit-tests`. The testbench
-  passes all twelve runs, in CI and in the sign-off command. Hit and fill
+  passes all twelve runs, in CI and in the sign-off command. The run
+  `reset_apb` checks that `apb_prdata` reads 0 while `presetn` is low and
+  cuts a read short in its access phase, which catches the fault of
+  `tests/mutants/apb-prdata-reset.patch` (read data held through
+  `presetn`); `make bench-mutants` runs it in CI. Hit and fill
   latency are 7 and 9 cycles as before the oldest-first picks of commit
   5c651bb; the read-hit bandwidth of `make bench` with seed 1 fell from
   76.70 to 76.67 GB/s (one cycle in 3,005) while the sign-off's bench rose
@@ -175,6 +179,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make equiv-slice` | Equivalence of the synthesized slice and its RTL |
 | `make synth-top`, `make place-top` | The same for the top, with the slice abstract |
 | `make bench` | Every run of the top-level testbench in Verilator |
+| `make bench-mutants` | The bench on copies of the RTL with the faults listed in `mk/bench.mk`, each of which its test must catch |
 | `make unit-tests` | The unit tests of the STATUS crossings: MBIST done and fail under skewed routes, and qualified reads through a core reset |
 | `make random-seeds` | The random run over seeds 1 to 30 in the simulator (outside CI) |
 | `make xcheck`, `make scan-sim-slice` | Four-state check after reset, scan shift simulation |
