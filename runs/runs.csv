@@ -126,3 +126,7 @@ slice-42,2026-12-26,msc_slice,final,16.2,0.0,7.7,0,0,5213.8,35707,slice-38 made 
 slice-43,2026-12-26,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-42 with --record at commit 2ebe34b: SIGNOFF PASS with 28 checks passing; the figures of run slice-40 (power 60.0 mW; bench hit bandwidth 76.72 GB/s; ir VDD 0.525% and VSS 0.519%)
 top-83,2026-12-27,msc_top,final,-1.2,-2.7,0.0,0,0,8329.6,63184,whole top flow from synthesis at commit 3feaccb on slice-42's views (top-81's flow and the moves stage of commit 6b94cc9): stages up to the ECO repeat top-81 (-26.6 ps); the moves stage moves u_far_arbiter.slice_rsp_valid[0] to its decode gates and clocks the core reset synchronizer 119.5 ps earlier; setup -1.2 ps on near-memory inputs of slices 0 and 7 alone; 24.1% SLVT; the hand-off top of this pass (first made on an earlier machine whose build was lost)
 top-84,2026-12-27,msc_top,signoff,-0.027,,0.2,,0,8329.6,63184,whole sign-off of top-83 with --record at commit 3feaccb after slice-43: SIGNOFF FAIL with 24 checks passing; clocks fails on the core reset synchronizer that the moves stage clocked from clknet_6_3_0 (port skew 86.6 ps at SS against 41.65; clock slew 77.6 ps at TT against 60); slack open on one endpoint (setup -0.027 ps SS; near_rd_meta[0] into slice 0); hold met (+0.2 ps FF); equiv; rtl and goals open on their rows; ir VDD 2.070% VSS 2.246%; power 515.2 mW; IR split 2.771% against 3%
+slice-44,2026-12-27,msc_slice,final,16.2,0.0,7.7,0,0,5213.8,35707,slice-42 made again from synthesis on the files of commit 52aa167 (the same RTL and slice flow) on a replaced build machine; the same final figures as slice-42; 4.5% SLVT; made for the gate-level runs of slice-45 and top-86
+slice-45,2026-12-27,msc_slice,signoff,,,,,,,,the sign-off's function checks and gate-level runs alone (--only lock;design;bench;gatesim;coverage;mutants) at commit a4303f7 on slice-44; the bench with the APB read data check of commit 0c8c521: all six pass; survivors 0; 15; 24; 97; 104 and 106 as before
+top-85,2026-12-27,msc_top,final,-1.2,-2.7,0.0,0,0,8329.6,63184,top-83 made again from synthesis on the files of commit 52aa167 (the top flow of commit 3feaccb) on slice-44's views; the same final figures as top-83 (WC setup -1.2 ps; BC hold 0.0 ps; 24.1% SLVT); made for the gate-level runs of top-86
+top-86,2026-12-27,msc_top,signoff,,,,,,,,the sign-off's function checks alone (--only lock;design;bench;coverage;mutants) on the bench of commit 0c8c521 and gatesim on top-85 at commit a4303f7 (the same RTL; bench and configuration): all six pass; bench hit bandwidth 76.72 GB/s; survivors 0; 30; 31 and 99 as in top-84; the APB read data fault of tests/mutants/apb-prdata-reset.patch caught by reset_apb

@@ -33,13 +33,15 @@ commit 2ebe34b) ends in SIGNOFF PASS with 28 checks passing, and the top's
 (run top-84, at commit 3feaccb) ends in SIGNOFF FAIL with 24
 checks passing: clocks fails on the core reset synchronizer, which the new
 moves stage clocked from a net high in the tree (port skew and clock slew,
-a regression of this pass, listed in `signoff/pending` since), slack is
+a regression of the moves stage, listed in `signoff/pending`), slack is
 open on one near-memory input that misses setup by 0.027 ps, and equiv,
 rtl and goals are open on their listed rows.
 Each figure names its run; `runs/runs.csv` lists every run and `runs/`
 holds their records (`runs/slice-38.rst` for the slice's layout,
-`runs/top-83.rst` for the top and this pass's runs). The figures are those
-of the commit that records run top-84.
+`runs/top-83.rst` for the top's layout and its sign-off, `runs/top-85.rst`
+for the bench's APB read data check). The figures are those of the commit
+that records run top-84, and those that name runs slice-44, slice-45,
+top-85 and top-86 come from the commit that adds `runs/top-85.rst`.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -78,7 +80,10 @@ Closed:
   `reset_apb` checks that `apb_prdata` reads 0 while `presetn` is low and
   cuts a read short in its access phase, which catches the fault of
   `tests/mutants/apb-prdata-reset.patch` (read data held through
-  `presetn`); `make bench-mutants` runs it in CI. Hit and fill
+  `presetn`); `make bench-mutants` runs it in CI. On this bench the
+  sign-off command's function checks and gate-level runs pass at both
+  levels (runs slice-45 and top-86, `runs/top-85.rst`); its other checks
+  were not run again. Hit and fill
   latency are 7 and 9 cycles as before the oldest-first picks of commit
   5c651bb; the read-hit bandwidth of `make bench` with seed 1 fell from
   76.70 to 76.67 GB/s (one cycle in 3,005) while the sign-off's bench rose
@@ -106,15 +111,15 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and reason, or is
 listed here):
 
-- The top's clocks check in run top-84, a regression of this pass: the
+- The top's clocks check in run top-84, a regression of the moves stage: the
   moves stage clocked the core reset synchronizer from a net high in the
   top's tree, which puts its last stage 86.6 ps before the mean
   port-register arrival at SS (at most 41.65 ps) and leaves 77.6 ps of
   clock slew at TT on its two flip-flops (at most 60 ps). That clock mends
   the synchronizer's release into the handshake outputs (-56.3 ps in flat
   timing of top-81, met in flat timing of top-83). The stage must choose a
-  net, or a clock buffer of its own, within both limits; this was not done
-  in this pass (`runs/top-83.rst`).
+  net, or a clock buffer of its own, within both limits; this is not done
+  yet (`runs/top-83.rst`).
 - The top's sign-off slack in run top-84: setup -0.027 ps at SS in the
   func and mbist modes, on one endpoint of 23,393, `near_rd_meta[0]` into
   slice 0 (the next meets by 0.5 ps). Hold meets at every corner, by
