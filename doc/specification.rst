@@ -932,7 +932,9 @@ The RTL of both levels is frozen at commit 228efb7, the last change to
 ``rtl/``. The outline in section Die size is fixed with it. From freeze on,
 an RTL change needs a reason from a sign-off report, a review finding or a
 failing test, and its run record in ``runs/`` names that reason. CI runs the
-coverage check (90% of lines and branches) beside the bench and the mutants.
+coverage check (90% of lines and branches) beside the bench and the mutants,
+and the bench on each fault that ``make bench-mutants`` lists, which its test
+must catch.
 
 Changes from the architecture plan
 ----------------------------------
