@@ -23,7 +23,7 @@ TOP_PLACE_SCRIPTS := $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/t
 TOP_CTS_SCRIPTS := $(TOP_SETTINGS) flow/top/cts.tcl flow/top/reports.tcl flow/top/slice_clocks.tcl $(wildcard $(LAYOUT_HOOKS)/top_cts*.tcl)
 TOP_ROUTE_SCRIPTS := $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl flow/top/extract.tcl $(wildcard $(LAYOUT_HOOKS)/top_route*.tcl)
 TOP_ECO_SCRIPTS := $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl flow/top/clock_eco.tcl flow/top/port_hold.tcl $(wildcard $(LAYOUT_HOOKS)/top_eco*.tcl)
-TOP_MOVES_SCRIPTS := $(TOP_SETTINGS) flow/top/moves.tcl flow/top/reports.tcl flow/top/extract.tcl
+TOP_MOVES_SCRIPTS := $(TOP_SETTINGS) flow/top/moves.tcl flow/top/reports.tcl flow/top/extract.tcl $(wildcard $(LAYOUT_HOOKS)/top_moves*.tcl)
 TOP_PORTS_SCRIPTS := $(TOP_SETTINGS) flow/top/ports.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/slice_clocks.tcl flow/top/port_hold.tcl
 TOP_FINAL_SCRIPTS := $(TOP_SETTINGS) flow/top/finish.tcl flow/top/reports.tcl flow/top/extract.tcl flow/top/merge_gds.py flow/top/layout_picture.py
 

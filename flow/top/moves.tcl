@@ -10,20 +10,22 @@
 # - the core reset synchronizer into the port enables of far_req_valid, host_req_ready,
 #   host_rsp_valid and far_rsp_ready (-5.4 ps in the flow's timer, -56.3 ps in flat timing): the
 #   synchronizer stood at x = 165 um beside the reset input, while the gates that close the ports
-#   stand at x = 460 to 480 um, so the enable ran 310 um through nine repeaters; its reset input
-#   has over 600 ps of recovery slack.
+#   stand at x = 460 to 480 um, so the enable ran 310 um through nine repeaters, four of whose
+#   wires ran 60 to 105% beyond their pins' span; its reset input has over 600 ps of recovery slack.
 # Each register that ends a late path behind a chain of repeaters, and whose output has the slack
 # to carry that chain, moves beside the gate at the chain's head; the chain stays where it is with
 # its wires and now carries the register's output to the old loads. A moved register takes its
 # clock from the nearest leaf net of its own clock root, and its scan inputs are repeated from the
-# old place. Each register that starts late paths into output ports stays where it is and takes an
-# earlier net of its own clock tree within 60 um, with the synchronizer stage before it, where
-# their other paths keep hold. Only what changed is placed and routed again.
+# old place. Each register that starts late paths into output ports stays where it is and takes a
+# clock branch of its own, earlier by the gain that the path needs as far as the sign-off's port
+# skew and clock slew limits allow, with the synchronizer stage before it; where the limits leave
+# the path short, its detoured wires are routed again. Only what changed is placed and routed again.
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/reports.tcl
 set stage_dir $build_dir/moves
 set report_dir $stage_dir/reports
+file delete -force $report_dir
 file mkdir $report_dir
 set_thread_count $thread_count
 
@@ -257,11 +259,187 @@ proc register_clock {inst} {
     return [list [clock_arrival $pin WC] [clock_arrival $pin BC]]
 }
 
-# Registers that start late paths into output ports take an earlier clock net of their own tree
-# within 60 um: the one that moves their clock least, among those that bring the worst port path
-# to the margin, keeping hold on their other paths. A register with a flip-flop of its own clock
-# before it (a synchronizer's first stage) takes the same net with it.
-set port_launch_margin 70.0
+# The sign-off's limits on a register's clock (ps): a register on a port path within 5% of the
+# period of the mean arrival over such registers, at every corner and in the func and mbist modes,
+# and at most 60 ps of slew at a register's clock pin at the typical corner, in every mode. The
+# flow times WC and BC alone: its means of the port registers read 4.4 ps (SS) and 5.4 ps (FF)
+# earlier than the sign-off's in run top-84, so 7 ps of the skew limit are kept in hand, and slew
+# is held at WC, where it is larger than at the typical corner; the new clock wires are timed only
+# once routed, so 10 ps of the slew limit are kept in hand as well.
+set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set port_skew_guard 7.0
+set clock_slew_limit 60.0
+set clock_slew_guard 10.0
+
+# Clock pins of the top's registers on port paths, as report_port_registers counts them: those that
+# an input other than a clock reaches, and those that start a path to an output
+proc port_register_pins {} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} continue
+        dict set clock_pins [get_full_name [$pin instance]] [get_full_name $pin]
+    }
+    set inputs [lmap port [get_ports -filter "direction==input"] {
+        if {[get_full_name $port] in {clk pclk}} continue
+        set port
+    }]
+    set names {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to [get_ports -filter "direction==output"] -startpoints_only -flat]] {
+        set inst [get_full_name [$pin instance]]
+        if {[dict exists $clock_pins $inst]} { lappend names [dict get $clock_pins $inst] }
+    }
+    return [lsort -unique $names]
+}
+
+# Mean clock arrival over the port registers at each corner (ps)
+proc port_register_means {} {
+    set means [dict create]
+    set names [port_register_pins]
+    foreach corner $::corners {
+        set times {}
+        foreach name $names {
+            set time [clock_arrival [get_pins $name] $corner]
+            if {$time ne ""} { lappend times $time }
+        }
+        if {![llength $times]} { error "moves: no port register has a clock arrival at $corner" }
+        dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    puts [format "Moves: %d port registers, mean clock arrival %.1f ps at WC and %.1f at BC" \
+        [llength $names] [dict get $means WC] [dict get $means BC]]
+    return $means
+}
+
+# Clock reconvergence credit of a register's worst path into an output port at WC (ps)
+proc port_path_credit {reg port} {
+    set pin [get_pins [$reg getName]/[[[clock_iterm $reg] getMTerm] getName]]
+    with_output_to_variable text {
+        report_checks -corner WC -path_delay max -from $pin -to [get_ports $port] -format full_clock_expanded -digits 3
+    }
+    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $text -> credit]} { return $credit }
+    return 0.0
+}
+
+# Arrival at WC and BC and slew at WC at each register clock pin of a group (ps): the latest
+# arrival, the earliest and the largest slew over the group
+proc group_clock {group} {
+    set late -1e30
+    set early {WC 1e30 BC 1e30}
+    set slew 0.0
+    foreach member $group {
+        set pin [get_pins [$member getName]/[[[clock_iterm $member] getMTerm] getName]]
+        foreach corner {WC BC} {
+            set time [clock_arrival $pin $corner]
+            if {$time eq ""} { return "" }
+            dict set early $corner [expr {min([dict get $early $corner], $time)}]
+        }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return [list [dict get $early WC] [dict get $early BC] $slew]
+}
+
+# A branch of the clock of its own for a group of registers: a chain of buffers from a feed net of
+# the tree, standing on the line from the feed net's driver to the group, the last one driving the
+# group alone. Returns the buffers and nets made.
+set branch_count 0
+proc build_branch {feed cells group} {
+    set from [inst_centre [[$feed getFirstOutput] getInst]]
+    set to [inst_centre [lindex $group 0]]
+    set made {}
+    set net $feed
+    set stages [llength $cells]
+    foreach cell $cells step [lsearch -all $cells *] {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} { error "moves: no cell $cell" }
+        incr ::branch_count
+        set inst [odb::dbInst_create $::block $master port_clock_buffer_$::branch_count]
+        set share [expr {double($step) / $stages}]
+        set x [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share)}]
+        set y [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $::block port_clock_net_$::branch_count]
+        $out setSigType CLOCK
+        lassign [repeater_pins_of_master $inst] in_name out_name
+        [$inst findITerm $in_name] connect $net
+        [$inst findITerm $out_name] connect $out
+        lappend made $inst $out
+        set net $out
+    }
+    foreach member $group {
+        set clock [clock_iterm $member]
+        $clock disconnect
+        $clock connect $net
+    }
+    return $made
+}
+
+# Take a branch away again and give the group back its clock net
+proc remove_branch {made group old} {
+    foreach member $group {
+        set clock [clock_iterm $member]
+        $clock disconnect
+        $clock connect $old
+    }
+    foreach {inst net} $made {
+        foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+# The input and output pin names of a buffer
+proc repeater_pins_of_master {inst} {
+    set in ""
+    set out ""
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} { set in [$mterm getName] }
+        if {[$mterm getIoType] eq "OUTPUT"} { set out [$mterm getName] }
+    }
+    return [list $in $out]
+}
+
+# Nets of a register's paths into output ports whose routes run over 1.3 times their pins' span
+# and 5 um (a detour), with their length and span (um)
+set detour_ratio 1.3
+set detour_allowance 5.0
+proc detoured_nets {reg} {
+    set found [dict create]
+    set pin [get_pins [$reg getName]/[[[clock_iterm $reg] getMTerm] getName]]
+    foreach path [find_timing_paths -corner WC -path_delay max -from $pin -to [all_outputs] \
+            -group_path_count 20 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set out [get_property $point pin]
+            if {[get_property $out direction] ne "output"} continue
+            set net [get_nets -quiet -of_objects $out]
+            if {$net eq ""} continue
+            set db_net [$::block findNet [get_full_name $net]]
+            if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+            set box [$db_net getTermBBox]
+            set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($::units)}]
+            set length [expr {[[$db_net getWire] getLength] / double($::units)}]
+            if {$length > $::detour_ratio * $span + $::detour_allowance} {
+                dict set found [$db_net getName] [list $length $span]
+            }
+        }
+    }
+    return $found
+}
+
+# Registers that start late paths into output ports take a clock of their own, earlier than their
+# old one, together with the synchronizer stage before them (a flip-flop of the same clock net).
+# The gain that a path needs is its slack at WC without the credit for the clock path that it shares
+# with the register that its port budget counts from: in flat timing that register lies inside a
+# slice and shares only the root of the tree, and flat timing read the core reset release 51 ps
+# worse than the top's own timing (runs top-81 and top-83). The gain is held to what the port
+# skew and clock slew limits allow; the clock comes from a net of the tree within 60 um through a
+# chain of one to three buffers of the tree's flavour, the chain whose timing comes nearest to the
+# gain needed within the limits and keeps 20 ps of hold on the group's paths. Where the limits
+# leave the path short of its need, the detoured nets on it are routed again, each held to the
+# length beyond which it counts as detoured.
+set branch_cells {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f}
+set short_nets [dict create]
 proc clock_port_launchers {} {
     set late [dict create]
     foreach path [find_timing_paths -corner WC -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
@@ -271,9 +449,14 @@ proc clock_port_launchers {} {
         set reg [$::block findInst [get_full_name [get_cells -of_objects $start]]]
         if {[clock_iterm $reg] eq "" || $reg in $::moved} continue
         set slack [expr {[$path slack] * 1e12}]
-        if {![dict exists $late $reg] || $slack < [dict get $late $reg]} { dict set late $reg $slack }
+        if {![dict exists $late $reg] || $slack < [lindex [dict get $late $reg] 0]} {
+            dict set late $reg [list $slack [get_full_name $end]]
+        }
     }
-    dict for {reg slack} $late {
+    if {![dict size $late]} return
+    set means [port_register_means]
+    dict for {reg worst} $late {
+        lassign $worst slack port
         set group [list $reg]
         foreach iterm [$reg getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
@@ -301,39 +484,92 @@ proc clock_port_launchers {} {
                 set hold [expr {min($hold, [$path slack] * 1e12)}]
             }
         }
-        lassign [register_clock $reg] old_wc old_bc
-        set need [expr {$::port_launch_margin - $slack}]
+        set credit [port_path_credit $reg $port]
+        set need [expr {$credit - $slack}]
+        lassign [group_clock $group] old_wc old_bc old_slew
+        # The earliest arrival that the port skew limit allows at each corner, with the guard
+        set earliest_wc [expr {[dict get $means WC] - $::port_skew_limit + $::port_skew_guard}]
+        set earliest_bc [expr {[dict get $means BC] - $::port_skew_limit + $::port_skew_guard}]
+        puts [format "Moves: %s (%d registers) starts a path into %s at %.1f ps with %.1f ps of clock credit, so needs %.1f ps; its clock arrives at %.1f ps at WC and %.1f at BC, and the port skew limit allows %.1f and %.1f (hold %.1f ps)" \
+            [$reg getName] [llength $group] $port $slack $credit $need $old_wc $old_bc $earliest_wc $earliest_bc $hold]
         set clock_net [[clock_iterm $reg] getNet]
         set root [clock_root_net $clock_net]
-        set best ""
+        set flavour [regsub {^.*_ASAP7_75t_} [[[[$clock_net getFirstOutput] getInst] getMaster] getName] {}]
+        set feeds {}
         foreach net [$::block getNets] {
-            if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} continue
+            # the slices' clock feeds are held as they are
+            if {[$net getSigType] ne "CLOCK" || $net eq $clock_net || [$net isDoNotTouch]} continue
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
             if {[distance_um [inst_centre [$driver getInst]] [inst_centre $reg]] > 60.0} continue
             if {[clock_root_net $net] ne $root} continue
             set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
             set wc [clock_arrival $pin WC]
-            set bc [clock_arrival $pin BC]
-            if {$wc eq "" || $bc eq ""} continue
-            set gain [expr {$old_wc - $wc}]
-            set loss [expr {$old_bc - $bc}]
-            if {$gain < $need || $hold - $loss < 20.0} continue
-            if {$best eq "" || $gain < [lindex $best 1]} { set best [list $net $gain $loss] }
+            if {$wc eq "" || $wc >= $old_wc} continue
+            lappend feeds $net
+        }
+        set best ""
+        foreach feed $feeds {
+            foreach base $::branch_cells {
+                for {set stages 1} {$stages <= 3} {incr stages} {
+                    set cells [lrepeat $stages ${base}_ASAP7_75t_$flavour]
+                    set made [build_branch $feed $cells $group]
+                    set timed [group_clock $group]
+                    remove_branch $made $group $clock_net
+                    if {$timed eq ""} continue
+                    lassign $timed wc bc slew
+                    set gain [expr {$old_wc - $wc}]
+                    set loss [expr {$old_bc - $bc}]
+                    set fits [expr {$wc >= $earliest_wc && $bc >= $earliest_bc && \
+                        $slew <= $::clock_slew_limit - $::clock_slew_guard && $hold - $loss >= 20.0}]
+                    if {!$fits} continue
+                    # nearest to the need: the least gain that reaches it, else the most gain
+                    set score [expr {$gain >= $need ? $gain - $need : 1e3 + $need - $gain}]
+                    if {$best eq "" || $score < [lindex $best 0] - 0.1} {
+                        set best [list $score $feed $cells $gain $loss $wc $bc $slew]
+                    }
+                }
+            }
         }
         if {$best eq ""} {
-            puts [format "Moves: %s starts a port path at %.1f ps; no earlier clock net within reach" [$reg getName] $slack]
+            puts [format "Moves: %s: no clock branch within the port skew and slew limits" [$reg getName]]
             continue
         }
-        lassign $best net gain loss
-        foreach member $group {
-            set clock [clock_iterm $member]
-            $clock disconnect
-            $clock connect $net
-            lappend ::moved $member
+        lassign $best score feed cells gain loss wc bc slew
+        build_branch $feed $cells $group
+        foreach member $group { lappend ::moved $member }
+        puts [format "Moves: %s (%d registers) clocked from %s through %s: %.1f ps earlier at WC and %.1f at BC, %.1f ps from the port register mean at WC and %.1f at BC, slew %.1f ps at WC" \
+            [$reg getName] [llength $group] [$feed getName] [join $cells { and }] $gain $loss \
+            [expr {$wc - [dict get $means WC]}] [expr {$bc - [dict get $means BC]}] $slew]
+        set ::branch_groups [concat $::branch_groups [list $group]]
+        if {$gain >= $need} continue
+        # The rest of the need: the detoured nets of its port paths, routed again and held to
+        # the length beyond which they count as detoured
+        dict for {name figures} [detoured_nets $reg] {
+            lassign $figures length span
+            set keep [expr {$::detour_ratio * $span + $::detour_allowance}]
+            dict set ::short_nets $name [format %.1f $keep]
+            puts [format "Moves: %s on the port path of %s runs %.1f um for a span of %.1f um; routed again within %.1f um" \
+                $name [$reg getName] $length $span $keep]
         }
-        puts [format "Moves: %s (%d registers) start port paths at %.1f ps; clocked from %s, %.1f ps earlier at WC and %.1f at BC (hold kept: %.1f ps)" \
-            [$reg getName] [llength $group] $slack [$net getName] $gain $loss $hold]
+    }
+}
+set branch_groups {}
+
+# Route the held nets again: the wire goes, and each load is joined anew so that the global router
+# takes the net up; the tool hook gives them their length and layers
+set short_net_layers M4-M7
+proc reroute_short_nets {} {
+    if {![dict size $::short_nets]} return
+    layout_hook top_moves_lengths
+    dict for {name keep} $::short_nets {
+        set net [$::block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
 }
 
@@ -341,6 +577,7 @@ remove_fillers
 global_route -start_incremental
 move_to_logic
 clock_port_launchers
+reroute_short_nets
 puts "Moves: [llength $moved] registers changed"
 if {![llength $moved]} { error "moves: no register to move; the stage has nothing to do" }
 
@@ -420,4 +657,27 @@ foreach inst $moved {
     report_checks -corner BC -path_delay min -through [get_cells [$inst getName]] -fields {slew cap} -digits 1 >> $report_dir/moved_paths.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+# The reclocked groups against the limits that the choice kept to, on the extracted wires, and the
+# nets routed again
+set file [open $report_dir/moved_clocks.rpt w]
+set means [port_register_means]
+puts $file [format "port register mean clock arrival: WC %.1f ps, BC %.1f ps; limit %.2f ps, %.1f ps kept in hand" \
+    [dict get $means WC] [dict get $means BC] $port_skew_limit $port_skew_guard]
+foreach group $branch_groups {
+    lassign [group_clock $group] wc bc slew
+    set line [format "%s (%d registers): %+.1f ps from the mean at WC, %+.1f at BC; clock slew %.1f ps at WC" \
+        [[lindex $group 0] getName] [llength $group] [expr {$wc - [dict get $means WC]}] \
+        [expr {$bc - [dict get $means BC]}] $slew]
+    puts $file $line
+    puts "Moves: $line"
+}
+dict for {name keep} $short_nets {
+    set net [$block findNet $name]
+    set length [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / double($units)}]
+    set line [format "%s routed %.1f um, held to %.1f um" $name $length $keep]
+    puts $file $line
+    puts "Moves: $line"
+}
+close $file
 puts "Moved design written to $stage_dir"
