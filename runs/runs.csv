@@ -130,3 +130,6 @@ slice-44,2026-12-27,msc_slice,final,16.2,0.0,7.7,0,0,5213.8,35707,slice-42 made 
 slice-45,2026-12-27,msc_slice,signoff,,,,,,,,the sign-off's function checks and gate-level runs alone (--only lock;design;bench;gatesim;coverage;mutants) at commit a4303f7 on slice-44; the bench with the APB read data check of commit 0c8c521: all six pass; survivors 0; 15; 24; 97; 104 and 106 as before
 top-85,2026-12-27,msc_top,final,-1.2,-2.7,0.0,0,0,8329.6,63184,top-83 made again from synthesis on the files of commit 52aa167 (the top flow of commit 3feaccb) on slice-44's views; the same final figures as top-83 (WC setup -1.2 ps; BC hold 0.0 ps; 24.1% SLVT); made for the gate-level runs of top-86
 top-86,2026-12-27,msc_top,signoff,,,,,,,,the sign-off's function checks alone (--only lock;design;bench;coverage;mutants) on the bench of commit 0c8c521 and gatesim on top-85 at commit a4303f7 (the same RTL; bench and configuration): all six pass; bench hit bandwidth 76.72 GB/s; survivors 0; 30; 31 and 99 as in top-84; the APB read data fault of tests/mutants/apb-prdata-reset.patch caught by reset_apb
+slice-46,2026-12-27,msc_slice,signoff,17.7,,7.6,,0,5213.8,35707,whole sign-off of slice-44 with --record at commit 06d4815: SIGNOFF PASS with 28 checks passing; the figures of run slice-43 (power 60.0 mW; bench hit bandwidth 76.72 GB/s; ir VDD 0.525% and VSS 0.519%); the slice run that top-88's levels check reads
+top-87,2026-12-27,msc_top,final,0.2,0.0,0.6,0,0,8329.8,63187,the top flow at commit 91f595d from the ECO database of run top-85 (moves; ports and final stages run): the core reset synchronizer clocked from clknet_leaf_10 through three BUFx2 SLVT; 25.0 ps before the port-register mean at WC and 18.6 at BC; clock slew 29.9 ps; four detoured nets of its release routed again (54.4 to 58.2 um from 58.4 to 101.7 um); release into far_req_valid +61.8 ps (flow) and +15.8 ps (flat); flat setup +3.4 ps; flat hold -5.4 ps; 24.1% SLVT
+top-88,2026-12-28,msc_top,signoff,-1.277,,0.3,,0,8329.8,63187,whole sign-off of top-87 with --record at commit 91f595d after slice-46: SIGNOFF FAIL with 24 checks passing; every port skew and clock slew item passes (port registers within 29.2 ps of the mean at SS; clock slew at most 29.3 ps at TT) and clocks fails only on the nine pending rows of run top-84's misses (removed by commit 384d4ea); slack open on four near-memory inputs (setup -1.277 ps SS on near_rd_meta[0] of slice 0; 2.8 ps in all; worse than top-84's -0.027 ps); hold met (+0.3 ps FF); equiv; rtl and goals open on their rows; ir VDD 2.070% VSS 2.246%; power 515.2 mW; IR split 2.771% against 3%
