@@ -256,12 +256,12 @@ sign-off check or project script that fails if the fault comes back.
        slice 0's near-memory inputs missed setup by 5.3 ps and hold by
        8.9 ps in the top's sign-off of run top-80, and in run top-82 four
        near-memory inputs of slices 0 and 7 missed setup by 0.3 to 1.3 ps
-       while hold met. In run top-84 one near-memory input of slice 0 misses setup by 0.027 ps while hold meets at every
-       corner. Flat timing (top-83 with slice-42) places these windows
-       about 5.5 ps apart from the views, and misses hold by 5.5 ps at FF
-       on them.
+       while hold met. In run top-88 the same four inputs miss setup by
+       0.3 to 1.3 ps while hold meets at every corner. Flat timing misses
+       hold on them by 5.4 ps at FF (top-87 with slice-44); on top-83 it
+       placed these windows about 5.5 ps apart from the views.
      - Sign-off ``slack`` check of the top (runs top-58, top-74, top-76,
-       top-80, top-82 and top-84), flat timing
+       top-80, top-82, top-84 and top-88), flat timing
 
 The review also recomputed the following and found them sound: the hit
 latency (6 cycles then, 7 since the request broadcast register) and fill

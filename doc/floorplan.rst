@@ -527,25 +527,30 @@ since none moves a register or its clock pin:
   the gates that decode its next value 186 um east with the rest of the far
   arbiter; after the move the path from ``far_rsp_valid`` runs east to the
   gates only.
-* A register that starts a late path into an output port takes an earlier
-  net of its own clock tree within 60 um, the one that moves its clock least
-  while bringing the port path to 70 ps of slack and keeping 20 ps of hold on
-  its other paths; a flip-flop on the same clock net that feeds it alone (a
-  synchronizer's first stage) moves with it. The core reset synchronizer,
-  whose release closes the four handshake outputs, stands beside the reset
-  input 310 um from their gates, and takes a net 120 ps earlier at the slow
-  corner.
+* A register that starts a late path into an output port takes a clock
+  branch of its own: a chain of one to three buffers of the tree's flavour
+  from a net of the same root within 60 um, together with a flip-flop on the
+  same clock net that feeds it alone (a synchronizer's first stage). The
+  gain it asks for is what the path needs without the credit for the clock
+  path that it shares with its budget's reference register, since in flat
+  timing that register lies inside a slice. The chain must keep the register
+  within the sign-off's port skew limit (41.65 ps of the mean port-register
+  arrival, 7 ps of it kept in hand for the difference between the flow's
+  mean and the sign-off's) at WC and BC, its clock slew at WC under 50 ps,
+  and 20 ps of hold on the group's paths. Where those limits leave the path
+  short of its need, the nets of its port paths that run over 1.3 times
+  their pins' span and 5 um are routed again, held to that length on M4 to
+  M7. The core reset synchronizer, whose release closes the four handshake
+  outputs, stands beside the reset input 310 um from their gates; its
+  branch, three BUFx2 from ``clknet_leaf_10``, clocks it 25.0 ps before the
+  mean at WC, and four of its release's nets, 58 to 102 um long for spans of
+  36 to 49 um, were routed again at 43 to 58 um (run top-87).
 
 Only the changed nets are routed again. Where a path through a changed
 register still misses on the extracted routes, one round of setup or hold
-repair follows.
-
-The stage does not yet weigh the sign-off's port skew and clock slew limits
-in its choice of clock net. In run top-84 the net that it gave the core
-reset synchronizer, high in the tree, put the last stage's clock 86.6 ps
-before the mean port-register arrival at SS, against 41.65 ps, and left
-77.6 ps of clock slew at TT on both flip-flops, against 60 ps, and the
-sign-off's clocks check failed on them (``runs/top-83.rst``).
+repair follows. The stage writes the reclocked registers' offsets from the
+mean and their clock slew, on the extracted routes, to
+``reports/moved_clocks.rpt``.
 
 No port budget credits the clock path that a slice's registers share with the
 reference register, so on-chip variation takes a tenth of both insertion

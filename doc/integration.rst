@@ -9,7 +9,7 @@ provide. The ports and registers are specified in the Interface document.
 
 Figures named after a run come from its record in ``runs/``. Figures of the
 hand-off views come from ``make views`` on the final databases of runs
-slice-42 and top-83, the hand-off layouts of both levels. Run slice-42 is
+slice-44 and top-87, the hand-off layouts of both levels. Run slice-44 is
 the slice's layout of run slice-38 made again from the same files, with the
 same figures, and the top was laid out on its views. A figure marked as an estimate rests on the
 SRAMs' typical-only timing views or on the slice's abstract and timing views,
@@ -135,23 +135,23 @@ budget and is yours.
    * - Slice, ``VDD``
      - 0.75%
      - 0.525% (3.68 mV), an estimate
-     - slice-43, sign-off drop check
+     - slice-46, sign-off drop check
    * - Slice, ``VSS``
      - 0.75%
      - 0.519% (3.64 mV), an estimate
-     - slice-43, sign-off drop check
+     - slice-46, sign-off drop check
    * - Top, ``VDD``
      - 2.25%
      - 2.070% (14.5 mV), an estimate
-     - top-84, sign-off drop check
+     - top-88, sign-off drop check
    * - Top, ``VSS``
      - 2.25%
      - 2.246% (15.7 mV), an estimate
-     - top-84, sign-off drop check
+     - top-88, sign-off drop check
    * - Both levels
      - 3%
      - 2.771%, an estimate
-     - slice-43 and top-84, ``make check-ir-split``
+     - slice-46 and top-88, ``make check-ir-split``
 
 Every drop figure is an estimate. The SRAMs' power is the specification's
 value rather than a figure of their views, and the top's analysis sees each
@@ -159,8 +159,8 @@ slice through its abstract. The slice's worst points are the line-buffer
 macros' own supply pins.
 
 Sign-off's power check, on the activity of the bench's workload run, gives
-60.0 mW for a slice (run slice-43) and 515.2 mW for ``msc_top`` (run
-top-84), the latter counting each slice at the slice's figure. Both are
+60.0 mW for a slice (run slice-46) and 515.2 mW for ``msc_top`` (run
+top-88), the latter counting each slice at the slice's figure. Both are
 estimates for the same reason. The block's power at the
 chip's own workload is not known.
 
@@ -196,26 +196,26 @@ peers' registers are clocked with the block's.
      - ``pclk``, earliest
      - ``pclk``, latest
    * - slow
-     - 429.0
+     - 485.6
      - 557.6
      - 144.4
      - 154.2
    * - typical
-     - 340.4
+     - 379.1
      - 447.0
      - 119.3
      - 126.6
    * - fast
-     - 292.8
+     - 320.9
      - 387.8
      - 105.5
      - 111.8
 
 The figures are the clock tree paths of the top's timing views (``make
-views`` on run top-83) at the sharpest clock edge. The views hold them as
+views`` on run top-87) at the sharpest clock edge. The views hold them as
 tables over the edge rate at the pin. Behind its clock pin a slice's own tree
 adds up to 182.7 ps at the slow corner, 136.2 ps at the typical and
-109.5 ps at the fast one (the slice's timing views, run slice-42).
+109.5 ps at the fast one (the slice's timing views, run slice-44).
 
 Port budgets
 ------------
@@ -225,8 +225,8 @@ block, given as the external delay of the block's constraints. Every budget
 counts from the mean clock arrival at the block's registers, not from the
 clock pin. The constraints tie each budget to the register whose arrival lies
 nearest that mean, so the hand-off SDC files name it as a reference pin
-(the clock pin of ``u_statistics.snapshot_misses[56]$_DFF_P_`` for ``clk`` and
-that of ``u_apb_registers.apb_prdata[5]$_DFFE_PP_`` for ``pclk``, in the views of run top-83). If your
+(the clock pin of ``u_statistics.g_counter[7].u_hits.count[24]$_DFF_P_`` for ``clk`` and
+that of ``u_apb_registers.apb_prdata[5]$_DFFE_PP_`` for ``pclk``, in the views of run top-87). If your
 peers' registers are clocked earlier or later than that, the difference comes
 off the budget.
 
@@ -279,14 +279,13 @@ Timing status
 ~~~~~~~~~~~~~
 
 The block is not signed off. The top's sign-off timing, with the slices'
-views, misses setup at SS by 0.027 ps in the func and mbist modes, on
-one endpoint, the near-memory input ``near_rd_meta[0]`` of slice 0 (run top-84). Hold meets at every corner, and shift meets both.
-Flat timing across both levels meets setup and misses hold. The sign-off's
-clocks check fails on the core reset synchronizer's two flip-flops, which
-the layout clocks from a net high in the tree: the last stage's clock comes
-86.6 ps before the mean port-register arrival at SS, against 41.65 ps, and
-their clock slew is 77.6 ps at TT, against 60 ps (run top-84). Every figure
-below is an estimate.
+views, misses setup at SS by up to 1.277 ps in the func and mbist modes, on
+four near-memory inputs, ``near_rd_meta[0]``, ``[1]`` and ``[3]`` of slice 0
+and ``near_rd_data[1017]`` of slice 7 (run top-88). Hold meets at every
+corner, and shift meets both. The clocks check meets the port-register skew
+and clock slew limits in every mode and corner (run top-88). Flat timing
+across both levels meets setup and misses hold. Every figure below is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -296,24 +295,25 @@ below is an estimate.
      - Hold
      - Run
    * - Top, timed with the slices' views
-     - -0.027 ps (SS), func and mbist; +45.5 ps, shift
-     - 0.2 ps (FF), +9.7 ps (SS), +9.3 ps (TT), func and mbist
-     - top-84, whole sign-off
+     - -1.277 ps (SS), func and mbist; +45.5 ps, shift
+     - 0.3 ps (FF), +8.5 ps (SS), +8.0 ps (TT), func and mbist
+     - top-88, whole sign-off
    * - Both levels flat
      - +3.4 ps (SS)
-     - -5.5 ps (FF), +0.3 ps (SS)
-     - top-83 with slice-42, ``make flat-timing``
+     - -5.4 ps (FF), +0.3 ps (SS)
+     - top-87 with slice-44, ``make flat-timing``
 
 In the same flat run the port flip-flops of the two levels are clocked up to
 60.8 ps apart at the slow corner and 47.9 ps at the fast one, against the
 30 ps of the specification. The worst flat setup path runs from a
 near-memory write flip-flop of slice 3 to its output port. Flat hold misses
-on near-memory inputs of every slice, slices 7, 6 and 0 the worst, which
-flat timing gives 5.5 ps or more of setup at SS; timed through the slices'
-views, the same inputs have a window under 1 ps wide, so the views and flat
-timing place these windows about 5.5 ps apart, and the top is balanced to
-the views. The slice alone meets setup by 17.7 ps and hold by 7.6 ps (run
-slice-43, sign-off).
+on near-memory inputs, slice 7's the worst, which flat timing gave 5.5 ps
+or more of setup at SS in run top-83; timed through the slices' views, the
+top meets hold on the same inputs, so the views and flat timing place these
+windows about 5.5 ps apart, and the top is balanced to the views. The
+near-memory windows count from the port budgets' reference register, so a
+change to the tree moves them by about a picosecond. The slice alone meets
+setup by 17.7 ps and hold by 7.6 ps (run slice-46, sign-off).
 
 Resets
 ------
@@ -467,7 +467,7 @@ The kit's scan flip-flops have only an inverted output, so a chain with an
 odd number of inversions returns its data inverted. The table gives the output
 of each chain.
 
-.. list-table:: Chains of the hand-off netlists (top-83 with slice-42)
+.. list-table:: Chains of the hand-off netlists (top-87 with slice-44)
    :header-rows: 1
 
    * - Chains
@@ -595,13 +595,13 @@ delay must fall from the slow to the fast corner, which a view written with
 another corner's delays would break. Each SDC file must hold its mode's
 period and test controls, and the GDS must be whole and hold the level's
 cell, with the top placing the slice. The report is ``check.rpt`` in each
-level's folder. On the views of runs slice-42 and top-83 the slice passed 47
+level's folder. On the views of runs slice-44 and top-87 the slice passed 47
 checks and the top 54, with none failing. ``make views-selftest`` shows the
 check failing on eleven bad inputs in ``tests/cases/views``.
 
 The views come from the best routed databases, and the README says which
-level is signed off. The slice is (run slice-43, SIGNOFF PASS). The top's
-whole sign-off (run top-84) ends in SIGNOFF FAIL: its clocks check fails on
-the core reset synchronizer, and its slack check is open on
-one endpoint short of setup (section Timing status), and equiv, rtl and
-goals on their listed items.
+level is signed off. The slice is (run slice-46, SIGNOFF PASS). The top's
+whole sign-off (run top-88) ends in SIGNOFF FAIL: its slack check is open on
+four near-memory inputs short of setup (section Timing status), equiv, rtl
+and goals on their listed items, and its clocks check failed only on the
+pending rows of the earlier clock misses, which are removed.
