@@ -294,3 +294,9 @@ read-hit bandwidth (76.72 GB/s), as in run top-84, each on its listed row.
 Routing, DRC, LVS, crossings, levels (on slice-46's PASS), electrical,
 power (515.2 mW) and the rest pass. The static drop is VDD 2.070% (14.5 mV)
 and VSS 2.246% (15.7 mV) against the top's 2.25%.
+
+After commit 384d4ea a run of the sign-off's clocks check alone (``--only
+clocks``, its own output folder) was started so that the check would be
+seen to pass without the rows; it had timed its nine mode and corner
+sessions and was judging the first of them when the pass ended, and was
+stopped unfinished. It gives no result and is not recorded.

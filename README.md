@@ -8,14 +8,14 @@ subchannel, and 48 SRAMs. This repository holds its RTL, testbench,
 constraints, layout scripts and sign-off configuration, as handed to chip
 integration.
 
-![Floorplan of the top, run top-83](doc/images/msc_top_floorplan.png)
+![Floorplan of the top, run top-87](doc/images/msc_top_floorplan.png)
 
-The picture is drawn from the final DEF of run top-83, the top's hand-off
+The picture is drawn from the final DEF of run top-87, the top's hand-off
 layout: the eight slices in one row along the south edge, the strip with the
 host and far-memory ports over them, the near band with the near-memory port
 buffers under them, and the clock from its pin up the channel between slices
 3 and 4 to the root and along the feeds to each slice. The routed layout is
-in `doc/images/msc_top.png` (run top-83) and the slice's in
+in `doc/images/msc_top.png` (run top-87) and the slice's in
 `doc/images/msc_slice.png` (run slice-38).
 
 ## Targets and results
@@ -24,45 +24,49 @@ Both levels are laid out from the RTL of commit 5c651bb, whose request
 queue answers the oldest waiting slot first, on top of the mends of commit
 4903234 (refused writes, the order among in-flight entries, the slice's
 MBIST fail bits through reset, two of the top's status crossings). The
-slice's hand-off layout is run slice-42, which made run slice-38's layout
+slice's hand-off layout is run slice-44, which made run slice-38's layout
 again from the same files (slice flow of commit e7ae2f9) with the same
-figures, and the top's is run top-83 (top flow of commit 3feaccb, with the
-moves stage of commit 6b94cc9), on slice-42's views. Their whole sign-offs
-were run one after the other with `--record`: the slice's (run slice-43, at
-commit 2ebe34b) ends in SIGNOFF PASS with 28 checks passing, and the top's
-(run top-84, at commit 3feaccb) ends in SIGNOFF FAIL with 24
-checks passing: clocks fails on the core reset synchronizer, which the new
-moves stage clocked from a net high in the tree (port skew and clock slew,
-a regression of the moves stage, listed in `signoff/pending`), slack is
-open on one near-memory input that misses setup by 0.027 ps, and equiv,
-rtl and goals are open on their listed rows.
+figures. The top's is run top-87: the top flow of commit 91f595d, whose
+moves stage gives the core reset synchronizer a clock branch of its own
+within the port skew and clock slew limits, run from the ECO database of
+run top-85 on slice-44's views. Their whole sign-offs were run one after
+the other with `--record`: the slice's (run slice-46, at commit 06d4815)
+ends in SIGNOFF PASS with 28 checks passing, and the top's (run top-88, at
+commit 91f595d) ends in SIGNOFF FAIL. Its clocks check passes every port
+skew and clock slew item and failed only on the nine pending rows that
+listed them, which commit 384d4ea removes; the clocks check has not been
+run again since (a run of it alone was stopped unfinished); slack is open on four
+near-memory inputs that miss setup by up to 1.277 ps, and equiv, rtl and
+goals are open on their listed rows.
 Each figure names its run; `runs/runs.csv` lists every run and `runs/`
 holds their records (`runs/slice-38.rst` for the slice's layout,
-`runs/top-83.rst` for the top's layout and its sign-off, `runs/top-85.rst`
-for the bench's APB read data check). The figures are those of the commit
-that records run top-84, and those that name runs slice-44, slice-45,
-top-85 and top-86 come from the commit that adds `runs/top-85.rst`.
+`runs/top-87.rst` for the top's layout, its sign-off and the slice's,
+`runs/top-83.rst` for the moves stage's first form, `runs/top-85.rst` for
+the bench's APB read data check). The figures are those of commit
+7c2f8df, which records runs slice-46, top-87 and top-88, and those that
+name runs slice-45 and top-86 come from the commit that adds
+`runs/top-85.rst`.
 
 | Target (statement of work) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +17.7 ps, hold +7.6 ps | slice-43, whole sign-off | met |
-| Core clock, top | 833 ps | func and mbist: setup -0.027 ps (SS, one endpoint: `near_rd_meta[0]` into slice 0), hold +0.2 ps (FF), +9.7 ps (SS), +9.3 ps (TT); shift met | top-84, whole sign-off | open |
+| Core clock at SS, 0.63 V, 100 C, slice | 833 ps | setup +17.7 ps, hold +7.6 ps | slice-46, whole sign-off | met |
+| Core clock, top | 833 ps | func and mbist: setup -1.277 ps (SS, four endpoints: `near_rd_meta[0]`, `[1]` and `[3]` into slice 0, `near_rd_data[1017]` into slice 7), hold +0.3 ps (FF), +8.5 ps (SS), +8.0 ps (TT); shift met | top-88, whole sign-off | open |
 | Core clock, top, placed | within 5% at placement | +10.1 ps | top-83 | met |
-| Clock tree of the top: port registers, clock slew | within 41.65 ps of the mean arrival; at most 60 ps | 86.6 ps before the mean (SS) and 77.6 ps of slew (TT), on the core reset synchronizer alone | top-84, whole sign-off | open |
-| Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup +3.4 ps (SS), hold -5.5 ps (FF), +0.3 ps (SS); offset 60.8 ps (SS) and 47.9 ps (FF) | top-83 with slice-42, flat-timing script | open |
+| Clock tree of the top: port registers, clock slew | within 41.65 ps of the mean arrival; at most 60 ps | port registers at most 29.2 ps from the mean (SS; 25.4 ps at TT, 24.0 ps at FF), clock slew at most 29.3 ps (TT) | top-88, whole sign-off | met |
+| Flat timing, both levels | 833 ps, clock offset at most 30 ps | setup +3.4 ps (SS), hold -5.4 ps (FF), +0.3 ps (SS); offset 60.8 ps (SS) and 47.9 ps (FF) | top-87 with slice-44, flat-timing script | open |
 | Hit: host request to near read command | at most 8 cycles | 7 | bench `test=latency` | met |
 | Fill: critical sector to host response | at most 10 cycles | 9 | bench `test=latency` | met |
-| Read-hit bandwidth | at least 76.8 GB/s | 76.72 (sign-off bench; `make bench`, seed 1: 76.67) | slice-43, sign-off; bench `test=workload` | open |
-| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-83 with slice-42, `make mbist-sim` | met |
-| Static IR drop, slice share | 0.75% | VDD 0.525%, VSS 0.519% | slice-43, sign-off | met |
-| Static IR drop, top share | 2.25% | VDD 2.070%, VSS 2.246% | top-84, sign-off | met |
-| Static IR drop, both levels | 3% | 2.771% | slice-43 and top-84, IR split check | met |
-| SLVT share | at most 28% of cells | slice 4.5%, top 24.1% | slice-42, top-83, final DEF | met |
-| Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-83 netlist | met |
-| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-43, top-84, sign-off | met |
+| Read-hit bandwidth | at least 76.8 GB/s | 76.72 (sign-off bench; `make bench`, seed 1: 76.67) | slice-46, sign-off; bench `test=workload` | open |
+| MBIST run over all 48 macros | at most 16,000 cycles | 5,160 (bench), 5,158 (final netlists, 48 of 48 single faults found) | bench `test=mbist`; top-87 with slice-44, `make mbist-sim` | met |
+| Static IR drop, slice share | 0.75% | VDD 0.525%, VSS 0.519% | slice-46, sign-off | met |
+| Static IR drop, top share | 2.25% | VDD 2.070%, VSS 2.246% | top-88, sign-off | met |
+| Static IR drop, both levels | 3% | 2.771% | slice-46 and top-88, IR split check | met |
+| SLVT share | at most 28% of cells | slice 4.5%, top 24.1% | slice-44, top-87, final DEF | met |
+| Scan chains | at most 32, none over 2,000 | 32, longest 1,854 | scan shift simulation, top-87 netlist | met |
+| Die area | slice at most 16,407 um2, top at most 229,515 um2 | 16,406 and 229,514 | slice-46, top-88, sign-off | met |
 | Partition utilization | 54% | 54.6% at the floorplan, in the outline frozen at 54% | slice-42 | met (within the floorplan check's 3 points) |
-| Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-83 | met |
-| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-43, top-84, sign-off | met |
+| Channels between partitions | at most 12 um | 8.08 um | floorplan check, top-87 | met |
+| Layers | partitions M1-M6, top M7, power M8-M9 | as limited, routing checks clean | slice-46, top-88, sign-off | met |
 
 ## What is closed and what is open
 
@@ -89,20 +93,30 @@ Closed:
   76.70 to 76.67 GB/s (one cycle in 3,005) while the sign-off's bench rose
   from 76.70 to 76.72, and over seeds 1 to 12 the mean is 76.686 GB/s
   before and after.
-- The slice's whole sign-off (run slice-43): SIGNOFF PASS, 28 checks,
+- The slice's whole sign-off (run slice-46): SIGNOFF PASS, 28 checks,
   slack (setup +17.7 ps, hold +7.6 ps), static drop (VDD 0.525%, VSS
   0.519%), DRC, LVS, equivalence, gate-level runs, crossings and mutants
   among them.
-- Of the top's sign-off checks in run top-84, 24 pass: crossings, levels (on the
+- Of the top's sign-off checks in run top-88, 24 pass: crossings, levels (on the
   slice's PASS), routing,
   IR drop (VDD 2.070%, VSS 2.246%), DRC, LVS, placement, grid, macros,
   electrical, corners, power (515.2 mW), gate-level runs, coverage and
   mutants among them. The static drop of
   both levels together is 2.771% against 3% (`make check-ir-split`).
+- The top's clock tree: every port skew and clock slew item of the clocks
+  check passes in run top-88 (the core reset synchronizer's last stage,
+  29.2 ps before the mean at SS, is the furthest port register; clock slew
+  at most 29.3 ps at TT). The moves stage of commit
+  91f595d gives the core reset synchronizer, whose release closes the four
+  handshake outputs, a clock branch of its own that keeps it within the
+  port skew limit and the clock slew limit, and routes four detoured nets
+  of its release again (`runs/top-87.rst`). The release meets by 61.8 ps
+  into `far_req_valid` in the flow's timer and by 15.8 ps in flat timing
+  (run top-87).
 - The late path of run top-81 that placement split from its logic:
   `far_rsp_valid` into `u_far_arbiter.slice_rsp_valid[0]` (-27.9 ps in
-  sign-off run top-82) meets in run top-84, after the moves stage of commit
-  6b94cc9 moved the register beside its decode gates (`runs/top-83.rst`).
+  sign-off run top-82) meets in run top-88, after the moves stage moved the
+  register beside its decode gates (`runs/top-83.rst`).
 - The hand-off views of both levels (`make views`, checked); the MBIST,
   scan shift and four-state simulations of the final netlists; the
   floorplan, channel, bump and SLVT checks, the last on the final DEF of
@@ -111,34 +125,35 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and reason, or is
 listed here):
 
-- The top's clocks check in run top-84, a regression of the moves stage: the
-  moves stage clocked the core reset synchronizer from a net high in the
-  top's tree, which puts its last stage 86.6 ps before the mean
-  port-register arrival at SS (at most 41.65 ps) and leaves 77.6 ps of
-  clock slew at TT on its two flip-flops (at most 60 ps). That clock mends
-  the synchronizer's release into the handshake outputs (-56.3 ps in flat
-  timing of top-81, met in flat timing of top-83). The stage must choose a
-  net, or a clock buffer of its own, within both limits; this is not done
-  yet (`runs/top-83.rst`).
-- The top's sign-off slack in run top-84: setup -0.027 ps at SS in the
-  func and mbist modes, on one endpoint of 23,393, `near_rd_meta[0]` into
-  slice 0 (the next meets by 0.5 ps). Hold meets at every corner, by
-  0.2 ps at FF. The window of these inputs (setup at SS and
-  hold at FF) is under 1 ps wide in the flow's timer, and three attempts
-  left it short: feed trials on run top-79 (wide feed wires, stages every
-  30 um, the feed in LVT), other port buffer sizes for `near_rd_meta[0]`
-  (-2.0 to -14.5 ps in the flow's timer, against -1.2 ps), and the ports
-  stage's balance with 2 ps of setup margin, which changed no pin
-  (`runs/top-83.rst`).
+- The top's clocks check as a whole: in run top-88 it failed only on the
+  nine pending rows of run top-84's misses, since nothing failed under
+  them. Commit 384d4ea removes the rows; the check has not been run since,
+  so its pass is not shown (a run of the clocks check alone after that
+  commit was stopped unfinished at the end of the pass).
+- The top's sign-off slack in run top-88: setup -1.277 ps at SS in the
+  func and mbist modes, on four endpoints of 23,393: `near_rd_meta[0]`
+  (-1.3 ps), `[1]` (-0.8 ps) and `[3]` (-0.3 ps) into slice 0 and
+  `near_rd_data[1017]` into slice 7 (-0.5 ps). This is worse than the
+  -0.027 ps on one endpoint of run top-84. Hold meets at every corner, by
+  0.3 ps at FF. Each near-memory window counts from the budget's reference
+  register, the one nearest the mean clock arrival, and run top-88's
+  sign-off took a register whose late arrival at SS is about 1.3 ps after
+  the one that the flow's timer takes (the flow, with one corner loaded,
+  reads +0.19 ps on `near_rd_meta[0]`). Three attempts on run top-83 left
+  these windows short: feed trials on run top-79 (wide feed wires, stages
+  every 30 um, the feed in LVT), other port buffer sizes for
+  `near_rd_meta[0]` (-2.0 to -14.5 ps in the flow's timer, against -1.2 ps),
+  and the ports stage's balance with 2 ps of setup margin, which changed no
+  pin (`runs/top-83.rst`, `runs/top-87.rst`).
 - Equivalence and RTL checks of the top: head stitching rewires the slices'
   `scan_in` pins. Stitching at the chains' tails (run top-65,
   `runs/patches/scan-tails.patch`, which applies at commit ef0c8b4) passes
   both, but that layout's timing was not closed.
-- Flat timing and the clock offset across the boundary (top-83 with
-  slice-42): setup meets (+3.4 ps at SS); hold misses by 5.5 ps at FF on
-  near-memory inputs of every slice, which flat timing gives 5.5 ps or more
-  of setup while the top's sign-off, through the slices' views, gives the
-  same pins under 1 ps of window, so the views and flat timing place the
+- Flat timing and the clock offset across the boundary (top-87 with
+  slice-44): setup meets (+3.4 ps at SS); hold misses by 5.4 ps at FF on
+  near-memory inputs of the slices, which flat timing gave 5.5 ps or more
+  of setup in run top-83, while the top's sign-off, through the slices'
+  views, meets hold on them, so the views and flat timing place the
   windows about 5.5 ps apart and the top is balanced to the views; no ECO
   was tried on flat hold. The clock offsets are 60.8 ps (SS) and 47.9 ps
   (FF) against 30 ps.
@@ -152,18 +167,22 @@ listed here):
   runs slice-39 and slice-40, in the write pick's age order, is caught by
   the bench run `write_stream` of commit cb1bb06 (run slice-41, the
   sign-off's function checks alone, at that commit).
-- Weaknesses: the top's hold at FF meets by 0.2 ps and its VSS drop by
-  0.004 points of its 2.25% (run top-84), and its SLVT share is 24.1%
-  (run top-83), against 28%; the slice's chains hold 1,601
+- Weaknesses: the top's hold at FF meets by 0.3 ps and its VSS drop by
+  0.004 points of its 2.25% (run top-88), and its SLVT share is 24.1%
+  (run top-87), against 28%; the latest port register of the top stands
+  40.2 ps after the mean at BC in the flow's timer (run top-87), against
+  41.65 ps; the slice's chains hold 1,601
   flip-flops against a ceiling now raised from 1,600 to 1,625 for the
   mends; rows that a macro keep-out cuts
   short are not checked by the flow; the bench run `mbist_reset` sees the
   slices' fail bits only where its probes are compiled (`make bench`, not
-  the sign-off's bench); the flow's timer, with both corners loaded, reads
-  the worst near-memory pin 1.2 ps worse than the sign-off in run
-  top-84 (-1.2 ps against -0.027 ps), and measures neither port skew
-  nor clock slew, so the moves stage's clock choice passed the flow and
-  failed the sign-off.
+  the sign-off's bench); the flow's timer takes another reference register
+  for the port budgets than the sign-off does, so it reads the worst
+  near-memory pin 1.5 ps better than the sign-off in run top-88 (+0.2 ps
+  against -1.277 ps), and 1.2 ps worse in run top-84; the moves stage
+  weighs the port skew and clock slew limits with the flow's own means and
+  slews at WC and BC, 7 ps and 10 ps inside the limits, and does not time
+  the typical corner.
 
 The near-band patch of runs top-59 to top-64 (`runs/patches/near-band.patch`)
 applies at commit e4becd5. The longer account of earlier runs is in
